@@ -1,0 +1,395 @@
+Interface of the weight-gradient accumulator
+=============================================
+
+``wgacc`` takes the backward-pass wavelet stream of one 16-core cluster and
+builds FP32 weight-gradient tiles from it. Activations are loaded into an
+on-block store, every nonzero BF16 delta is multiplied with the tile's
+activations, and the products are added into one of two tile banks. A closed
+tile leaves on the egress link while the next one accumulates. This document
+gives everything that is seen at the ports and the registers, and is the
+reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``clk``
+     - Core clock, 1.111 ns (900 MHz). Times the wavelet links.
+   * - ``rst_n``
+     - Core reset, active low. Asserted asynchronously, released by a
+       synchronizer inside the block.
+   * - ``hclk``
+     - Fabric clock, 2.222 ns (450 MHz), asynchronous to ``clk``. Times the
+       AHB-Lite port.
+   * - ``hresetn``
+     - Fabric reset, active low, asserted and released synchronously to
+       ``hclk`` as AHB-Lite defines it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ingress_data``
+     - in
+     - 32
+     - clk
+     - Wavelet payload
+   * - ``ingress_tag``
+     - in
+     - 5
+     - clk
+     - Channel tag
+   * - ``ingress_valid``, ``ingress_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - Handshake. A wavelet is taken at a rising edge of ``clk`` where both
+       are high.
+   * - ``egress_data``
+     - out
+     - 32
+     - clk
+     - One FP32 word of a drained tile
+   * - ``egress_tag``
+     - out
+     - 5
+     - clk
+     - The egress channel
+   * - ``egress_valid``, ``egress_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - Handshake. ``egress_data`` and ``egress_tag`` hold while
+       ``egress_valid`` is high and ``egress_ready`` low.
+   * - ``ahb_hsel`` ... ``ahb_hwdata``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hready``, ``hwdata[31:0]``
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - Scan shift enable, and the test mode that bypasses the reset
+       synchronizer. Both are low in functional operation.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     -
+     - Scan chains 0 to 8
+
+Wavelets
+--------
+
+The ingress tag selects the kind of wavelet. The channel numbers are set in
+the ``CHANNELS`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag equals
+     - Kind
+     - ``ingress_data``
+   * - activation channel
+     - Activation load
+     - bits 15:0 activation ``2i``, bits 31:16 activation ``2i+1`` of the
+       current line, where ``i`` counts the wavelets of the line from 0 to 7
+   * - delta channel
+     - Delta
+     - bits 15:0 the BF16 delta, bits 31:16 the row index ``r``
+   * - any other tag
+     - none
+     - dropped and counted
+
+If the activation channel and the delta channel are equal, the wavelet is an
+activation load.
+
+An egress wavelet carries one FP32 word in ``egress_data`` and the egress
+channel in ``egress_tag``.
+
+Activation store
+----------------
+
+The store holds 4,096 BF16 activations as 256 lines of 16, one line per
+activation group. Eight activation wavelets fill one line, element ``2i`` and
+``2i+1`` from wavelet ``i``. The line is written at the load pointer, which
+then advances by one group and wraps from 255 to 0. Writing ``LOAD_POINTER``
+sets the pointer and discards a partly filled line. After a core reset the
+pointer is 0 and no line is partly filled.
+
+Tiles
+-----
+
+A tile has ``R`` rows and ``16 x G`` columns, with ``1 <= R``,
+``1 <= G`` and ``R x G <= 128``. ``START`` latches the geometry from
+``TILE_SIZE`` and ``TILE_BASE`` as they were at the ``COMMAND`` write:
+``R``, ``G``, the first row index ``row_base`` and the first activation group
+``group_base``. A geometry with ``R`` or ``G`` equal to 0, ``R x G > 128``,
+``group_base + G > 256`` or ``row_base + R > 65536`` is refused, and the
+``START`` is not sent to the core.
+
+A nonzero delta with row index ``r`` and ``row_base <= r < row_base + R`` is
+walked over ``g = 0 .. G-1``. For each ``g`` and each column ``j`` from 0 to
+15 the product ``delta x a[group_base + g][j]`` is added to the tile word at
+row ``r - row_base`` and column ``16g + j``. A delta whose row is outside the
+tile is dropped and counted.
+
+A delta is zero when its exponent field (bits 14:7) is 0, which takes in
+both zeros and the subnormals that are flushed to zero. Zero deltas are
+dropped at the ingress, one per cycle, and take no accumulator cycle. They
+are dropped even where an activation is infinite or NaN.
+
+Arithmetic
+----------
+
+Products and sums follow IEEE 754 binary32 with these rules.
+
+- A BF16 input with exponent field 0 is zero with its sign.
+- The product of two BF16 values is exact in binary32. A product of
+  magnitude below ``2^-126`` becomes a zero with the product's sign, and one
+  above the largest binary32 value becomes an infinity.
+- The sum is rounded to nearest, ties to even. A sum of magnitude below
+  ``2^-126`` arises only by cancellation, is exact, and becomes a zero with
+  the sum's sign. A rounded sum above the largest binary32 value becomes an
+  infinity.
+- ``+0 + -0`` and ``x + (-x)`` give ``+0``; ``-0 + -0`` gives ``-0``.
+- ``0 x inf``, ``inf - inf`` and any NaN operand give the quiet NaN
+  ``0x7FC00000``.
+
+Every tile word starts at ``+0`` (``0x00000000``). Updates to one word are
+applied in the order in which their deltas were taken at the ingress.
+
+Drain and egress order
+----------------------
+
+A drained tile leaves as ``16 x R x G`` words, row by row, and within a row in
+column order ``0 .. 16G-1``. Every word of one tile leaves before any word of
+the next. ``egress_valid`` may go low between words. Reading a row clears it,
+so a drained bank is clear for the next tile.
+
+Commands
+--------
+
+``START``, ``DRAIN``, a ``CHANNELS`` write and a ``LOAD_POINTER`` write are
+commands. Each crosses to the core through one command slot on the ``hclk``
+side and is taken by the core in the order written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Taken by the core
+     - Effect
+   * - ``CHANNELS`` write
+     - at once
+     - The core's channel numbers take the new values, for wavelets
+       classified from then on.
+   * - ``LOAD_POINTER`` write
+     - when no completed line waits for its write
+     - Sets the load pointer and discards a partly filled line.
+   * - ``START``
+     - when no tile is open and no ``DRAIN`` is flushing the ingress
+     - Opens a tile in the clear bank with the latched geometry. Refused,
+       with ``STATUS.command_refused`` set, if a tile is open.
+   * - ``DRAIN``
+     - when the other bank is clear
+     - Closes the open tile, which then finishes its queued deltas and
+       drains. Refused, with ``STATUS.command_refused`` set, if no tile is
+       open.
+
+A bank is clear after reset and after its drain. It is open from ``START`` to
+``DRAIN``, then finishing while the deltas queued for it are walked and
+written, then draining.
+
+Only ``DRAIN`` waits for the other bank, because the next ``START`` needs a
+clear bank. ``START`` needs only a clear bank, so the next tile accumulates
+while the last one drains.
+
+While a command is in the slot, ``STATUS.command_busy`` is 1, and a further
+command write gets an ERROR response and is not stored. In particular a
+``START`` written while a ``DRAIN`` waits for the other bank's drain is not
+held: the host polls ``command_busy`` and writes it again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``DRAIN`` against deltas in flight
+     - When ``DRAIN`` is taken, ``ingress_ready`` goes low until every
+       wavelet already taken has been classified. Deltas taken before
+       ``DRAIN`` reaches the core belong to the closing tile. The host
+       sends the last delta of a tile before it writes ``DRAIN``, and the
+       first delta of the next tile after it writes ``START``.
+   * - Delta with no tile open
+     - A nonzero delta waits at the ingress, and holds back the wavelets
+       behind it, until a tile opens.
+   * - ``START`` with a tile still draining
+     - Taken at once when the other bank is clear. Accumulation and drain
+       use different banks.
+   * - Activation load against pending deltas
+     - The activation wavelet that completes a line waits at the ingress
+       while any delta taken before it is queued or still reading the store.
+       Wavelets taken after it wait behind it. The line is therefore written
+       after every older delta has read its activations and before any
+       younger delta reads them.
+   * - Same-row updates
+     - Updates to one tile word are applied in delta order. Updates to one
+       bank row three or more cycles apart run at full rate; closer ones
+       stall the walk until the distance is three.
+   * - Commands against a core in reset
+     - Command writes and ``CORE_STATUS`` reads get an ERROR response while
+       ``STATUS.core_in_reset`` is 1.
+   * - Two commands
+     - Taken in the order written. A command written while the slot is full
+       gets an ERROR response.
+   * - ``CHANNELS`` write against wavelets in flight
+     - Wavelets classified after the command is taken use the new numbers.
+       The order against wavelets already in the ingress is free.
+
+Registers
+---------
+
+Word registers at ``haddr[11:2]``. Transfers of another size than a word
+(``hsize`` not 2) get an ERROR response. Unmapped addresses read 0 and ignore
+writes. ``hburst`` and ``hprot`` are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x57474143
+     - Block identifier
+   * - 0x004
+     - ``CHANNELS``
+     - RW, command
+     - 0x00020100
+     - [4:0] activation channel, [12:8] delta channel, [20:16] egress
+       channel
+   * - 0x008
+     - ``TILE_SIZE``
+     - RW
+     - 0x00000101
+     - [7:0] rows ``R``, [15:8] groups ``G``
+   * - 0x00C
+     - ``TILE_BASE``
+     - RW
+     - 0x00000000
+     - [15:0] first row index ``row_base``, [23:16] first activation group
+       ``group_base``
+   * - 0x010
+     - ``LOAD_POINTER``
+     - WO, command
+     -
+     - [7:0] activation group of the next line; reads 0
+   * - 0x014
+     - ``COMMAND``
+     - WO, command
+     -
+     - [1:0] 1 ``START``, 2 ``DRAIN``; other values are ignored; reads 0
+   * - 0x018
+     - ``STATUS``
+     - RO, W1C
+     - 0x00000002 during a core reset
+     - [0] ``command_busy``, [1] ``core_in_reset``, [2] ``geometry_error``
+       (W1C), [3] ``command_refused`` (W1C)
+   * - 0x01C
+     - ``CORE_STATUS``
+     - RO, wait states
+     - 0x00000000
+     - A snapshot of the core: [2:0] bank 0 state, [5:3] bank 1 state,
+       [6] delta queue empty, [7] a line is partly filled, [15:8] load
+       pointer, [23:16] wavelets dropped on other channels, [31:24] deltas
+       dropped outside the tile. The counts saturate at 255.
+
+Bank states in ``CORE_STATUS``: 0 clear, 1 open, 2 closing (``DRAIN`` is
+flushing the ingress), 3 finishing, 4 draining.
+
+The ``CHANNELS`` register reads the value last written, which after a fabric
+reset alone can differ from the numbers that the core uses.
+
+Responses
+---------
+
+Register reads and writes complete with no wait state and an OKAY response,
+except:
+
+- ``CORE_STATUS`` reads insert wait states while a snapshot is taken from the
+  core, typically 6 to 10 ``hclk`` cycles.
+- ERROR responses take two cycles, as AHB-Lite defines them: ``hreadyout``
+  low with ``hresp`` high, then both high. An ERROR write changes nothing.
+- ``geometry_error`` is set, and the response is OKAY, when a ``START`` is
+  written with a refused geometry.
+
+Resets of one domain alone
+--------------------------
+
+**Core reset** (``rst_n`` low, in any state). The internal core reset lasts
+at least 16 ``clk`` cycles after ``rst_n`` rises, and both tile banks are then
+cleared in 128 cycles. Until that ends, and until the channel numbers have
+been reloaded from ``CHANNELS``, ``ingress_ready`` and ``egress_valid`` are
+low. The reset empties the ingress, the delta queue, the walks, the partly
+filled line and the egress buffer, drops every tile and tile word, sets the
+load pointer and the drop counts to 0, and clears both banks. Activations in
+the store are kept but are not defined after a power-up.
+
+On the ``hclk`` side, ``STATUS.core_in_reset`` rises within three ``hclk``
+cycles after the core reset begins and falls after the bank clear and the
+channel reload. While it is high, command writes and ``CORE_STATUS`` reads get
+an ERROR response, and a command in the slot is cancelled and has no effect.
+The other registers stay readable and writable. When it falls, the slot is
+empty and the core is ready.
+
+**Fabric reset** (``hresetn`` low). The registers ``CHANNELS``,
+``TILE_SIZE``, ``TILE_BASE`` and the ``STATUS`` error bits return to their
+reset values. A transfer in progress is abandoned. A command already in the
+slot is still delivered, and a snapshot already requested completes and is
+discarded. The core, its channel numbers and its tiles carry on unchanged.
+The first transfer after ``hresetn`` rises is taken as usual.
+
+Latency
+-------
+
+Measured without contention, in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Limit
+   * - a delta taken at the ingress
+     - the write of its first update into the tile bank of the easternmost
+       partition
+     - 17
+   * - the read of a tile bank row
+     - that row's last word on the egress link (``egress_valid`` high)
+     - 11
