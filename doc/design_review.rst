@@ -1,0 +1,176 @@
+Design review of the weight-gradient accumulator plan
+=====================================================
+
+Each row is a fault that was shown with a concrete case against the plan.
+The plan (Design plan of the weight-gradient accumulator) and the interface
+specification (Interface of the weight-gradient accumulator) now carry the fix
+or the rule that settles the case. DR rows come from the first review, R2
+rows from the second, and P rows were found while the plan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The last delta of a tile (G = 16) is still in classify when the next
+       tile's activations arrive. Nothing is queued yet, so the line write
+       goes ahead and hits the single-port store during the delta's reads at
+       edges 4 to 19. The delta's later groups use the new activations.
+     - high
+     - A delta counts as pending until its last store read, and the line is
+       written only when no older delta is pending.
+     - ``test=load_order``
+   * - DR-2
+     - START, DRAIN, START with R x G = 128. The second START waits for the
+       2,048-cycle drain, so back-to-back tiles run at half rate.
+     - high
+     - Only DRAIN waits for the other bank. START needs only a clear bank.
+     - ``test=workload`` (several tiles back to back)
+   * - DR-3
+     - Tile A (G = 16) has 16 deltas queued when DRAIN and START for B
+       (G = 1) arrive. With one shared geometry, A's last deltas walk one
+       group each and A drains 16 rows instead of 128.
+     - high
+     - Geometry is latched per bank. Queue entries carry the bank, and the
+       sequencer and the drain use that bank's geometry.
+     - ``test=geometry``
+   * - DR-4
+     - The kit's macro models OR every write into the old word, and the
+       register file's model has single-port pins unlike its LEF and
+       Liberty. The first egress word is X and the netlist does not link.
+     - medium
+     - Behavioural models of both macros with the LEF pins, overwriting
+       writes, the write mask and a stated read-during-write, used at RTL and
+       on netlists.
+     - every bench run on RTL and netlists, ``test=workload`` (store reloaded,
+       banks reused)
+   * - DR-5
+     - A write in the first ``hclk`` cycle after ``hresetn`` is still inside
+       a two-flop reset synchronizer, completes OKAY and is lost.
+     - high
+     - ``hresetn`` is the synchronous reset of the ``hclk`` flops, with no
+       synchronizer.
+     - ``test=fabric_reset``
+   * - DR-6
+     - With the core alone in reset, START completes OKAY and vanishes, a
+       status read stalls for the whole reset, and a START written just
+       before the reset runs after it.
+     - high
+     - An ``hclk`` copy of the core reset gives ERROR to commands and core
+       status reads, cancels the slot and shows ``core_in_reset``.
+     - ``test=core_reset``
+   * - DR-7
+     - A two-cycle core reset during a drain. A word in the chain register
+       of ``u_part0`` reaches the top after the top's reset and leaves as a
+       spurious wavelet, and flops behind an idle clock gate keep their state.
+     - medium
+     - The internal reset is stretched to at least 16 cycles, and every clock
+       gate is enabled during reset.
+     - ``test=reset_drain``
+   * - DR-8
+     - Two store macros side by side with their pins facing east put the 267
+       M4 pins of one against the M1 to M4 obstruction of the other. The
+       2 x 2 bank block in a partition has the same fault.
+     - high
+     - Every macro's pin edge faces a channel of at least 5 um.
+     - ``scripts/check_floorplan``, detailed route at both levels
+   * - DR-9
+     - A 60 um west end leaves 2,100 to 2,500 um2 for about 1,700 um2 of
+       cells and hold buffers, and the strip south of the macros can't hold
+       the ingress, queue and egress.
+     - medium
+     - The west end is 75 um wide, with ingress, queue and egress east of the
+       macros near the wavelet pins.
+     - global route of the top without overflow, ``scripts/check_floorplan``
+   * - R2-1
+     - D1 is walking and activation wavelet A8, which completes a line, waits.
+       Delta D2 is taken behind A8 and counts as pending from the ingress, so
+       A8 waits for D2 and D2 can't pass A8. The ingress hangs.
+     - high
+     - Only deltas older than the waiting activation wavelet count as
+       pending. The ingress is in order, so A8 waits at classify for the
+       deltas past classify only.
+     - ``test=load_order``
+   * - R2-2
+     - DRAIN arrives while two deltas of tile A are still in the skid
+       register. They have no bank yet, reach classify after START of tile B
+       and are added to B or dropped.
+     - high
+     - The core holds ``ingress_ready`` low on DRAIN and closes the tile only
+       after the skid register and classify stage are empty.
+     - ``test=tile_switch``
+   * - R2-3
+     - ``hresetn`` clears a START request and its geometry after the core has
+       already sampled the request. The core latches default or mixed
+       geometry and opens a tile nobody asked for.
+     - high
+     - The command slot and its operands are cleared only by the acknowledge
+       or the ``hclk`` copy of the core reset, never by ``hresetn``.
+     - ``test=crossing``
+   * - R2-4
+     - The ``hclk`` copy of the core reset asserts asynchronously and feeds
+       the response state. With WAIT = 01 and ERROR = 10 the flops can settle
+       at 00 (IDLE), and a core status read ends OKAY with bad data.
+     - medium
+     - The copy passes a two-flop synchronizer on ``hclk``, so it asserts and
+       releases synchronously.
+     - crossings check of the sign-off, ``test=crossing``
+   * - R2-5
+     - After a fabric reset alone the registers hold default channels while
+       a tile with channel 9 still drains. Whether the core follows the
+       register was left open, and one reading sends gradients to the wrong
+       receiver.
+     - medium
+     - Settled. The core keeps its own channel copies, which only taken
+       CHANNELS commands change, and reloads them from ``CHANNELS`` after a
+       core reset before ``core_in_reset`` falls.
+     - ``test=fabric_reset``, ``test=core_reset``
+   * - R2-6
+     - Bank 0 drains while bank 1 holds the open tile, and the host writes
+       DRAIN then START. Whether START is refused or held was open, and a
+       host that expects it held never opens the next tile.
+     - medium
+     - Settled. There is one command slot. A command written while it is full
+       gets ERROR and is not stored, and ``STATUS.command_busy`` shows when
+       the next one can be written.
+     - ``test=tile_switch``
+   * - P-1
+     - A CORE_STATUS read is in wait states with the snapshot acknowledge
+       high when ``hresetn`` pulses for one cycle and clears the request. The
+       first transfer after it is another CORE_STATUS read, whose new request
+       meets the old acknowledge and returns the old snapshot. If the core saw
+       the short drop of the request, later reads can stay one snapshot
+       behind.
+     - medium
+     - ``hresetn`` leaves the snapshot handshake alone as it does the command
+       slot, and a new request is raised only after the old acknowledge has
+       fallen.
+     - ``test=fabric_reset``
+   * - P-2
+     - After a core reset the core reloads its channels by sampling the
+       ``CHANNELS`` flops directly. ``hresetn`` resets the register during
+       the sample, and the core takes a mixture of old and new bits.
+     - low
+     - The reload is sent through the command slot, which ``hresetn`` does
+       not clear.
+     - crossings check of the sign-off, ``test=core_reset``
+   * - P-3
+     - The channels between partitions and beside the macros hold rows
+       shorter than 14 um. A standard tap insertion can leave such rows beside
+       a macro without taps, so the hold buffers there lie more than 30 um from
+       a tap and fail the placement check.
+     - medium
+     - The floorplan gives every short row a tap of its own.
+     - tap rule of the early sign-off run at both levels
+
+The second review's cases were found by reading the plan, with no run. The
+first review also worked its cases by reading and arithmetic, and so were the
+P rows found. The first review recomputed both latencies (15 of 17 cycles,
+9 of 11), the drain offsets and chain slots, the egress credits, the bus width
+and rotation, the macro areas, the partition outline at 53%, the port budget
+split and the IR split, and found them sound.

@@ -1,0 +1,796 @@
+Design plan of the weight-gradient accumulator
+==============================================
+
+``wgacc`` builds FP32 weight-gradient tiles from the backward-pass stream of
+one 16-core cluster. Activations are loaded once into a store at the west end
+of the block. Every nonzero BF16 delta is then multiplied with the tile's
+activations, 16 per cycle, and the products are added into FP32 tile banks that
+sit in four copies of one hardened partition, ``wgacc_part`` (instances
+``u_part0`` at the west to ``u_part3`` at the east). While one bank of a
+partition accumulates a tile, the other drains the previous tile onto the
+egress link and clears itself behind the read. The tile banks follow the RAM
+accumulation buffer with a pipelined adder and a spare result memory described
+in "Hardware implementation of mapper for faster-than-Nyquist signaling
+transmitter", section II.B (RAM based FTN mapper).
+
+The block is built in ASAP7 for ``clk`` at 900 MHz (1,111 ps) at the SS corner
+and for ``hclk`` at 450 MHz. What is seen at the ports and registers is given
+in the interface specification (Interface of the weight-gradient accumulator).
+This plan describes how the inside is built. Figures marked *estimate* rest
+on the SRAM abstracts (LEF, and a Liberty view for typical conditions only) or
+on cell counts that no synthesis has measured yet.
+
+Units and data flow
+-------------------
+
+A delta travels west to east. It enters at the ingress on the west edge, is
+queued, and the sequencer walks it over the tile's activation groups. For each
+group the sequencer reads one 256-bit line from the activation store and sends
+the delta, the line and the bank row east on the broadcast bus. Every partition
+picks up its own 64 bits of the line and updates one bank row of four FP32
+words. Drained words travel the other way, east to west, on the drain chain
+and leave through the egress buffer on the west edge.
+
+.. list-table:: Units of the top level
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ingress
+     - 2-entry skid register on the link, channel decode, drop of zero and
+       out-of-tile deltas, row offset ``r - row_base``
+   * - delta queue
+     - 16-entry FIFO of nonzero deltas (bank, bank base row, BF16 value),
+       fall-through when empty
+   * - activation loader
+     - packs 8 activation wavelets into one 256-bit line and writes it into
+       both store macros at the load pointer
+   * - activation store
+     - two ``fakeram_256x128`` at the same address, 256 bits per read
+   * - sequencer
+     - walks each delta over groups ``0 .. G-1``, one group per cycle, and
+       holds back an update to a bank row that was issued less than 3 cycles
+       earlier
+   * - bus launch
+     - launch register of the broadcast bus, beside the west edge of
+       ``u_part0``
+   * - drain
+     - issues the bank-row reads, keeps the egress order and counts credits
+       against the egress buffer
+   * - egress
+     - 24-entry fall-through buffer of FP32 words and the egress register
+   * - control
+     - AHB-Lite slave on ``hclk``, registers, command slot, status snapshot
+       and the crossings
+
+.. list-table:: Units of a partition
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - station
+     - registers the eastward bus once, takes its own slice and forwards the
+       rest
+   * - lanes (4)
+     - BF16 product, FP32 read-modify-write add with forwarding
+   * - tile banks
+     - four ``fakeregfile_128x64``, two per bank, so that bank 0 and bank 1
+       each hold 128 rows of 4 FP32 words
+   * - drain port
+     - reads a row of the draining bank, clears it, and puts its four words
+       onto the westward chain
+
+Partition ``k`` lane ``l`` owns tile column ``16g + 4k + l`` of group ``g``,
+and a delta with row ``r`` updates bank row ``(r - row_base) x G + g``. The
+queue entry carries the bank base row ``(r - row_base) x G``, so the sequencer
+only adds ``g``. Each bank keeps the geometry that ``START`` latched for it,
+and every queue entry carries its bank. The sequencer and the drain use the
+geometry of that bank, so two tiles of different shape can be in flight at
+once.
+
+The products are exact in FP32, so only the add rounds. Arithmetic rules,
+register fields and the outcome of every command are in the interface
+specification.
+
+Activation loads against deltas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store macros are single-port, so a line write must never meet a delta
+that still reads the store. We keep the ingress in order and let the
+activation wavelet that completes a line wait at the classify stage while any
+delta past classify (queued or still walking) has store reads left. Only
+deltas older than that wavelet count, because the younger ones are behind it
+in the skid register and can't pass it. The line is then written after every
+older delta has read its activations and before any younger delta reads them.
+For example, with delta D1 walking, activation wavelet A8 completing a line
+and delta D2 behind A8, the line is written when D1 finishes, and D2 follows
+on the next cycles.
+
+Tiles, START and DRAIN
+~~~~~~~~~~~~~~~~~~~~~~
+
+``START`` opens a tile in the clear bank. ``DRAIN`` closes the open tile once
+the other bank is clear. When the core takes ``DRAIN``, it holds
+``ingress_ready`` low until the skid register and the classify stage are
+empty, and only then closes the tile, so that every delta taken before the
+command belongs to the closing tile. The sequencer finishes the deltas queued
+for that bank, and the drain launches its first read no earlier than 6 cycles
+after the last update for the bank was launched on the bus. Both go down the
+same stations. An update launched at edge ``L`` is written in ``u_part k`` at
+``L + 7 + k``, and a read launched at ``L + 6`` is taken there at
+``L + 8 + k``, one edge after the write.
+
+Broadcast bus and drain chain
+-----------------------------
+
+The eastward bus carries 295 bits into a partition. Each station registers it
+once at the partition's west edge.
+
+.. list-table:: Fields of the eastward bus
+   :header-rows: 1
+   :widths: 24 10 10 56
+
+   * - Field
+     - ``bus_in_``
+     - ``bus_out_``
+     - Use
+   * - ``reset``
+     - 1
+     - 1
+     - internal core reset, one cycle later at every station
+   * - ``acc_valid``
+     - 1
+     - 1
+     - an accumulation update this cycle
+   * - ``acc_bank``
+     - 1
+     - 1
+     - bank of the update
+   * - ``acc_row``
+     - 7
+     - 7
+     - bank row of the update
+   * - ``delta``
+     - 16
+     - 16
+     - BF16 delta
+   * - ``act``
+     - 256
+     - 192
+     - activation line, the partition uses bits 63:0
+   * - ``drain_valid``
+     - 1
+     - 1
+     - a drain read this cycle
+   * - ``drain_bank``
+     - 1
+     - 1
+     - bank to read and clear
+   * - ``drain_row``
+     - 7
+     - 7
+     - bank row to read and clear
+   * - ``drain_select``
+     - 4
+     - 4
+     - one-hot, bit 0 selects this partition
+   * - total
+     - 295
+     - 231
+     -
+
+One netlist serves all four positions because every partition finds its own
+data at the same pins. A partition uses ``bus_in_act[63:0]`` and sends
+``bus_in_act[255:64]`` out on ``bus_out_act[191:0]``, so the next partition's
+slice again arrives on bits 63:0. The drain select is rotated by one place,
+``bus_out_drain_select = {bus_in_drain_select[0], bus_in_drain_select[3:1]}``.
+For example, the drain unit sends ``4'b0100`` to read ``u_part2``.
+``u_part0`` passes ``4'b0010``, ``u_part1`` passes ``4'b0001``, and ``u_part2``
+finds bit 0 set. No strap pin or position parameter is needed. The top ties
+``bus_in_act[255:192]`` of ``u_part1`` to ``u_part3`` and the chain input
+``drain_in_`` of ``u_part3`` to zero, and the bus outputs of ``u_part3`` are
+left unconnected.
+
+The westward drain chain is 33 bits (``drain_*_valid`` and 32 data bits). Each
+partition registers it once and puts its own words into the slots that arrive
+empty.
+
+Drain schedule
+~~~~~~~~~~~~~~
+
+The drain unit reads one bank row per 16-cycle frame. It launches the read for
+``u_part0`` to ``u_part3`` at offsets 0, 2, 4 and 6 of the frame. Counting
+edges from the frame start, a read for partition ``k`` launched at ``2k``
+reaches the station of ``u_part k`` at ``2k + 1 + k``, and the macro takes the
+address one edge later. The four words enter the partition's own chain
+register on the next four edges, then cross ``k`` more stations and the top's
+drain register.
+
+.. list-table:: One drain frame, in edges from the frame start
+   :header-rows: 1
+
+   * - Partition
+     - Launch
+     - Station
+     - Bank read
+     - Own chain register
+     - Top drain register
+   * - ``u_part0``
+     - 0
+     - 1
+     - 2
+     - 3 to 6
+     - 4 to 7
+   * - ``u_part1``
+     - 2
+     - 4
+     - 5
+     - 6 to 9
+     - 8 to 11
+   * - ``u_part2``
+     - 4
+     - 7
+     - 8
+     - 9 to 12
+     - 12 to 15
+   * - ``u_part3``
+     - 6
+     - 10
+     - 11
+     - 12 to 15
+     - 16 to 19
+
+Word ``i`` of partition ``k`` reaches the top at ``4k + 4 + i``. Partition
+``k`` is one station further east than ``k - 1`` in each direction, which adds
+2 cycles to its round trip, and the launch offset adds another 2. Its first
+word therefore comes exactly 4 cycles after that of ``k - 1``, which is the
+time ``k - 1`` takes to send its four words. The next frame's first word comes
+at 20, right after the last word at 19, so the egress sees one word per cycle
+in column order. The same count shows that a partition's own words never meet
+a word from the east. In the chain register of ``u_part0``, for example, the
+slots at 3 to 6, 7 to 10, 11 to 14 and 15 to 18 belong to ``u_part0`` to
+``u_part3`` in turn.
+
+The egress buffer gives the drain its credits. A row is launched only when 16
+entries are free, and an entry is freed when its word leaves on the egress
+link. At full rate a word is taken 2 edges after it reaches the top drain
+register, so when the next row must be decided (edge 15) ten words of the
+current row have left and six have not. That needs 22 entries, and the buffer
+has 24. Backpressure on the egress link stops the launches and loses no word.
+
+Pipeline and latency
+--------------------
+
+From the ingress register to the update written in ``u_part3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - ingress register (the wavelet is taken)
+   * - 1
+     - classify, row offset
+   * - 2
+     - bank base row, queue write (fall-through)
+   * - 3
+     - sequencer issue register
+   * - 4
+     - store macros take the read address
+   * - 5
+     - bus launch register
+   * - 6 to 9
+     - stations of ``u_part0`` to ``u_part3``
+   * - 10
+     - bank macro takes the read address, product stage 1
+   * - 11
+     - read data register, product stage 2
+   * - 12
+     - operand select (bank, forwarding), exponent compare, align
+   * - 13
+     - add
+   * - 14
+     - normalize, round, result register
+   * - 15
+     - bank macro takes the write
+
+This is 15 cycles against the specification's 17. In ``u_part k`` the write
+comes at edge ``12 + k``. The two spare cycles are all that is left for extra
+stations, for instance a register in a channel. The macro timing comes from
+abstract views for typical conditions only (access 218 ps, setup 50 ps), which
+are used unchanged at the slow corner, so every slack through a macro is an
+*estimate*.
+
+From a bank read to the last word of that row on the egress link, for
+``u_part3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - bank macro takes the read address
+   * - 1 to 4
+     - words 0 to 3 into the chain register of ``u_part3``
+   * - 5 to 7
+     - word 3 in the chain registers of ``u_part2``, ``u_part1``, ``u_part0``
+   * - 8
+     - top drain register
+   * - 9
+     - egress register, ``egress_valid`` high
+
+This is 9 cycles against the specification's 11, and ``6 + k`` cycles for
+``u_part k``. The egress buffer must be fall-through, because a registered
+buffer stage would add a cycle at every position.
+
+Forwarding and the accumulation loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take update A and a later update B to the same bank row, ``d`` cycles apart.
+B reads the bank at A's edge ``10 + d``. A is written at its edge 15, and the
+bank model returns the old word when a read meets a write to the same row at
+one edge. B's read therefore misses A when ``d`` is 5 or less. B loads its
+read data register at A's edge ``11 + d`` and its align stage at A's edge
+``12 + d``, and A's sum is in the result register from A's edge 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Where B takes A's sum
+   * - 1, 2
+     - nowhere, A is still in the adder, so the sequencer stalls B
+   * - 3
+     - A's result register, straight into B's align stage
+   * - 4
+     - A's result register, into B's read data register
+   * - 5
+     - a copy of the result register one cycle older, into B's read data
+       register
+   * - 6 or more
+     - the bank itself
+
+Only the case ``d = 3`` lies on the loop, which runs from the result register
+through operand select, align, add and rounding back to the result register
+and spans exactly 3 cycles. The sequencer never issues the same bank and row
+twice within 2 cycles, so the partition never stalls, and no backward signal
+crosses the row of partitions. The row and bank compares are made a cycle
+ahead of their use, so only the select itself lies on the loop path. Two of
+the sources never match at once, because their updates would be less than
+3 cycles apart. Same-row updates come closer than 3 cycles only for ``G = 1``
+and ``G = 2``, which then run below full rate.
+
+Partition boundary and budgets
+------------------------------
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Edge
+     - Budget
+   * - ``clk``
+     - 1
+     - south
+     - clock
+   * - ``scan_en``
+     - 1
+     - south
+     - constant 0 in ``func``
+   * - ``scan_in``
+     - 8
+     - west
+     - ``shift`` only
+   * - ``scan_out``
+     - 8
+     - east
+     - ``shift`` only
+   * - ``bus_in_*``
+     - 295
+     - west
+     - captured within 45%
+   * - ``bus_out_*``
+     - 231
+     - east
+     - valid by 40%
+   * - ``drain_in_valid``, ``drain_in_data``
+     - 33
+     - east
+     - captured within 45%
+   * - ``drain_out_valid``, ``drain_out_data``
+     - 33
+     - west
+     - valid by 40%
+
+Every bus and chain port of a partition faces a station register of its
+neighbour across one channel, and the top keeps the same shares on its side of
+``u_part0``. One set of budgets therefore holds in all four positions. An
+output leaves a register and is valid at the pin by 40% of the period. An
+input is captured by a register within 45% of the period, setup included. The
+remaining 15% pays for the channel wire, the clock skew between the two
+partitions and the setup uncertainty.
+
+.. list-table:: Budget of one crossing between partitions, at 1,111 ps
+   :header-rows: 1
+
+   * - Share
+     - Percent
+     - ps
+   * - clock to the output pin of the sending partition
+     - 40
+     - 444
+   * - channel wire, skew between the partitions, uncertainty (35 ps)
+     - 15
+     - 167
+   * - input pin to the capturing register, setup included
+     - 45
+     - 500
+   * - period
+     - 100
+     - 1,111
+
+After the uncertainty, 132 ps are left for the wire and the skew, and the
+clock tree plans for that. A partition's constraints give every bus and chain
+port the neighbour's share as its external delay, 0.55 x 1,111 = 611 ps on
+inputs and 0.60 x 1,111 = 667 ps on outputs, with a minimum of 0 ps. The
+partition's own analysis subtracts its 35 ps setup uncertainty as well, so a
+partition closes its outputs by 409 ps and its inputs within 465 ps. The flat
+timing counts the uncertainty once and then leaves 202 ps for the wire and
+the skew. Hold across a channel depends on the real skew, so it is checked in
+the flat timing at the fast corner and mended with buffers in the channel. In
+``shift`` the scan ports of a partition take 30% of the 10 ns period on each
+side, as at the top.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``ingress_data``, ``ingress_tag``, ``ingress_valid``, ``egress_ready``
+     - ``clk``
+     - input delay 450 ps in ``func``
+   * - ``egress_data``, ``egress_tag``, ``egress_valid``, ``ingress_ready``
+     - ``clk``
+     - output delay 500 ps in ``func``
+   * - AHB-Lite inputs
+     - ``hclk``
+     - input delay 1,000 ps in ``func``
+   * - AHB-Lite outputs
+     - ``hclk``
+     - output delay 1,000 ps in ``func``
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0 in ``func``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` and ``hclk`` at 10 ns
+     - 30% of the period in ``shift``
+
+The core's wavelet router both drives and samples the links, so each
+returning ``ready`` has the budget of the data travelling in its direction.
+
+Floorplan
+---------
+
+Why the bus feeds through
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions own M1 to M6. Over them the top has only M7, and in ASAP7 M7
+runs north to south, while M8 and M9 carry power. An east-west bus can't fly
+over the partitions, and no repeater could be placed under it there. The bus
+and the drain chain therefore pass through the partitions on M4 and M6, with
+one register per station, and the top wires only cross the channels between
+them. The stations cost 4 of the 17 cycles, which the latency budget above
+allows.
+
+Partition
+~~~~~~~~~
+
+The partition outline is fixed at RTL freeze from 53% utilization (cells, taps
+and macros over the core). With the estimates of about 24,000 cells at
+0.13 um2 each (3,100 um2) and four register files of 8.36 x 33.6 um
+(1,124 um2), the core needs (3,100 + 1,124) / 0.53, about 8,000 um2
+(*estimate*).
+
+The height follows from the macros and the bus. Two register files take
+67.2 um one above the other, and between them we keep a band free of macro
+obstructions for the feed-through. The 295 ``bus_in_`` pins sit in that band
+on every second M4 track (96 nm), which takes 28.3 um, so the band is about
+30 um high. At 97 um of height, 8,000 um2 gives about 83 um of width, and we
+take 84 x 97 um for the first estimate.
+
+From west to east a partition contains the station and the chain register by
+the west edge, the four lanes in the middle, and the four bank macros in two
+columns at the east side. Bank 0 forms the south row and bank 1 the north
+row, and each column holds the macros of one lane pair (lanes 0 and 1 in the
+west column), so each lane connects to one column only. The macros have all
+their pins on M4 along one short edge and obstruct M1 to M4. The west column
+is placed with its pin edge facing the lanes, and the east column is mirrored
+so that its pins face a 6 um channel along the partition's east edge. No pin
+edge faces a macro body, and the channels in front of the pins keep room for
+about five hold buffers a pin.
+
+Each ``bus_out_`` pin sits on the east edge level with the ``bus_in_`` pin
+that feeds it, so the feed-through runs straight across the band. The
+activation bits are the exception that the rotation makes. ``bus_out_act[i]``
+is fed by ``bus_in_act[i + 64]`` and sits at its height, and in the channel it
+must reach ``bus_in_act[i]`` of the next partition, 64 pin positions (6.1 um)
+lower. At any height 64 of these wires are in their vertical jog, which an
+8 um channel holds easily on M3 and M5. The drain chain pins sit just below
+the band, in the same order on both edges. The scan pins are spread over the
+height, ``scan_in`` west and ``scan_out`` east. ``clk`` and ``scan_en`` are on
+the south edge below the lanes, facing the corridor of the top.
+
+Top
+~~~
+
+.. list-table:: Width of the top
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - west end, store macros and the top's logic
+     - 75
+   * - four partitions of 84 um
+     - 336
+   * - four channels of 8 um (west end to ``u_part0``, and between
+       partitions)
+     - 32
+   * - east margin for the scan returns down to the corridor
+     - 2
+   * - total
+     - 445
+
+The height is the partition's 97 um plus a 6 um corridor along the south
+edge, 103 um, which gives a ratio of 4.3 to 1. The corridor carries the clock
+trunk, ``scan_en`` and the eight scan returns, because nothing else of the top
+can cross the partitions east to west. The channels are 8 um against the
+specification's 10. Besides the crossing wires they hold the hold buffers and
+the tie cells of the bus inputs.
+
+.. list-table:: Regions and pins of the top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Content
+   * - west end, store macros
+     - the two ``fakeram_256x128`` (16.72 x 84 um) against the west edge,
+       north of the wavelet pins, both with the pin edge facing east. The
+       western macro faces a 5 um channel, the eastern one the logic strip.
+   * - west end, logic strip (about 36 um)
+     - ingress, queue and egress at the south near the wavelet pins, AHB
+       slave and crossings at the north, sequencer and bus launch at the east
+       beside ``u_part0``
+   * - west edge
+     - wavelet links, ``clk`` and ``rst_n``, south of the store macros
+   * - north edge, west quarter
+     - AHB-Lite, ``hclk``, ``hresetn``
+   * - south edge, west quarter
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - partitions
+     - ``u_part0`` to ``u_part3`` from west to east, all in the same
+       orientation
+
+The two store macros with their channel take about 39 um. The strip east of
+them and the area south of the macros give about 4,000 um2 for about
+1,600 um2 of the top's own cells and their hold buffers, under 45%
+(*estimate*).
+
+The channels beside the macros and between the partitions hold short rows.
+A standard tap insertion can skip rows under 14 um beside a macro, and the
+hold buffers there would then lie more than 30 um from a tap. The floorplan
+therefore makes sure that each short row gets a tap of its own, at both
+levels.
+
+The core's top level reserves one third of the M7 tracks over the block. We
+block a 10 um band in every 30 um across the whole block, starting 10 um from
+the west edge, and no top wire, power included, uses these bands.
+
+Clock tree
+----------
+
+Each partition builds its own tree from its ``clk`` pin on the south edge,
+and the bank macros' clock pins are sinks of that register tree. Its
+insertion delay is the same in every position and goes into the partition's
+timing view. The top's ``clk`` enters on the west edge and runs as a trunk
+east along the south corridor, with one tap up to the ``clk`` pin of each
+partition. The top's tree treats each partition's clock pin as a sink with the
+partition's insertion delay, so the stations, the launch register and the top
+drain register see the clock at about the same time. Skew matters only between
+neighbours on the bus and the chain, and has to fit the 132 ps above together
+with the channel wire. The store macros' clock pins hang on the top's register
+tree. ``hclk`` has a small tree of its own in the north of the logic strip.
+
+Resets
+------
+
+``rst_n`` passes through the reset synchronizer (asynchronous assertion,
+synchronous release), whose two flops are the only ones with an asynchronous
+reset. The internal core reset is then stretched to at least 16 cycles. It
+resets the top's flops synchronously and reaches the partitions as the
+``reset`` field of the bus, one cycle later at every station. With 16 cycles
+every station and chain register is in reset while the top still is, so a
+word left in the drain chain can't leave after the reset.
+
+When the reset field falls in a partition, the partition clears both banks
+in 128 cycles, one row per cycle in all four macros. The top can't see the
+clear, so it waits 136 cycles after its own reset ends before it raises
+``ingress_ready``. That covers the 128 rows and the 5 edges that the reset
+field takes to reach ``u_part3``, with 3 cycles to spare. Every clock gate is
+enabled while the reset is asserted, so that the reset reaches the flops
+behind it. ASAP7 scan flops have no asynchronous reset, so every other flop
+uses a synchronous reset.
+
+``hresetn`` is asserted and released synchronously to ``hclk``, as AHB-Lite
+defines it. It is used directly as the synchronous reset of the ``hclk``
+flops, so the first transfer after it ends is taken. Two groups of ``hclk``
+flops are not reset by it. The command slot with its operands is cleared only
+by its acknowledge or by the ``hclk`` copy of the core reset. The status
+snapshot handshake is likewise left to finish, and a new snapshot request is
+raised only once the old acknowledge has fallen. Otherwise a read in the first
+cycle after ``hresetn`` meets the acknowledge of the abandoned read and
+returns its old snapshot.
+
+Clock-domain crossings
+----------------------
+
+``clk`` and ``hclk`` are unrelated. Every crossing is a two-flop synchronizer
+(``wgacc_sync``) or data that is held stable and qualified by one. Every
+crossing path has a maximum delay of 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - command request
+     - to ``clk``
+     - level held in the slot until the acknowledge, two-flop synchronizer
+   * - command code and operands
+     - to ``clk``
+     - held in the slot from the write to the acknowledge, sampled by the core
+       after the request synchronizer
+   * - command acknowledge
+     - to ``hclk``
+     - two-flop synchronizer
+   * - snapshot request
+     - to ``clk``
+     - two-flop synchronizer
+   * - snapshot data, 32 bits
+     - to ``hclk``
+     - held in a core register while the acknowledge is high
+   * - snapshot acknowledge
+     - to ``hclk``
+     - two-flop synchronizer
+   * - core in reset
+     - to ``hclk``
+     - two-flop synchronizer
+
+Commands use a four-phase handshake. ``STATUS.command_busy`` stays 1 until the
+acknowledge has fallen again, so a new request never meets the old
+acknowledge. A reset of either side alone therefore can't create or lose a
+command.
+
+The core-in-reset flag is a core flop that is set by the internal core reset
+and cleared when the bank clear and the channel reload are done. Its ``hclk``
+copy is taken through a two-flop synchronizer, so it asserts and releases
+synchronously to ``hclk`` before it selects ERROR responses or cancels the
+slot. It rises within three ``hclk`` cycles of the core reset.
+
+The core keeps its own copy of the channel numbers. Only a ``CHANNELS``
+command that it takes changes them, so a fabric reset alone leaves them as
+they were. When the ``hclk`` copy of the core reset rises, the slot is
+cancelled, and once its handshake is idle the control unit loads the value of
+the ``CHANNELS`` register into it as a command. The core takes that command
+after the bank clear. ``STATUS.core_in_reset`` falls only when the ``hclk``
+copy has fallen and the reload's handshake has completed, so the slot is empty
+when it falls. The value crosses held in the slot, which ``hresetn`` doesn't
+touch. A direct sample of the register flops could take a mixture of old and
+new bits when ``hresetn`` hits during the sample.
+
+Scan and clock gating
+---------------------
+
+Every flop except the two of the reset synchronizer is a scan flop. A
+partition has 8 chains. At the top, chain ``i`` (0 to 7) runs through the
+top's own ``clk`` flops, then through chain ``i`` of ``u_part0`` to
+``u_part3``, and returns west along the corridor to ``scan_out[i]``. Chain 8
+holds the ``hclk`` flops. Both clocks run at 10 ns in ``shift``.
+``test_mode`` bypasses the reset synchronizer, and ``scan_en`` enables every
+clock gate.
+
+Clock gates are ASAP7 ICG cells behind ``wgacc_clock_gate``. They sit on the
+station data (the valid and reset fields stay ungated), the lane pipelines,
+the line buffer, the delta queue and the egress buffer.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Grid
+   * - partition
+     - M1 to M6
+     - M1/M2 rails, M5 and M6 straps, supply pins on M6. The M5 straps also
+       reach the M4 supply pins of the macros.
+   * - top
+     - M1 to M9
+     - M7 straps onto the partitions' M6 pins, outside the reserved bands.
+       M8 and M9 carry power only. The top's own cells get rails and M5/M6
+       straps as in a partition.
+
+The specification allows a static drop of 3% per rail, and the drops of the
+two levels add. We give 2% to the top (from the sources to the partition pins
+and to the top's cells) and 1% to the inside of a partition. The top's
+sources are M9 points on a 40 um grid, standing in for the core's bumps. For
+the analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
+``fakeram_256x128`` 3 mW, as the customer's requirements assume (*estimate*).
+
+Threshold voltages
+------------------
+
+LVT is used freely. SLVT is kept for paths that miss without it, such as the
+accumulation loop, and must stay at or below 35% of the cells at each level.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top's own
+     - Block
+   * - cells, planned
+     - about 24,000
+     - about 12,000
+     - about 108,000
+   * - cell area at 0.13 um2 a cell (*estimate*)
+     - 3,100 um2
+     - 1,600 um2
+     - 14,000 um2
+   * - macros
+     - 4 ``fakeregfile_128x64``
+     - 2 ``fakeram_256x128``
+     - 18
+   * - macro area (*estimate*)
+     - 1,124 um2
+     - 2,809 um2
+     - 7,303 um2
+   * - outline (*estimate*)
+     - 84 x 97 um
+     - 445 x 103 um
+     -
+   * - cells after first synthesis
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+``LANES`` in ``wgacc_pkg`` is 4. Only 3 or 4 fit this memory plan. Five lanes
+would need 320 activation bits per cycle from a store that gives 256, and
+three register files per bank, 26 macros instead of 18. If the first synthesis
+is far from 24,000 cells a partition at 4 lanes, the size estimate is
+corrected and the function stays as it is.
+
+Verification
+------------
+
+The block testbench checks every egress word against its own scoreboard and
+tests the partitions where they stand. Both latencies are measured by the
+latency bench (``tb/latency``) at every partition position, on RTL and on the
+netlists, by watching the bank macro pins, which the block testbench can't
+reach. The flat timing across both levels uses extracted parasitics of both.
