@@ -1,0 +1,43 @@
+// Core reset: synchronized release, stretched reset and bank-clear window
+module wgacc_reset_control (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic core_reset,
+  output logic core_busy
+);
+
+  localparam int STRETCH_CYCLES = 16;
+  localparam int CLEAR_CYCLES = 136;
+  localparam int COUNT_BITS = $clog2(STRETCH_CYCLES + CLEAR_CYCLES + 1);
+
+  logic                  reset_n_sync;
+  logic [COUNT_BITS-1:0] count;
+
+  wgacc_reset_sync u_reset_sync (
+    .clk        (clk),
+    .async_rst_n(rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (reset_n_sync)
+  );
+
+  // The counter runs from the synchronized release and stops once the bank clear is over.
+  always_ff @(posedge clk) begin
+    if (!reset_n_sync) begin
+      count <= '0;
+      core_reset <= 1'b1;
+      core_busy <= 1'b1;
+    end else begin
+      if (core_busy) begin
+        count <= count + 1'b1;
+      end
+      if (count == COUNT_BITS'(STRETCH_CYCLES - 1)) begin
+        core_reset <= 1'b0;
+      end
+      if (count == COUNT_BITS'(STRETCH_CYCLES + CLEAR_CYCLES - 1)) begin
+        core_busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule
