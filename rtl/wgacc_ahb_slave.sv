@@ -235,7 +235,7 @@ module wgacc_ahb_slave (
 
   // channel reload after a core reset
   // The reload state ignores hresetn, so a fabric reset during the reload cannot leave the
-  // core unconfigured. The load itself waits for hresetn and then sends the reset value.
+  // core unconfigured. The load waits for hresetn to end and then sends the reset value.
   assign reload_load = hresetn && !core_busy_sync && reload_pending && !reload_sent && !command_busy;
 
   always_ff @(posedge hclk) begin

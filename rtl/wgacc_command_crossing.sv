@@ -1,8 +1,8 @@
 // Command slot and its four-phase handshake to the core clock.
 // The hclk side holds the request and its operands until the core's acknowledge comes
-// back, and the slot is free again once the acknowledge has fallen. The core side sees
-// the operands as held data, qualified by the synchronized request. Neither side is
-// cleared by the fabric reset, only by the core reset and its hclk copy (cancel).
+// back, and the slot is free again once the acknowledge has fallen. The core side takes
+// the operands as held data under the synchronized request. Only the core reset and its
+// hclk copy (cancel) clear the handshake, never the fabric reset.
 module wgacc_command_crossing (
   // hclk side
   input  logic        hclk,

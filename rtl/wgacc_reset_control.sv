@@ -21,7 +21,7 @@ module wgacc_reset_control (
     .sync_rst_n (reset_n_sync)
   );
 
-  // The counter runs from the synchronized release and stops once the bank clear is over.
+  // stretch and bank-clear count
   always_ff @(posedge clk) begin
     if (!reset_n_sync) begin
       count <= '0;
