@@ -206,7 +206,7 @@ side and is taken by the core in the order written.
      - when no completed line waits for its write
      - Sets the load pointer and discards a partly filled line.
    * - ``START``
-     - when no tile is open and no ``DRAIN`` is flushing the ingress
+     - when no ``DRAIN`` is flushing the ingress
      - Opens a tile in the clear bank with the latched geometry. Refused,
        with ``STATUS.command_refused`` set, if a tile is open.
    * - ``DRAIN``
@@ -265,8 +265,10 @@ Where requests meet
      - Taken in the order written. A command written while the slot is full
        gets an ERROR response.
    * - ``CHANNELS`` write against wavelets in flight
-     - Wavelets classified after the command is taken use the new numbers.
-       The order against wavelets already in the ingress is free.
+     - Wavelets classified after the command is taken use the new numbers,
+       and egress words that reach the egress register after it carry the
+       new egress channel. The order against wavelets already in the
+       ingress and words already in the egress buffer is free.
 
 Registers
 ---------
@@ -390,6 +392,7 @@ Measured without contention, in ``clk`` cycles.
      - the write of its first update into the tile bank of the easternmost
        partition
      - 17
-   * - the read of a tile bank row
-     - that row's last word on the egress link (``egress_valid`` high)
+   * - the read of a tile bank row in a partition
+     - the last of that partition's words of the row on the egress link
+       (the cycle in which ``egress_valid`` rises with it)
      - 11
