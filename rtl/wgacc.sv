@@ -46,6 +46,11 @@ module wgacc
   // core reset
   logic                          core_reset;
   logic                          core_busy;
+  logic                          link_enable;
+  logic                          ingress_valid_enabled;
+  logic                          ingress_ready_internal;
+  logic                          egress_ready_enabled;
+  logic                          egress_valid_internal;
 
   // command slot
   logic                          command_valid;
@@ -145,8 +150,15 @@ module wgacc
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .core_reset(core_reset),
-    .core_busy (core_busy)
+    .core_busy (core_busy),
+    .link_enable(link_enable)
   );
+
+  // no transfer on either link while the core is in reset
+  assign ingress_valid_enabled = ingress_valid & link_enable;
+  assign ingress_ready = ingress_ready_internal & link_enable;
+  assign egress_ready_enabled = egress_ready & link_enable;
+  assign egress_valid = egress_valid_internal & link_enable;
 
   wgacc_control u_control (
     .hclk           (hclk),
@@ -218,8 +230,8 @@ module wgacc
     .core_reset        (core_reset),
     .ingress_data      (ingress_data),
     .ingress_tag       (ingress_tag),
-    .ingress_valid     (ingress_valid),
-    .ingress_ready     (ingress_ready),
+    .ingress_valid     (ingress_valid_enabled),
+    .ingress_ready     (ingress_ready_internal),
     .ingress_open      (ingress_open),
     .activation_channel(activation_channel),
     .delta_channel     (delta_channel),
@@ -505,8 +517,8 @@ module wgacc
     .egress_channel(egress_channel),
     .egress_data   (egress_data),
     .egress_tag    (egress_tag),
-    .egress_valid  (egress_valid),
-    .egress_ready  (egress_ready)
+    .egress_valid  (egress_valid_internal),
+    .egress_ready  (egress_ready_enabled)
   );
 
   // pipeline rules

@@ -4,7 +4,8 @@ module wgacc_reset_control (
   input  logic rst_n,
   input  logic test_mode,
   output logic core_reset,
-  output logic core_busy
+  output logic core_busy,
+  output logic link_enable
 );
 
   localparam int STRETCH_CYCLES = 16;
@@ -20,6 +21,10 @@ module wgacc_reset_control (
     .test_mode  (test_mode),
     .sync_rst_n (reset_n_sync)
   );
+
+  // The synchronizer output falls with rst_n, before any flop has seen the reset, so the
+  // links use it to refuse transfers from the first moment of a core reset.
+  assign link_enable = reset_n_sync;
 
   // stretch and bank-clear count
   always_ff @(posedge clk) begin
