@@ -1,0 +1,167 @@
+# Synthesis and layout of wgacc to detailed placement, partition first
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 8
+BUILD ?= build
+export TMPDIR ?= /tmp
+
+# kit
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+LEF_DIR := $(PLATFORM)/lef
+VTS ?= LVT RVT
+SS_LIBERTY := $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FF_LIBERTY := $(subst _SS_,_FF_,$(SS_LIBERTY))
+TT_LIBERTY := $(subst _SS_,_TT_,$(SS_LIBERTY))
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops enter only at the scan swap, and clock
+# gates only where the RTL instantiates them.
+DONT_USE := DFFHQx4_* DFFLQx4_* SDF* ICGx*DC_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# partition
+wgacc_part_TOP := wgacc_part
+wgacc_part_RTL ?= $(addprefix rtl/,wgacc_pkg.sv wgacc_part.sv wgacc_station.sv wgacc_bank_control.sv \
+  wgacc_lane.sv wgacc_bf16_multiply.sv wgacc_fp32_add.sv wgacc_drain_port.sv wgacc_clock_gate.sv wgacc_rf_128x64.sv)
+wgacc_part_MACROS := fakeregfile_128x64
+
+# top, with the partition as a black box until its abstract exists
+PART_VIEW := $(BUILD)/wgacc_part/abstract/wgacc_part
+wgacc_TOP := wgacc
+wgacc_MACROS := fakeram_256x128
+wgacc_BLACKBOXES := $(if $(wildcard $(PART_VIEW)_slow.lib),,wgacc_part)
+wgacc_RTL ?= $(filter-out $(wgacc_part_RTL),$(wildcard rtl/*.sv)) rtl/wgacc_pkg.sv rtl/wgacc_clock_gate.sv \
+  $(if $(wgacc_BLACKBOXES),rtl/wgacc_part.sv)
+wgacc_VIEWS := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW).lef)
+wgacc_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_slow.lib)
+
+LEVELS := wgacc_part wgacc
+
+.PHONY: all part top synth abstract ci-flow early check-floorplan equivalence clean-flow FORCE
+all: part
+
+part: $(BUILD)/wgacc_part/reports/timing.txt $(BUILD)/wgacc_part/placed.def
+
+# The top reads the partition's abstract, so it runs in a second call that sees the views.
+top: abstract
+	$(MAKE) $(BUILD)/wgacc/reports/timing.txt $(BUILD)/wgacc/placed.def
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+# A stamp holds the checksum of a step's inputs and settings and is rewritten only when that
+# changes, so steps rerun on a change of content and not on a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+define synthesis
+$(BUILD)/$(1)/stamps/synth: STAMP_SETTINGS = $(VTS) $(DONT_USE) $$($(1)_BLACKBOXES)
+$(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) \
+    $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib) $$($(1)_VIEW_LIBERTY) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	rm -rf $(BUILD)/$(1)/stages
+	TOP=$$($(1)_TOP) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LIBERTY="$(SS_LIBERTY)" \
+	MACRO_LIBERTY="$$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib) $$($(1)_VIEW_LIBERTY)" \
+	DONT_USE="$(DONT_USE)" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	SDC=constraints/$(1)_func.sdc SIGNOFF_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1
+	python3 scripts/count_cells.py $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/reports/synth_counts.txt
+	@test -f $(BUILD)/$(1)/reports/first_synth_counts.txt || \
+	  cp $(BUILD)/$(1)/reports/synth_counts.txt $(BUILD)/$(1)/reports/first_synth_counts.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# Environment of a layout stage: level, stage and its input.
+define stage_env
+LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) TOP=$($(1)_TOP) PLATFORM=$(PLATFORM) \
+TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" LIBERTY="$(SS_LIBERTY)" CORNER=slow \
+MACRO_LEF="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)" \
+MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_VIEW_LIBERTY)" \
+SDC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)"
+endef
+
+# A layout stage reads the database of the stage before and saves its own.
+define layout_stage
+$(BUILD)/$(1)/stamps/$(2): STAMP_SETTINGS = $(VTS) $(DONT_USE)
+$(BUILD)/$(1)/stamps/$(2): $(3) flow/$(2).tcl flow/common.tcl $$(wildcard flow/$(1)/*.tcl) \
+    constraints/$(1)_func.sdc $$($(1)_VIEWS) $$($(1)_VIEW_LIBERTY) FORCE
+	$$(stamp)
+
+$(or $(4),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/stamps/$(2) | $(3)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call stage_env,$(1),$(2),$(3)) $(PLACE_ROUTE_RUN) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1
+endef
+
+define layout_level
+$(call layout_stage,$(1),floorplan,$(BUILD)/$(1)/synth.v)
+$(call layout_stage,$(1),pdn,$(BUILD)/$(1)/floorplan.odb)
+$(call layout_stage,$(1),scan_swap,$(BUILD)/$(1)/pdn.odb)
+$(call layout_stage,$(1),global_place,$(BUILD)/$(1)/scan_swap.odb)
+$(call layout_stage,$(1),scan_stitch,$(BUILD)/$(1)/global_place.odb)
+$(call layout_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch.odb)
+$(call layout_stage,$(1),timing,$(BUILD)/$(1)/detail_place.odb,$(BUILD)/$(1)/reports/timing.txt)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/detail_place.odb
+	cp $(BUILD)/$(1)/detail_place.def $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
+
+# partition abstract: LEF, and a timing model of each corner in a session of its own
+$(eval $(call layout_stage,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb,$(PART_VIEW)_slow.lib))
+$(PART_VIEW)_fast.lib: $(PART_VIEW)_slow.lib
+	$(call stage_env,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb) LIBERTY="$(FF_LIBERTY)" CORNER=fast \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_fast.log 2>&1
+$(PART_VIEW)_typical.lib: $(PART_VIEW)_slow.lib
+	$(call stage_env,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb) LIBERTY="$(TT_LIBERTY)" CORNER=typical \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_typical.log 2>&1
+abstract: $(PART_VIEW)_fast.lib $(PART_VIEW)_typical.lib
+
+# floorplan and scan targets
+CHECK_LEF = $(CELL_LEF) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)
+check_floorplan = python3 scripts/check_floorplan.py --level $(1) --def $(2) --settings flow/$(1)/settings.tcl \
+  $(foreach lef,$(call CHECK_LEF,$(1)),--lef $(lef)) $(3)
+
+check-floorplan: $(BUILD)/wgacc_part/placed.def
+	$(call check_floorplan,wgacc_part,$<,--chains)
+	$(if $(wildcard $(BUILD)/wgacc/placed.def),$(call check_floorplan,wgacc,$(BUILD)/wgacc/placed.def,--chains))
+
+# CI: the partition from synthesis to global placement, held to the floorplan targets, then the
+# equivalence check of that netlist against the RTL
+ci-flow: $(BUILD)/wgacc_part/global_place.odb
+	$(call check_floorplan,wgacc_part,$(BUILD)/wgacc_part/global_place.def)
+	$(MAKE) equivalence NETLIST=$(BUILD)/wgacc_part/global_place.v
+
+NETLIST ?= $(BUILD)/wgacc_part/synth.v
+equivalence: $(NETLIST)
+	LIBERTY="$(SS_LIBERTY)" MACRO_LIBERTY="$(LIB_DIR)/fakeregfile_128x64.lib" TOP=wgacc_part \
+	RTL_FILES="$(wgacc_part_RTL)" STAGES=$(BUILD)/wgacc_part/stages THREADS=$(THREADS) \
+	  $(EQUIVALENCE_RUN) $(NETLIST) $(BUILD)/wgacc_part/equivalence > $(BUILD)/wgacc_part/logs/equivalence.log 2>&1
+	@tail -1 $(BUILD)/wgacc_part/logs/equivalence.log
+
+# sign-off's early checks: each level's placed DEF, or the synthesized top until it is placed
+early: $(BUILD)/wgacc_part/placed.def $(BUILD)/wgacc/synth.v
+	signoff run signoff/wgacc_part.toml --early $(BUILD)/wgacc_part/placed.def
+	signoff run signoff/wgacc.toml --early \
+	  $(if $(wildcard $(BUILD)/wgacc/placed.def),$(BUILD)/wgacc/placed.def,$(BUILD)/wgacc/synth.v)
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,0 +1,97 @@
+# Set-up shared by the layout stages
+
+set level $env(LEVEL)
+set stage $env(STAGE)
+set build $env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+
+source $flow_dir/$level/settings.tcl
+
+# Reads the libraries and the input of the stage: the netlist for the floorplan, else the
+# database that the stage before saved.
+proc load_design {} {
+  global env level
+  if {[file extension $env(INPUT)] eq ".v"} {
+    read_lef $env(TECH_LEF)
+    foreach lef [concat $env(CELL_LEF) $env(MACRO_LEF)] { read_lef $lef }
+  }
+  foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] { read_liberty $lib }
+  if {[file extension $env(INPUT)] eq ".v"} {
+    read_verilog $env(INPUT)
+    link_design $env(TOP)
+  } else {
+    read_db $env(INPUT)
+  }
+}
+
+# Reads the functional constraints and fails on any name that matches nothing.
+proc read_constraints {} {
+  global env
+  set sdc $env(SDC)
+  set ::clock_tree_built 0
+  set log [file join $::build logs $::stage.sdc.log]
+  tee -file $log [list read_sdc $sdc]
+  set text [read [set channel [open $log]]]
+  close $channel
+  set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
+  if {[llength $unmatched]} { error "$sdc matches nothing here:\n[join $unmatched \n]" }
+  source $env(PLATFORM)/setRC.tcl
+}
+
+proc save_stage {} {
+  global build stage
+  write_db $build/$stage.odb.tmp
+  write_def $build/$stage.def
+  write_verilog $build/$stage.v
+  file rename -force $build/$stage.odb.tmp $build/$stage.odb
+}
+
+proc block {} { ord::get_db_block }
+
+proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+
+proc dbu {microns} { expr {round($microns * [[block] getDbUnitsPerMicron])} }
+
+proc macro_instances {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Fails unless every macro is fixed inside the core, on the site grid, and clear of the others.
+proc check_macros {} {
+  set core [[block] getCoreArea]
+  set site [[lindex [[block] getRows] 0] getSite]
+  set step [$site getWidth]
+  set faults {}
+  set boxes {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $step} { lappend faults "$name is off the site grid" }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $faults]} { error "illegal macro placement:\n[join $faults \n]" }
+  puts "macros: [llength [macro_instances]] placed legally"
+}
+
+# Fails if check_setup found anything: unconstrained endpoints, unclocked registers, loops.
+proc check_clean_setup {report} {
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} { error "check_setup is not clean:\n[string range $text 0 2000]" }
+}

@@ -1,0 +1,17 @@
+# Design repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_design
+read_constraints
+set_dont_use $env(DONT_USE)
+
+estimate_parasitics -placement
+# scan_en is held by case analysis in this mode, so its net is only buffered when asked for.
+repair_design -case_ports
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $build/reports/detail_place_check.txt
+
+save_stage

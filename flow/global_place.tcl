@@ -1,0 +1,17 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_design
+read_constraints
+set_dont_use $env(DONT_USE)
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# no endpoint may be left without a constraint
+tee -file $build/reports/global_place_checks.txt {check_setup -verbose -unconstrained_endpoints}
+report_worst_slack -max
+report_tns
+check_clean_setup $build/reports/global_place_checks.txt
+
+save_stage

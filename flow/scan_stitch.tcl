@@ -1,0 +1,97 @@
+# Scan stitch by location, after global placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_design
+
+# Joins the elements of one chain, each a list {instance input_pin output_pin}, from the port
+# scan_in[chain] to the port scan_out[chain]. A scan_out port that a buffer drives keeps its buffer.
+proc stitch_chain {chain elements} {
+  set block [block]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  foreach element $elements {
+    lassign $element inst input output
+    set pin [$inst findITerm $input]
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $previous
+    set out [$inst findITerm $output]
+    set previous [$out getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+      $out connect $previous
+    }
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver ne "NULL" &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $previous
+  } else {
+    if {$net ne "NULL"} { $port disconnect }
+    $port connect $previous
+  }
+}
+
+# Flops of the level's own scan chains, each as {instance x y}.
+proc scan_flops {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend found [list $inst $x $y]
+    }
+  }
+  return $found
+}
+
+# Parts a list of {instance x y} into count bands by height, equal within one, each band
+# ordered west to east.
+proc bands {flops count} {
+  set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+  set total [llength $flops]
+  set result {}
+  set start 0
+  for {set band 0} {$band < $count} {incr band} {
+    set size [expr {$total / $count + ($band < $total % $count)}]
+    lappend result [lsort -integer -index 1 [lrange $flops $start [expr {$start + $size - 1}]]]
+    incr start $size
+  }
+  return $result
+}
+
+# A chain must not end on the first stage of a synchronizer: such a flop trades places with
+# the flop before it.
+proc guard_chain_end {flops} {
+  global sync_first_stages
+  set last [lindex $flops end 0]
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern [$last getName]] && [llength $flops] > 1} {
+      set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+      break
+    }
+  }
+  return $flops
+}
+
+source $flow_dir/$level/chains.tcl
+
+# drop ties and buffers left without loads
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master] && ![string match BUF* $master]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} { odb::dbInst_destroy $inst }
+}
+
+save_stage

@@ -1,0 +1,43 @@
+# wgacc scan chains. Chain i (0 to 7) runs through a band of the top's core flops, then through
+# chain i of each partition from west to east, and back along the corridor to scan_out[i].
+# Chain 8 holds the hclk flops.
+
+# Finds the clock port behind a flop, through buffers, inverters and clock gates.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set input [expr {[$cell findITerm CLK] ne "NULL" ? [$cell findITerm CLK] : [$cell findITerm A]}]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set core_flops {}
+set fabric_flops {}
+foreach flop [scan_flops] {
+  switch [clock_port [lindex $flop 0]] {
+    clk { lappend core_flops $flop }
+    hclk { lappend fabric_flops $flop }
+    default { error "no clock port found for [[lindex $flop 0] getName]" }
+  }
+}
+
+set chain 0
+foreach band [bands $core_flops $core_chains] {
+  set elements [lmap flop [guard_chain_end $band] { list [lindex $flop 0] SI QN }]
+  foreach name $partitions {
+    lappend elements [list [[block] findInst $name] "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  stitch_chain $chain $elements
+  puts "chain $chain: [llength $band] top flops and [llength $partitions] partition chains"
+  incr chain
+}
+
+set band [guard_chain_end [lindex [bands $fabric_flops 1] 0]]
+stitch_chain $chain [lmap flop $band { list [lindex $flop 0] SI QN }]
+puts "chain $chain: [llength $band] hclk flops"

@@ -1,0 +1,124 @@
+# wgacc floorplan: store macros and the top's logic at the west end, the four partitions in a
+# row east of it over a corridor along the south edge
+
+proc snap {value step {direction down}} {
+  set count [expr {double([dbu $value]) / [dbu $step]}]
+  set count [expr {$direction eq "up" ? ceil($count - 1e-9) : floor($count + 1e-9)}]
+  microns [expr {int($count) * [dbu $step]}]
+}
+
+set db [ord::get_db]
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
+}
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set partition [$db findMaster $partition_master]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set store [$db findMaster $store_master]
+set store_width [microns [$store getWidth]]
+set store_height [microns [$store getHeight]]
+
+# the top's own cells, flops counted as their scan twins
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  foreach {plain twin} $scan_flops {
+    if {[string match ${plain}_* $name]} { set master [$db findMaster [string map [list $plain $twin] $name]] }
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# The height is a partition over the corridor. The west end holds the two store macros, the
+# channel between them and a logic strip sized for the top's cells at the target utilization.
+set rows [expr {2 * int(ceil(($partition_height + $corridor + $macro_halo) / $row_height / 2))}]
+set core_height [expr {$rows * $row_height}]
+set logic_strip [expr {max($logic_strip_least, $cell_area / $utilization / $core_height)}]
+set west_end [expr {2 * $store_width + $store_channel + $logic_strip}]
+
+# Partition places in die coordinates, each channel at least its width. The grids keep the
+# partitions' pins on the top's tracks and their edges on the site grid.
+set partition_x {}
+set x [expr {$core_margin + $west_end + $partition_channel}]
+foreach name $partitions {
+  set x [snap $x $partition_x_grid up]
+  lappend partition_x $x
+  set x [expr {$x + $partition_width + $partition_channel}]
+}
+set span [expr {[lindex $partition_x end] + $partition_width - $core_margin}]
+set sites [expr {int(ceil(($span + $east_margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: own cells %.1f um2, west end %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $west_end $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $env(PLATFORM)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+set core_left $core_margin
+set core_bottom $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set track [microns [[[$db getTech] findLayer M4] getPitch]]
+
+# Store macros against the west edge at the north, both turned so that their pins face east.
+set store_y [snap [expr {$core_top - $store_height}] $track]
+set store_x [list $core_left [snap [expr {$core_left + $store_width + $store_channel}] $site_width up]]
+foreach inst [lsort [lmap inst [macro_instances] {
+    expr {[[$inst getMaster] getName] eq $store_master ? [$inst getName] : [continue]} }]] x $store_x {
+  place_macro -macro_name $inst -location [list $x $store_y] -orientation MY -exact
+  [[block] findInst $inst] setPlacementStatus FIRM
+}
+
+# partitions west to east over the corridor, all R0
+set partition_y [snap [expr {$core_bottom + $corridor}] $partition_y_grid up]
+foreach name $partitions x $partition_x {
+  place_macro -macro_name $name -location [list $x $partition_y] -orientation R0 -exact
+  [[block] findInst $name] setPlacementStatus FIRM
+}
+
+# M7 bands kept free for the core, over the whole block
+set m7 [[$db getTech] findLayer M7]
+for {set band $m7_band_start} {$band < $die_width} {set band [expr {$band + $m7_band_pitch}]} {
+  odb::dbObstruction_create [block] $m7 [dbu $band] 0 \
+    [dbu [expr {min($band + $m7_band_width, $die_width)}]] [dbu $die_height]
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Places ports one after another along an edge from a start, every second track.
+proc place_row {ports edge layer start} {
+  global db pin_tracks die_width die_height
+  set step [expr {$pin_tracks * [microns [[[$db getTech] findLayer $layer] getPitch]]}]
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      west { set location [list 0 $position] }
+      north { set location [list $position $die_height] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+}
+set ports [lsort -dictionary [lmap port [[block] getBTerms] { $port getName }]]
+proc matching {pattern} { lsearch -all -inline -regexp $::ports $pattern }
+
+# wavelet links, clk and rst_n on the west edge, below the store macros
+place_row [concat [matching {^ingress_}] [matching {^egress_}] clk rst_n] west $horizontal_pin_layer \
+  [expr {$core_bottom + $corridor + 2.0}]
+
+# AHB-Lite, hclk and hresetn on the north edge, over the logic strip
+place_row [concat [matching {^ahb_}] hclk hresetn] north $vertical_pin_layer \
+  [expr {[lindex $store_x 1] + $store_width + 2.0}]
+
+# test ports on the south edge, in the west quarter
+place_row [concat [matching {^scan_in}] [matching {^scan_out}] scan_en test_mode] south $vertical_pin_layer \
+  [expr {$core_left + 4.0}]

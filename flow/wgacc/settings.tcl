@@ -1,0 +1,54 @@
+# wgacc layout settings (um)
+
+# floorplan
+set site_name asap7sc7p5t
+set core_margin 1.08
+set utilization 0.45
+set partition_master wgacc_part
+set partitions {u_part0 u_part1 u_part2 u_part3}
+set partition_channel 8.0
+set partition_x_grid 1.728
+set partition_y_grid 0.192
+set corridor 6.0
+set east_margin 2.0
+set store_master fakeram_256x128
+set store_channel 5.0
+set logic_strip_least 20.0
+set macro_halo 1.0
+
+# one third of M7 stays free for the core's own wiring: 10 um bands every 30 um
+set m7_band_start 10.0
+set m7_band_width 10.0
+set m7_band_pitch 30.0
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set pin_tracks 2
+
+# grid and routing
+set signal_layers M2-M7
+set supply_pin_layer M9
+set m5_straps {0.12 0.072 5.4 0.3}
+set m6_straps {0.288 0.096 5.4 0.513}
+set m7_straps {0.544 0.544 10.0 3.0}
+set m8_straps {1.6 1.6 20.0 2.0}
+set m9_straps {1.6 1.6 40.0 4.0}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.55
+
+# scan
+set scan_chains 9
+set core_chains 8
+set scan_flops {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set sync_first_stages {*u_*sync*.stage1*}
