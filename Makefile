@@ -165,3 +165,8 @@ early: $(BUILD)/wgacc_part/placed.def $(BUILD)/wgacc/synth.v
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# checks of every landing (the README's test command)
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Checks of every landing, in the order of their cost
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# reference model and unit benches
+step model python3 -m model.selftest
+step partition-unit tests/part/run.sh
+step control-unit tests/control/run.sh
+step top-smoke tests/top_smoke/run.sh
+step latency tb/latency/run.sh
+
+# sign-off of the function on both levels
+step signoff-partition signoff run signoff/wgacc_part.toml --only lock,design,bench,mutants --out build/ci/signoff-wgacc_part
+step signoff-top signoff run signoff/wgacc.toml --only lock,design,bench,mutants --out build/ci/signoff-wgacc
+
+# partition flow to global placement with its equivalence check, then the early sign-off of both levels
+step flow make ci-flow
+step early make early
+step floorplan make check-floorplan
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
