@@ -8,4 +8,5 @@ EQUIVALENCE ?= eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTHESIZE) $(SYNTH_SCRIPT)
 PLACE_ROUTE_RUN = $(PLACE_ROUTE) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 EQUIVALENCE_RUN = tools/equivalence.sh
