@@ -1,4 +1,4 @@
-# Synthesis and layout of wgacc to detailed placement, partition first
+# Synthesis, layout and sign-off of wgacc, partition first
 
 include tools/tools.mk
 
@@ -26,6 +26,8 @@ FF_LIBERTY := $(subst _SS_,_FF_,$(SS_LIBERTY))
 TT_LIBERTY := $(subst _SS_,_TT_,$(SS_LIBERTY))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+PYTHON_EXE ?= python3
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # DFFHQx4 and DFFLQx4 have no scan twin. Scan flops enter only at the scan swap, and clock
@@ -47,10 +49,17 @@ wgacc_RTL ?= $(filter-out $(wgacc_part_RTL),$(wildcard rtl/*.sv)) rtl/wgacc_pkg.
   $(if $(wgacc_BLACKBOXES),rtl/wgacc_part.sv)
 wgacc_VIEWS := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW).lef)
 wgacc_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_slow.lib)
+wgacc_FAST_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_fast.lib)
+wgacc_GDS := $(BUILD)/wgacc_part/final.gds
+
+# Levels listed here take their final layout from the ECO stage.
+ECO_LEVELS ?=
+routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
 LEVELS := wgacc_part wgacc
 
-.PHONY: all part top synth abstract ci-flow early check-floorplan equivalence clean-flow FORCE
+.PHONY: all part top synth abstract views layout layout-part layout-top signoff pictures ci-flow early \
+  check-floorplan equivalence clean-flow FORCE
 all: part
 
 part: $(BUILD)/wgacc_part/reports/timing.txt $(BUILD)/wgacc_part/placed.def
@@ -96,14 +105,19 @@ LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) TOP=$($(1)_TOP) PLATFOR
 TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" LIBERTY="$(SS_LIBERTY)" CORNER=slow \
 MACRO_LEF="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)" \
 MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_VIEW_LIBERTY)" \
-SDC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)"
+SDC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)" HOOKS=$(LAYOUT_HOOKS) \
+$(if $(filter $(2),$(CORNER_STAGES)),FAST_LIBERTY="$(FF_LIBERTY)" \
+  FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)")
 endef
+
+# Stages from the clock tree on repair and report at the slow and the fast corner together.
+CORNER_STAGES := cts global_route detail_route eco
 
 # A layout stage reads the database of the stage before and saves its own.
 define layout_stage
 $(BUILD)/$(1)/stamps/$(2): STAMP_SETTINGS = $(VTS) $(DONT_USE)
-$(BUILD)/$(1)/stamps/$(2): $(3) flow/$(2).tcl flow/common.tcl $$(wildcard flow/$(1)/*.tcl) \
-    constraints/$(1)_func.sdc $$($(1)_VIEWS) $$($(1)_VIEW_LIBERTY) FORCE
+$(BUILD)/$(1)/stamps/$(2): $(3) flow/$(2).tcl flow/common.tcl $(LAYOUT_HOOKS) $$(wildcard flow/$(1)/*.tcl) \
+    constraints/$(1)_func.sdc $$($(1)_VIEWS) $$($(1)_VIEW_LIBERTY) $$($(1)_FAST_VIEW_LIBERTY) FORCE
 	$$(stamp)
 
 $(or $(4),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/stamps/$(2) | $(3)
@@ -120,20 +134,65 @@ $(call layout_stage,$(1),scan_stitch,$(BUILD)/$(1)/global_place.odb)
 $(call layout_stage,$(1),detail_place,$(BUILD)/$(1)/scan_stitch.odb)
 $(call layout_stage,$(1),timing,$(BUILD)/$(1)/detail_place.odb,$(BUILD)/$(1)/reports/timing.txt)
 
+$(call layout_stage,$(1),cts,$(BUILD)/$(1)/detail_place.odb)
+$(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb)
+$(call layout_stage,$(1),detail_route,$(BUILD)/$(1)/global_route.odb)
+$(call layout_stage,$(1),eco,$(BUILD)/$(1)/detail_route.odb)
+
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/detail_place.odb
 	cp $(BUILD)/$(1)/detail_place.def $$@
+
+$(BUILD)/$(1)/final.def: $(call routed,$(1)).odb
+	cp $(call routed,$(1)).v $(BUILD)/$(1)/final.v
+	cp $(call routed,$(1)).def $$@
+
+# GDS: the kit's cells and the partition's own GDS merged into the DEF by KLayout
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --tech-lef $(TECH_LEF) \
+	  $$(foreach lef,$(CELL_LEF) $$(foreach m,$$($(1)_MACROS),$(LEF_DIR)/$$(m).lef) $$($(1)_VIEWS),--lef $$(lef)) \
+	  $$(foreach gds,$(CELL_GDS) $$($(1)_GDS),--gds $$(gds)) --allow-empty 'fake.*' \
+	  --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
-# partition abstract: LEF, and a timing model of each corner in a session of its own
-$(eval $(call layout_stage,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb,$(PART_VIEW)_slow.lib))
+# Partition views from the routed layout: LEF, netlist, SPEF and a timing model of each corner,
+# every corner in a session of its own.
+PART_ROUTED := $(call routed,wgacc_part).odb
+$(eval $(call layout_stage,wgacc_part,abstract,$(PART_ROUTED),$(PART_VIEW)_slow.lib))
 $(PART_VIEW)_fast.lib: $(PART_VIEW)_slow.lib
-	$(call stage_env,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb) LIBERTY="$(FF_LIBERTY)" CORNER=fast \
+	$(call stage_env,wgacc_part,abstract,$(PART_ROUTED)) LIBERTY="$(FF_LIBERTY)" CORNER=fast \
 	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_fast.log 2>&1
 $(PART_VIEW)_typical.lib: $(PART_VIEW)_slow.lib
-	$(call stage_env,wgacc_part,abstract,$(BUILD)/wgacc_part/detail_place.odb) LIBERTY="$(TT_LIBERTY)" CORNER=typical \
+	$(call stage_env,wgacc_part,abstract,$(PART_ROUTED)) LIBERTY="$(TT_LIBERTY)" CORNER=typical \
 	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_typical.log 2>&1
 abstract: $(PART_VIEW)_fast.lib $(PART_VIEW)_typical.lib
+views: abstract
+
+layout-part: $(BUILD)/wgacc_part/final.gds views
+
+# The top reads the partition's views, so it runs in a second call that sees them.
+layout-top: layout-part
+	$(MAKE) $(BUILD)/wgacc/final.gds
+
+layout: layout-top
+
+# Every level from scratch to GDS, then sign-off of the partition and of the top, whole runs.
+signoff: layout
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/logs/signoff.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/$$level/logs/signoff.log; \
+	done; \
+	exit $$status
+
+# pictures of the final layouts
+picture = TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" \
+  MACRO_LEF="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)" DEF=$(BUILD)/$(1)/final.def \
+  IMAGE=$(BUILD)/$(1)/$(1).png RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+  scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+pictures:
+	$(call picture,wgacc_part,0.1)
+	$(call picture,wgacc,0.4)
 
 # floorplan and scan targets
 CHECK_LEF = $(CELL_LEF) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)

@@ -38,6 +38,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
+# core reset
+# rst_n stays asynchronous to the reset synchronizer while the chains shift, whose flops are
+# off the chains and bypassed by test_mode, so its release there has no removal requirement.
+# Elsewhere rst_n is timed as an input of clk.
+set_false_path -hold -from [get_ports rst_n] \
+  -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN}]
+
 # every port at 30% of the shift period, on the clock of its side
 set budget [expr {0.30 * $period}]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hready ahb_hwdata* hresetn scan_in[8]}]

@@ -776,15 +776,31 @@ Size
      - 445 x 103 um
      -
    * - cells after first synthesis
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7,991
+     - 6,100
+     - 38,064
+   * - of which flip-flops
+     - 1,569
+     - 2,429
+     - 8,705
 
-``LANES`` in ``wgacc_pkg`` is 4. Only 3 or 4 fit this memory plan. Five lanes
-would need 320 activation bits per cycle from a store that gives 256, and
-three register files per bank, 26 macros instead of 18. If the first synthesis
-is far from 24,000 cells a partition at 4 lanes, the size estimate is
-corrected and the function stays as it is.
+The first synthesis (the flow's ``synth`` stage of both levels, slow corner,
+LVT and RVT) counted 7,991 cells in the partition, of which 28 are clock
+gates, and 6,100 in the top's own logic, of which 48 are clock gates. The
+partition is a third of the planned 24,000 cells. Its flops are the station
+(295 bits), six pipeline stages in each of the four lanes and the drain port,
+and its logic is mostly the four FP32 adders and BF16 multipliers. The plan's
+estimate assumed far more logic for the same function, so the size is
+corrected to the measured one, and the function stays as it is.
+
+``LANES`` in ``wgacc_pkg`` stays 4. Only 3 or 4 fit this memory plan, and 4
+comes nearest the planned size. Five lanes would need 320 activation bits per
+cycle from a store that gives 256, and three register files per bank, 26
+macros instead of 18.
+
+With a third of the cells, the partition's outline at 53% utilization is about
+half the first estimate, so the outline figures above are replaced by those
+of the floorplan (see Floorplan).
 
 Verification
 ------------

@@ -6,16 +6,24 @@ set build $env(BUILD_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 
 source $flow_dir/$level/settings.tcl
+source $env(HOOKS)
 
 # Reads the libraries and the input of the stage: the netlist for the floorplan, else the
-# database that the stage before saved.
+# database that the stage before saved. With FAST_LIBERTY set, the slow and the fast corner are
+# loaded side by side.
 proc load_design {} {
   global env level
   if {[file extension $env(INPUT)] eq ".v"} {
     read_lef $env(TECH_LEF)
     foreach lef [concat $env(CELL_LEF) $env(MACRO_LEF)] { read_lef $lef }
   }
-  foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] { read_liberty $lib }
+  if {[info exists env(FAST_LIBERTY)] && $env(FAST_LIBERTY) ne ""} {
+    define_corners slow fast
+    foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] { read_liberty -corner slow $lib }
+    foreach lib [concat $env(FAST_LIBERTY) $env(FAST_MACRO_LIBERTY)] { read_liberty -corner fast $lib }
+  } else {
+    foreach lib [concat $env(LIBERTY) $env(MACRO_LIBERTY)] { read_liberty $lib }
+  }
   if {[file extension $env(INPUT)] eq ".v"} {
     read_verilog $env(INPUT)
     link_design $env(TOP)
@@ -24,11 +32,12 @@ proc load_design {} {
   }
 }
 
-# Reads the functional constraints and fails on any name that matches nothing.
-proc read_constraints {} {
+# Reads the functional constraints and fails on any name that matches nothing. Once the tree
+# is built, the port budgets count from the mean arrival at the registers.
+proc read_constraints {{tree_built 0}} {
   global env
   set sdc $env(SDC)
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   set log [file join $::build logs $::stage.sdc.log]
   tee -file $log [list read_sdc $sdc]
   set text [read [set channel [open $log]]]
@@ -94,4 +103,33 @@ proc check_clean_setup {report} {
   set text [string trim [read $channel]]
   close $channel
   if {$text ne ""} { error "check_setup is not clean:\n[string range $text 0 2000]" }
+}
+
+# Worst setup and hold slack of each corner with its worst endpoints, the total negative slack
+# over both corners and the cell area
+proc report_stage {} {
+  set report $::build/reports/$::stage.txt
+  set channel [open $report w]
+  puts $channel "$::level, stage $::stage, mode func"
+  close $channel
+  foreach scene [sta::scenes] {
+    foreach delay {max min} {
+      set channel [open $report a]
+      puts $channel "\n[$scene name] corner, [dict get {max setup min hold} $delay]"
+      close $channel
+      tee -file $report -append [list report_checks -path_delay $delay -scenes [$scene name] -format slack_only \
+        -digits 1]
+      tee -file $report -append [list report_checks -path_delay $delay -scenes [$scene name] -format end \
+        -group_path_count 3 -digits 1]
+    }
+  }
+  foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_design_area}
+  } {
+    tee -file $report -append $command
+  }
 }

@@ -6,6 +6,7 @@ read_constraints
 set_dont_use $env(DONT_USE)
 
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 # scan_en is held by case analysis in this mode, so its net is only buffered when asked for.
 repair_design -case_ports
 repair_timing -setup

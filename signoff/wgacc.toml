@@ -62,3 +62,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+
+# The core's bumps, on the M9 straps of the grid (VDD at 8.28 um and VSS at 5.08 um from the
+# west edge, every 40 um) and every 40 um along them
+[power]
+sources.VDD = [
+  ["M9", 8.28, 8.0], ["M9", 8.28, 48.0], ["M9", 8.28, 88.0],
+  ["M9", 48.28, 8.0], ["M9", 48.28, 48.0], ["M9", 48.28, 88.0],
+  ["M9", 88.28, 8.0], ["M9", 88.28, 48.0], ["M9", 88.28, 88.0],
+  ["M9", 128.28, 8.0], ["M9", 128.28, 48.0], ["M9", 128.28, 88.0],
+  ["M9", 168.28, 8.0], ["M9", 168.28, 48.0], ["M9", 168.28, 88.0],
+  ["M9", 208.28, 8.0], ["M9", 208.28, 48.0], ["M9", 208.28, 88.0],
+  ["M9", 248.28, 8.0], ["M9", 248.28, 48.0], ["M9", 248.28, 88.0],
+  ["M9", 288.28, 8.0], ["M9", 288.28, 48.0], ["M9", 288.28, 88.0],
+  ["M9", 328.28, 8.0], ["M9", 328.28, 48.0], ["M9", 328.28, 88.0],
+  ["M9", 368.28, 8.0], ["M9", 368.28, 48.0], ["M9", 368.28, 88.0],
+]
+sources.VSS = [
+  ["M9", 5.08, 8.0], ["M9", 5.08, 48.0], ["M9", 5.08, 88.0],
+  ["M9", 45.08, 8.0], ["M9", 45.08, 48.0], ["M9", 45.08, 88.0],
+  ["M9", 85.08, 8.0], ["M9", 85.08, 48.0], ["M9", 85.08, 88.0],
+  ["M9", 125.08, 8.0], ["M9", 125.08, 48.0], ["M9", 125.08, 88.0],
+  ["M9", 165.08, 8.0], ["M9", 165.08, 48.0], ["M9", 165.08, 88.0],
+  ["M9", 205.08, 8.0], ["M9", 205.08, 48.0], ["M9", 205.08, 88.0],
+  ["M9", 245.08, 8.0], ["M9", 245.08, 48.0], ["M9", 245.08, 88.0],
+  ["M9", 285.08, 8.0], ["M9", 285.08, 48.0], ["M9", 285.08, 88.0],
+  ["M9", 325.08, 8.0], ["M9", 325.08, 48.0], ["M9", 325.08, 88.0],
+  ["M9", 365.08, 8.0], ["M9", 365.08, 48.0], ["M9", 365.08, 88.0],
+]

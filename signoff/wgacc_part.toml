@@ -19,6 +19,11 @@ sdc = ["constraints/wgacc_part_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# The bench tests the partition where it stands, so the top's store macro needs its model too.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
 # Port budgets, one set for all four positions: an output is valid at the pin by 40% of the
 # period and an input is captured within 45%, each less the setup uncertainty.
 [[timing.port]]

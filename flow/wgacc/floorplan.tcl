@@ -32,9 +32,19 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# The height is a partition over the corridor. The west end holds the two store macros, the
-# channel between them and a logic strip sized for the top's cells at the target utilization.
-set rows [expr {2 * int(ceil(($partition_height + $corridor + $macro_halo) / $row_height / 2))}]
+# west pins: wavelet links, clk and rst_n, bottom to top
+set ports [lsort -dictionary [lmap port [[block] getBTerms] { $port getName }]]
+proc matching {pattern} { lsearch -all -inline -regexp $::ports $pattern }
+set west_ports [concat [matching {^ingress_}] [matching {^egress_}] clk rst_n]
+set west_pin_step [expr {$pin_tracks * [microns [[[$db getTech] findLayer $horizontal_pin_layer] getPitch]]}]
+
+# The height is the larger of a partition over the corridor and the store macros over the west
+# pins. The west end holds the two store macros, the channel between them and a logic strip
+# sized for the top's cells at the target utilization.
+set partition_rows [expr {($partition_height + $corridor + $macro_halo) / $row_height}]
+set store_rows [expr {($west_pin_start + [llength $west_ports] * $west_pin_step + $store_clearance + $store_height) \
+  / $row_height}]
+set rows [expr {2 * int(ceil(max($partition_rows, $store_rows) / 2))}]
 set core_height [expr {$rows * $row_height}]
 set logic_strip [expr {max($logic_strip_least, $cell_area / $utilization / $core_height)}]
 set west_end [expr {2 * $store_width + $store_channel + $logic_strip}]
@@ -108,12 +118,9 @@ proc place_row {ports edge layer start} {
     set position [expr {$position + $step}]
   }
 }
-set ports [lsort -dictionary [lmap port [[block] getBTerms] { $port getName }]]
-proc matching {pattern} { lsearch -all -inline -regexp $::ports $pattern }
 
-# wavelet links, clk and rst_n on the west edge, below the store macros
-place_row [concat [matching {^ingress_}] [matching {^egress_}] clk rst_n] west $horizontal_pin_layer \
-  [expr {$core_bottom + $corridor + 2.0}]
+# west edge, below the store macros
+place_row $west_ports west $horizontal_pin_layer [expr {$core_bottom + $west_pin_start}]
 
 # AHB-Lite, hclk and hresetn on the north edge, over the logic strip
 place_row [concat [matching {^ahb_}] hclk hresetn] north $vertical_pin_layer \

@@ -16,6 +16,12 @@ set store_channel 5.0
 set logic_strip_least 20.0
 set macro_halo 1.0
 
+# The 84 um store macros stand over the 80 west pins (7.7 um at 0.096 um), 1 um above the core's
+# edge and with 1 um to spare, so the core is 93.96 um high. With a west end of about 65 um, four
+# partitions of 69.8 um and channels of 8 to 9.7 um the die comes to about 385 x 96 um, 4:1.
+set west_pin_start 1.0
+set store_clearance 1.0
+
 # one third of M7 stays free for the core's own wiring: 10 um bands every 30 um
 set m7_band_start 10.0
 set m7_band_width 10.0
@@ -39,6 +45,28 @@ set tap_distance 25
 
 # placement
 set place_density 0.55
+
+# clock trees and repair (ps)
+set sram_masters fakeram_256x128
+set sram_clock_pin_names {clk}
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_leaf_buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 15
+set eco_hold_margin 10
+# A partition's registers see the clock about 155 ps after its pin at the slow corner (its
+# timing view), and the top's own tree is about 190 ps deep. The top's tree therefore starts
+# after the trunk's head buffer, which puts its registers within 15 ps of the stations of
+# u_part0 and about 30 ps per partition ahead of those further east.
+set core_tree_tap 0
+
+# routing
+set clock_layers M4-M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 9

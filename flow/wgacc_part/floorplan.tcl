@@ -1,5 +1,5 @@
-# wgacc_part floorplan: station by the west edge, lanes in the middle, bank macros in two
-# columns at the east side under the band that the bus crosses
+# wgacc_part floorplan: station by the west edge, lanes in the middle, bank macros in one row
+# at the south-east under the band that the bus crosses
 
 proc snap {value step {direction down}} {
   set count [expr {double([dbu $value]) / [dbu $step]}]
@@ -28,7 +28,7 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# The height holds two macros and the band above them; the width follows from the area.
+# The height holds one row of macros and the band above it; the width follows from the area.
 set macro [$db findMaster $macro_master]
 set macro_width [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]
@@ -37,7 +37,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set rows [expr {2 * int(ceil((2 * $macro_height + $macro_halo + $bus_band) / $row_height / 2))}]
+set rows [expr {2 * int(ceil(($macro_height + $macro_halo + $bus_band) / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
@@ -52,28 +52,29 @@ initialize_floorplan -site $site_name \
 source $env(PLATFORM)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# Bank macros, all with the pin edge west. The west column faces the lanes and the east column
-# faces the channel between the columns, so no pin edge looks at a macro body.
+# Bank macros in a row, all with the pin edge west. Each pin edge faces a channel of its own,
+# the westmost one the lanes, so no pin edge looks at a macro body.
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set track [microns [[[$db getTech] findLayer M4] getPitch]]
-set column_x [list \
-  [snap [expr {$core_right - 2 * $macro_width - $column_channel}] $site_width] \
-  [snap [expr {$core_right - $macro_width}] $site_width]]
-set row_y [list \
-  [snap $core_bottom $track up] \
-  [snap [expr {$core_bottom + $macro_height + $macro_halo}] $track up]]
+set columns [expr {[llength $macro_slots] / 2}]
+set column_x {}
+for {set column 0} {$column < $columns} {incr column} {
+  set from_east [expr {$columns - $column}]
+  set x [expr {$core_right - $from_east * $macro_width - ($from_east - 1) * $column_channel - $macro_x_offset}]
+  lappend column_x [expr {[snap $x $macro_x_grid] + $macro_x_offset}]
+}
+set row_y [snap $core_bottom $track up]
 foreach inst [macro_instances] {
-  foreach {pattern column row} $macro_slots {
+  foreach {pattern column} $macro_slots {
     if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
-    place_macro -macro_name [$inst getName] -orientation R0 -exact \
-      -location [list [lindex $column_x $column] [lindex $row_y $row]]
+    place_macro -macro_name [$inst getName] -orientation R0 -exact -location [list [lindex $column_x $column] $row_y]
     $inst setPlacementStatus FIRM
   }
 }
-set band_bottom [expr {[lindex $row_y 1] + $macro_height + $macro_halo}]
+set band_bottom [expr {$row_y + $macro_height + $macro_halo}]
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -83,10 +84,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # short of the end caps beside the macros, which the placer would else count as faults.
 set cap [expr {$macro_halo + 4 * [microns [[$db findMaster $tap_master] getWidth]]}]
 set channel_top [expr {$band_bottom - $macro_halo}]
-create_blockage -region [list [expr {[lindex $column_x 0] - $lane_channel}] $core_bottom \
-  [expr {[lindex $column_x 0] - $cap}] $channel_top] -max_density $channel_max_density
-create_blockage -region [list [expr {[lindex $column_x 0] + $macro_width + $cap}] $core_bottom \
-  [expr {[lindex $column_x 1] - $cap}] $channel_top] -max_density $channel_max_density
+set channel_west [expr {[lindex $column_x 0] - $lane_channel}]
+foreach x $column_x {
+  create_blockage -region [list $channel_west $core_bottom [expr {$x - $cap}] $channel_top] \
+    -max_density $channel_max_density
+  set channel_west [expr {$x + $macro_width + $cap}]
+}
 
 # Pin slots in the band: every second track of M4 and of M6, the M6 ones clear of the straps.
 set slots {}

@@ -1,6 +1,9 @@
 # wgacc_part layout settings (um)
 
 # floorplan
+# One row of bank macros under the band: 33.6 + 1 + 30 = 64.6 um, so 240 rows or 64.8 um. The
+# cells (1,197 um2 as scan flops) and the macros (1,124 um2) at 53% need 4,380 um2, so the core
+# is 67.6 um wide and the die 69.8 x 67.0 um.
 set utilization 0.53
 set site_name asap7sc7p5t
 set core_margin 1.08
@@ -10,13 +13,17 @@ set column_channel 6.0
 set lane_channel 6.0
 set macro_halo 1.0
 set channel_max_density 50
+# Macro edges stand on a 0.432 um grid (sites and M5 tracks) at 0.27, so that the pin edge lies
+# 0.03 um east of an M5 track. With 0.006 the router left spacing faults along the pins.
+set macro_x_grid 0.432
+set macro_x_offset 0.270
 
-# bank macros by instance: column and row, counted from the west and the south
+# bank macros by instance and column, west to east, lanes 0 and 1 on the west pair
 set macro_slots {
-  {g_bank\[0\]*} 0 0
-  {g_bank\[1\]*} 1 0
-  {g_bank\[2\]*} 0 1
-  {g_bank\[3\]*} 1 1
+  {g_bank\[0\]*} 0
+  {g_bank\[2\]*} 1
+  {g_bank\[1\]*} 2
+  {g_bank\[3\]*} 3
 }
 
 # pins in the band, on every second track of each layer
@@ -35,6 +42,24 @@ set tap_distance 25
 
 # placement
 set place_density 0.62
+
+# clock tree and repair (ps)
+# Sign-off holds the port registers within 30 ps of the mean arrival and the clock pins to 60 ps
+# of slew at the typical corner, so the skew bound leaves the router a share of it.
+set sram_masters fakeregfile_128x64
+set sram_clock_pin_names {rclk wclk}
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 15
+set eco_hold_margin 10
+
+# routing
+set clock_layers M4-M6
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 8
