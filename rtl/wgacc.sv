@@ -47,9 +47,7 @@ module wgacc
   logic                          core_reset;
   logic                          core_busy;
   logic                          link_enable;
-  logic                          ingress_valid_enabled;
   logic                          ingress_ready_internal;
-  logic                          egress_ready_enabled;
   logic                          egress_valid_internal;
 
   // command slot
@@ -154,10 +152,10 @@ module wgacc
     .link_enable(link_enable)
   );
 
-  // no transfer on either link while the core is in reset
-  assign ingress_valid_enabled = ingress_valid & link_enable;
+  // No transfer on either link while the core is in reset. Only the port signals are gated: the
+  // asynchronous fall of link_enable must reach no flop, and whatever the units take in the
+  // cycles before core_reset rises is cleared by it.
   assign ingress_ready = ingress_ready_internal & link_enable;
-  assign egress_ready_enabled = egress_ready & link_enable;
   assign egress_valid = egress_valid_internal & link_enable;
 
   wgacc_control u_control (
@@ -230,7 +228,7 @@ module wgacc
     .core_reset        (core_reset),
     .ingress_data      (ingress_data),
     .ingress_tag       (ingress_tag),
-    .ingress_valid     (ingress_valid_enabled),
+    .ingress_valid     (ingress_valid),
     .ingress_ready     (ingress_ready_internal),
     .ingress_open      (ingress_open),
     .activation_channel(activation_channel),
@@ -518,23 +516,32 @@ module wgacc
     .egress_data   (egress_data),
     .egress_tag    (egress_tag),
     .egress_valid  (egress_valid_internal),
-    .egress_ready  (egress_ready_enabled)
+    .egress_ready  (egress_ready)
   );
+
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // pipeline rules
   // The store is written only while no delta ahead of the line is queued or walking.
   always_ff @(posedge clk) begin
-    if (!core_reset && line_write) begin
+    if (checks_armed && !core_reset && line_write) begin
       assert (queue_empty && !issue_valid);
     end
   end
 
   // A bank row is updated at most once in any three cycles.
   always_ff @(posedge clk) begin
-    if (!core_reset && issue_valid && read_valid && issue_bank == read_bank) begin
+    if (checks_armed && !core_reset && issue_valid && read_valid && issue_bank == read_bank) begin
       assert (issue_row != read_row);
     end
-    if (!core_reset && issue_valid && bus_acc_valid[0] && issue_bank == bus_acc_bank[0]) begin
+    if (checks_armed && !core_reset && issue_valid && bus_acc_valid[0] && issue_bank == bus_acc_bank[0]) begin
       assert (issue_row != bus_acc_row[0]);
     end
   end

@@ -80,9 +80,18 @@ module wgacc_activation_loader
     end
   end
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // LOAD_POINTER never meets a completed line
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(pointer_set && (line_write || (take && last_slot))));
     end
   end

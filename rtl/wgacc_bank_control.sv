@@ -141,8 +141,17 @@ module wgacc_bank_control
   assign near_update[1] = acc_valid && stage_valid[1] && acc_address == stage_address[1];
   assign near_update[2] = acc_valid && stage_valid[2] && acc_address == stage_address[2];
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (near_update == 2'b00)
         else $error("updates to one bank row less than three cycles apart");
       assert (!(acc_valid && drain_valid && acc_bank == drain_bank))

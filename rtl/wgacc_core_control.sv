@@ -286,9 +286,18 @@ module wgacc_core_control
     end
   end
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // bank rules
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(start_taken && !bank_clear[start_bank]));
       assert (!(bank_is_open[0] && bank_is_open[1]));
       assert (!(bank_ready_to_drain[0] && bank_ready_to_drain[1]));

@@ -102,9 +102,18 @@ module wgacc_delta_queue
   assign bank_queued[0] = bank_count[0] != '0;
   assign bank_queued[1] = bank_count[1] != '0;
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // overflow and underflow
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(push && full));
       assert (!(pop && empty));
     end

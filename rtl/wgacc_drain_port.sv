@@ -81,9 +81,18 @@ module wgacc_drain_port (
     end
   end
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // assumptions of the schedule
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(drain_in_valid && own_valid))
         else $error("drain chain word from the east meets an own word");
       assert (!(word_valid && pending != 3'd0))

@@ -140,9 +140,18 @@ module wgacc_drain_scheduler
     drain_row <= row;
   end
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // credits never exceed the buffer
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (credits <= CREDIT_BITS'(BUFFER_WORDS));
       assert (!(start && active));
     end

@@ -98,9 +98,18 @@ module wgacc_egress_buffer
     end
   end
 
+  // Checks start after the first reset, because a simulation may start in any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // no egress overflow
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(arrival_valid && count == (POINTER_BITS + 1)'(DEPTH)));
     end
   end
