@@ -57,11 +57,43 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset into the reset synchronizer"
 
+# test_mode bypasses the reset synchronizer, so in shift rst_n is a static test input.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode selects rst_n around the reset synchronizer; it is held during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_command_crossing.acknowledge", "u_control.u_command_crossing.request", "u_control.u_status_crossing.acknowledge", "u_control.u_status_crossing.request", "u_reset_control.core_busy"]
+reason = "four-phase request and acknowledge levels of the command and status handshakes, and the core's busy flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_command_crossing.held_op", "u_control.u_command_crossing.held_payload"]
+reason = "command operands held from the request until the acknowledge; the core samples them while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_command_crossing.refused"]
+reason = "held with the acknowledge; hclk records it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_status_crossing.snapshot"]
+reason = "snapshot held from its capture until the request falls; hclk takes it when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word registers of at most 24 bits: byte lanes, SEQ against NONSEQ, bursts and protection do not change a transfer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*", "u_part*/scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, through the partitions' scan pins"
 
 
 # The core's bumps, on the M9 straps of the grid (VDD at 8.28 um and VSS at 5.08 um from the
