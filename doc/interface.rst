@@ -363,9 +363,12 @@ filled line and the egress buffer, drops every tile and tile word, sets the
 load pointer and the drop counts to 0, and clears both banks. Activations in
 the store are kept but are not defined after a power-up.
 
-On the ``hclk`` side, ``STATUS.core_in_reset`` rises within three ``hclk``
-cycles after the core reset begins and falls after the bank clear and the
-channel reload. While it is high, command writes and ``CORE_STATUS`` reads get
+The internal core reset begins at the third ``clk`` edge after ``rst_n``
+falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.
+On the ``hclk`` side, ``STATUS.core_in_reset`` is 1 from three ``hclk``
+cycles after ``rst_n`` falls (after a pulse shorter than one ``hclk`` cycle,
+from three ``hclk`` cycles after the internal core reset begins) until the
+bank clear and the channel reload have ended. While it is high, command writes and ``CORE_STATUS`` reads get
 an ERROR response, and a command in the slot is cancelled and has no effect.
 The other registers stay readable and writable. When it falls, the slot is
 empty and the core is ready.

@@ -174,6 +174,7 @@ module wgacc
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .clk            (clk),
+    .rst_n          (rst_n),
     .core_reset     (core_reset),
     .core_busy      (core_busy),
     .command_valid  (command_valid),

@@ -22,6 +22,7 @@ module wgacc_control (
 
   // core clock domain
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        core_reset,
   input  logic        core_busy,
   output logic        command_valid,
@@ -32,6 +33,9 @@ module wgacc_control (
   input  logic [31:0] core_status
 );
 
+  logic        core_busy_flag_sync;
+  logic        reset_pin_sync;
+  logic [1:0]  reset_pin_history;
   logic        core_busy_sync;
   logic        command_load;
   logic [1:0]  command_load_op;
@@ -47,8 +51,22 @@ module wgacc_control (
   wgacc_sync u_core_busy_sync (
     .clk     (hclk),
     .async_in(core_busy),
-    .sync_out(core_busy_sync)
+    .sync_out(core_busy_flag_sync)
   );
+
+  // The core's own reset starts three clk edges after rst_n falls, so the pin is also taken
+  // straight to hclk. Two more flops hold it for the time the core's busy flag needs to follow.
+  wgacc_sync u_reset_pin_sync (
+    .clk     (hclk),
+    .async_in(rst_n),
+    .sync_out(reset_pin_sync)
+  );
+
+  always_ff @(posedge hclk) begin
+    reset_pin_history <= {reset_pin_history[0], reset_pin_sync};
+  end
+
+  assign core_busy_sync = core_busy_flag_sync || !reset_pin_sync || reset_pin_history != 2'b11;
 
   wgacc_ahb_slave u_ahb_slave (
     .hclk                (hclk),

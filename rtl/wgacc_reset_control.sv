@@ -12,6 +12,7 @@ module wgacc_reset_control (
   localparam int CLEAR_CYCLES = 136;
   localparam int COUNT_BITS = $clog2(STRETCH_CYCLES + CLEAR_CYCLES + 1);
 
+  logic                  reset_n_async;
   logic                  reset_n_sync;
   logic [COUNT_BITS-1:0] count;
 
@@ -19,12 +20,22 @@ module wgacc_reset_control (
     .clk        (clk),
     .async_rst_n(rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (reset_n_sync)
+    .sync_rst_n (reset_n_async)
   );
 
   // The synchronizer output falls with rst_n, before any flop has seen the reset, so the
-  // links use it to refuse transfers from the first moment of a core reset.
-  assign link_enable = reset_n_sync;
+  // links use it to refuse transfers from the first moment of a core reset. They open again
+  // only once the released reset has reached the counter, whose core_reset then holds the
+  // units' own ready and valid low.
+  assign link_enable = reset_n_async && reset_n_sync;
+
+  // The counter's flops have synchronous resets, so the asynchronous fall of the reset is
+  // taken through two more flops before it reaches their data inputs.
+  wgacc_sync u_release_sync (
+    .clk     (clk),
+    .async_in(reset_n_async),
+    .sync_out(reset_n_sync)
+  );
 
   // stretch and bank-clear count
   always_ff @(posedge clk) begin

@@ -406,6 +406,9 @@ module wgacc_top_smoke_tb;
     rst_n = 1'b1;
     do begin
       ahb_read(ADDR_STATUS, status);
+    end while (!status[1]);
+    do begin
+      ahb_read(ADDR_STATUS, status);
     end while (status[1]);
     stall_egress = 1'b0;
     repeat (100) @(negedge clk);
