@@ -167,10 +167,35 @@ rows from the second, and P rows were found while the plan was written.
      - medium
      - The floorplan gives every short row a tap of its own.
      - tap rule of the early sign-off run at both levels
+   * - P-4
+     - ``rst_n`` falls during traffic. The reset synchronizer's output falls
+       at once through its asynchronous clear and reaches the data inputs of
+       the reset counter and, through the gated link handshakes, the drain
+       credits, all flops with synchronous resets. They can go metastable at
+       the moment the reset begins (found by the crossing check of the first
+       full sign-off run).
+     - medium
+     - The synchronizer's output passes two more flops before any logic, so
+       the internal reset begins at the third ``clk`` edge. Only the link
+       ports are gated at once, and no flop sees the gating.
+     - crossings check of the sign-off, ``test=reset_drain``
+   * - P-5
+     - A one-cycle ``rst_n`` pulse with the slower reset above. The link
+       ports open two edges after ``rst_n`` rises, one cycle before the
+       units' own ready and valid have seen the internal reset, so a wavelet
+       can be taken and lost. On the fabric side a host polling right after
+       the pulse sees ``core_in_reset`` at 0 before the core's busy flag has
+       crossed (both found by the bench's short-pulse runs).
+     - medium
+     - The link ports open only when the released reset has reached the
+       counter. ``rst_n`` is also synchronized to ``hclk`` and held two more
+       cycles, so ``core_in_reset`` is 1 from three ``hclk`` cycles after
+       ``rst_n`` falls until the reload has ended.
+     - ``test=reset_drain``, ``test=crossing``
 
 The second review's cases were found by reading the plan, with no run. The
-first review also worked its cases by reading and arithmetic, and so were the
-P rows found. The first review recomputed both latencies (15 of 17 cycles,
+first review also worked its cases by reading and arithmetic, and so were
+P-1 to P-3. P-4 and P-5 were found by runs, as their rows say. The first review recomputed both latencies (15 of 17 cycles,
 9 of 11), the drain offsets and chain slots, the egress credits, the bus width
 and rotation, the macro areas, the partition outline at 53%, the port budget
 split and the IR split, and found them sound.
