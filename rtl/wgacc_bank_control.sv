@@ -141,11 +141,18 @@ module wgacc_bank_control
   assign near_update[1] = acc_valid && stage_valid[1] && acc_address == stage_address[1];
   assign near_update[2] = acc_valid && stage_valid[2] && acc_address == stage_address[2];
 
-  // Checks start after the first reset, because a simulation may start in any state.
-  logic checks_armed = 1'b0;
+  // Checks start after a reset of at least eight cycles, because a simulation may start in any
+  // state, and the first cycles of such a start can look like a short reset.
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

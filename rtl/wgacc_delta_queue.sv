@@ -102,11 +102,18 @@ module wgacc_delta_queue
   assign bank_queued[0] = bank_count[0] != '0;
   assign bank_queued[1] = bank_count[1] != '0;
 
-  // Checks start after the first reset, because a simulation may start in any state.
-  logic checks_armed = 1'b0;
+  // Checks start after a reset of at least eight cycles, because a simulation may start in any
+  // state, and the first cycles of such a start can look like a short reset.
+  logic [3:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (!core_reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end
