@@ -133,3 +133,24 @@ proc report_stage {} {
     tee -file $report -append $command
   }
 }
+
+# Puts a buffer on each switching input whose net meets logic directly, since repair can take
+# out the buffers that buffer_ports gave them. Clocks and constant_ports are left alone.
+proc buffer_bare_inputs {buffer constant_ports} {
+  set added 0
+  foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$port getName] in $constant_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set name [string map {[ _ ] _} [$port getName]]
+    insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_$name -net_name port_$name
+    incr added
+    puts "input [$port getName]: buffer added"
+  }
+  puts "bare inputs buffered: $added"
+}

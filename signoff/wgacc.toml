@@ -91,9 +91,9 @@ reason = "word registers of at most 24 bits: byte lanes, SEQ against NONSEQ, bur
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*", "u_part*/scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, through the partitions' scan pins"
+reason = "scan chains are stitched after placement"
 
 
 # The core's bumps, on the M9 straps of the grid (VDD at 8.28 um and VSS at 5.08 um from the

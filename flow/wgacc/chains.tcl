@@ -1,6 +1,6 @@
-# wgacc scan chains. Chain i (0 to 7) runs through a band of the top's core flops, then through
-# chain i of each partition from west to east, and back along the corridor to scan_out[i].
-# Chain 8 holds the hclk flops.
+# wgacc scan chains. Chain i (0 to 7) runs from scan_in[i] through chain i of each partition from
+# west to east, back along the corridor, and through a band of the top's core flops from east to
+# west to scan_out[i]. Chain 8 holds the hclk flops.
 
 # Finds the clock port behind a flop, through buffers, inverters and clock gates.
 proc clock_port {inst} {
@@ -27,12 +27,15 @@ foreach flop [scan_flops] {
   }
 }
 
+# The partitions come first, so that their scan inputs keep the connections of the RTL, where
+# scan_in feeds u_part0.
 set chain 0
 foreach band [bands $core_flops $core_chains] {
-  set elements [lmap flop [guard_chain_end $band] { list [lindex $flop 0] SI QN }]
+  set elements {}
   foreach name $partitions {
     lappend elements [list [[block] findInst $name] "scan_in\[$chain\]" "scan_out\[$chain\]"]
   }
+  lappend elements {*}[lmap flop [guard_chain_end [lreverse $band]] { list [lindex $flop 0] SI QN }]
   stitch_chain $chain $elements
   puts "chain $chain: [llength $band] top flops and [llength $partitions] partition chains"
   incr chain

@@ -59,12 +59,15 @@ set clock_max_slew 50
 set hold_margin 15
 set eco_hold_margin 10
 # A partition's registers see the clock about 155 ps after its pin at the slow corner (its
-# timing view), and the top's own tree is about 190 ps deep. The top's tree therefore starts
-# after the trunk's head buffer, which puts its registers within 15 ps of the stations of
-# u_part0 and about 30 ps per partition ahead of those further east.
+# timing view). The trunk brings the pins the clock at about 105, 140, 180 and 205 ps, so the
+# stations lie at about 255 to 360 ps. The top's own tree (about 190 ps) starts after the head
+# buffer, which puts the top's registers at about 205 ps, ahead of every partition. Starting it
+# one repeater later moved them 35 ps and left the hold buffers as they were (1,232 against 1,242).
 set core_tree_tap 0
 
 # routing
+set port_buffer BUFx3_ASAP7_75t_L
+set constant_ports {scan_en test_mode}
 set clock_layers M4-M7
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

@@ -58,6 +58,8 @@ set hold_margin 15
 set eco_hold_margin 10
 
 # routing
+set port_buffer BUFx3_ASAP7_75t_L
+set constant_ports {scan_en}
 set clock_layers M4-M6
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
