@@ -494,42 +494,46 @@ Partition
 ~~~~~~~~~
 
 The partition outline is fixed at RTL freeze from 53% utilization (cells, taps
-and macros over the core). With the estimates of about 24,000 cells at
-0.13 um2 each (3,100 um2) and four register files of 8.36 x 33.6 um
-(1,124 um2), the core needs (3,100 + 1,124) / 0.53, about 8,000 um2
-(*estimate*).
+and macros over the core). The first synthesis gave about 1,200 um2 of cells
+once the flops are scan flops, and the four register files of 8.36 x 33.6 um
+take 1,124 um2, so the core needs (1,200 + 1,124) / 0.53, about 4,380 um2.
 
-The height follows from the macros and the bus. Two register files take
-67.2 um one above the other, and between them we keep a band free of macro
-obstructions for the feed-through. The 295 ``bus_in_`` pins sit in that band
-on every second M4 track (96 nm), which takes 28.3 um, so the band is about
-30 um high. At 97 um of height, 8,000 um2 gives about 83 um of width, and we
-take 84 x 97 um for the first estimate.
+The height follows from the macros and the bus. The four register files stand
+in one row along the south edge, 33.6 um high, and the 295 ``bus_in_`` pins
+sit above them in a band free of macro obstructions, on every second M4 and
+M6 track, which takes 30 um. With 1 um between them the core is 64.8 um high
+(240 rows), so it is 67.6 um wide, and the die is 69.8 x 67.0 um. The first
+estimate of 84 x 97 um assumed three times the cells.
 
 From west to east a partition contains the station and the chain register by
-the west edge, the four lanes in the middle, and the four bank macros in two
-columns at the east side. Bank 0 forms the south row and bank 1 the north
-row, and each column holds the macros of one lane pair (lanes 0 and 1 in the
-west column), so each lane connects to one column only. The macros have all
-their pins on M4 along one short edge and obstruct M1 to M4. The west column
-is placed with its pin edge facing the lanes, and the east column is mirrored
-so that its pins face a 6 um channel along the partition's east edge. No pin
-edge faces a macro body, and the channels in front of the pins keep room for
-about five hold buffers a pin.
+the west edge, the four lanes in the middle, and the four bank macros in the
+south-east. From west to east the macros are bank 0 and bank 1 of lanes 0 and
+1, then bank 0 and bank 1 of lanes 2 and 3, so each lane pair connects to two
+neighbouring macros. The macros have all their pins on M4 along their west
+edge and obstruct M1 to M4. Each pin edge faces a 6 um channel of its own,
+never a macro body, and the channel keeps room for about five hold buffers a
+pin. The macro edges stand on a 0.432 um grid, 0.03 um east of an M5 track,
+because a track just inside the pin edge left the router with spacing faults
+at the pins.
 
-Each ``bus_out_`` pin sits on the east edge level with the ``bus_in_`` pin
-that feeds it, so the feed-through runs straight across the band. The
-activation bits are the exception that the rotation makes. ``bus_out_act[i]``
-is fed by ``bus_in_act[i + 64]`` and sits at its height, and in the channel it
-must reach ``bus_in_act[i]`` of the next partition, 64 pin positions (6.1 um)
-lower. At any height 64 of these wires are in their vertical jog, which an
-8 um channel holds easily on M3 and M5. The drain chain pins sit just below
+Each ``bus_out_`` pin sits on the east edge level with the ``bus_in_`` pin of
+the same name, so the top's wires run straight across the channels. The
+rotation of the activation bits (``bus_out_act[i]`` is fed by
+``bus_in_act[i + 64]``) therefore happens inside the partition, where the
+192 wires cross the band from the station. The drain chain pins sit just below
 the band, in the same order on both edges. The scan pins are spread over the
 height, ``scan_in`` west and ``scan_out`` east. ``clk`` and ``scan_en`` are on
-the south edge below the lanes, facing the corridor of the top.
+the south edge, facing the corridor of the top.
 
 Top
 ~~~
+
+The top's height is set by the two store macros (16.72 x 84 um) standing over
+the 80 pins of the west edge: 7.7 um of pins on every second M4 track, 1 um
+above the core's edge, and 1 um to spare give a core of 93.96 um and a die of
+96.12 um. The partitions (67.0 um) and the 6 um corridor below them leave an
+empty strip of about 20 um above the partitions, which is the price of the
+4:1 outline with these macros.
 
 .. list-table:: Width of the top
    :header-rows: 1
@@ -537,23 +541,22 @@ Top
    * - Part
      - um
    * - west end, store macros and the top's logic
-     - 75
-   * - four partitions of 84 um
-     - 336
-   * - four channels of 8 um (west end to ``u_part0``, and between
-       partitions)
-     - 32
+     - about 65
+   * - four partitions of 69.8 um
+     - 279
+   * - four channels of 8 to 9.7 um (west end to ``u_part0``, and between
+       partitions; the partitions stand on a 1.728 um grid so that their pins
+       meet the top's tracks)
+     - about 37
    * - east margin for the scan returns down to the corridor
      - 2
-   * - total
-     - 445
+   * - die
+     - 389.1 x 96.1 um, 4.05 to 1
 
-The height is the partition's 97 um plus a 6 um corridor along the south
-edge, 103 um, which gives a ratio of 4.3 to 1. The corridor carries the clock
-trunk, ``scan_en`` and the eight scan returns, because nothing else of the top
-can cross the partitions east to west. The channels are 8 um against the
-specification's 10. Besides the crossing wires they hold the hold buffers and
-the tie cells of the bus inputs.
+The corridor carries the clock trunk, ``scan_en`` and the scan returns,
+because nothing else of the top can cross the partitions east to west. The
+channels are at most 9.7 um against the specification's 10. Besides the
+crossing wires they hold the hold buffers and the tie cells of the bus inputs.
 
 .. list-table:: Regions and pins of the top
    :header-rows: 1
@@ -562,10 +565,10 @@ the tie cells of the bus inputs.
    * - Region
      - Content
    * - west end, store macros
-     - the two ``fakeram_256x128`` (16.72 x 84 um) against the west edge,
-       north of the wavelet pins, both with the pin edge facing east. The
-       western macro faces a 5 um channel, the eastern one the logic strip.
-   * - west end, logic strip (about 36 um)
+     - the two ``fakeram_256x128`` against the west edge, north of the
+       wavelet pins, both with the pin edge facing east. The western macro
+       faces a 5 um channel, the eastern one the logic strip.
+   * - west end, logic strip
      - ingress, queue and egress at the south near the wavelet pins, AHB
        slave and crossings at the north, sequencer and bus launch at the east
        beside ``u_part0``
@@ -579,16 +582,10 @@ the tie cells of the bus inputs.
      - ``u_part0`` to ``u_part3`` from west to east, all in the same
        orientation
 
-The two store macros with their channel take about 39 um. The strip east of
-them and the area south of the macros give about 4,000 um2 for about
-1,600 um2 of the top's own cells and their hold buffers, under 45%
-(*estimate*).
-
 The channels beside the macros and between the partitions hold short rows.
 A standard tap insertion can skip rows under 14 um beside a macro, and the
 hold buffers there would then lie more than 30 um from a tap. The floorplan
-therefore makes sure that each short row gets a tap of its own, at both
-levels.
+therefore puts a tap at both ends of every row, at both levels.
 
 The core's top level reserves one third of the M7 tracks over the block. We
 block a 10 um band in every 30 um across the whole block, starting 10 um from
@@ -702,10 +699,13 @@ Scan and clock gating
 ---------------------
 
 Every flop except the two of the reset synchronizer is a scan flop. A
-partition has 8 chains. At the top, chain ``i`` (0 to 7) runs through the
-top's own ``clk`` flops, then through chain ``i`` of ``u_part0`` to
-``u_part3``, and returns west along the corridor to ``scan_out[i]``. Chain 8
-holds the ``hclk`` flops. Both clocks run at 10 ns in ``shift``.
+partition has 8 chains, stitched by location after placement, ``scan_in``
+west and ``scan_out`` east. At the top, chain ``i`` (0 to 7) enters at
+``scan_in[i]``, runs through chain ``i`` of ``u_part0`` to ``u_part3``, returns
+west along the corridor and then through the top's own ``clk`` flops to
+``scan_out[i]``. Chain 8 holds the ``hclk`` flops. Starting the chains at the
+partitions keeps every partition pin connected as in the RTL, so that the
+equivalence checks compare the partitions' scan inputs unchanged. Both clocks run at 10 ns in ``shift``.
 ``test_mode`` bypasses the reset synchronizer, and ``scan_en`` enables every
 clock gate.
 
@@ -771,9 +771,13 @@ Size
      - 1,124 um2
      - 2,809 um2
      - 7,303 um2
-   * - outline (*estimate*)
+   * - outline, first estimate
      - 84 x 97 um
      - 445 x 103 um
+     -
+   * - outline, as laid out
+     - 69.8 x 67.0 um
+     - 389.1 x 96.1 um
      -
    * - cells after first synthesis
      - 7,991
