@@ -47,6 +47,7 @@ module wgacc
   logic                          core_reset;
   logic                          core_busy;
   logic                          link_enable;
+  logic                          reset_early_n;
   logic                          ingress_ready_internal;
   logic                          egress_valid_internal;
 
@@ -149,7 +150,8 @@ module wgacc
     .test_mode (test_mode),
     .core_reset(core_reset),
     .core_busy (core_busy),
-    .link_enable(link_enable)
+    .link_enable(link_enable),
+    .reset_early_n(reset_early_n)
   );
 
   // No transfer on either link while the core is in reset. Only the port signals are gated: the
@@ -174,7 +176,7 @@ module wgacc
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .reset_early_n  (reset_early_n),
     .core_reset     (core_reset),
     .core_busy      (core_busy),
     .command_valid  (command_valid),

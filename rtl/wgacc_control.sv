@@ -22,7 +22,7 @@ module wgacc_control (
 
   // core clock domain
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        reset_early_n,
   input  logic        core_reset,
   input  logic        core_busy,
   output logic        command_valid,
@@ -54,11 +54,12 @@ module wgacc_control (
     .sync_out(core_busy_flag_sync)
   );
 
-  // The core's own reset starts three clk edges after rst_n falls, so the pin is also taken
-  // straight to hclk. Two more flops hold it for the time the core's busy flag needs to follow.
+  // The core's own reset starts three clk edges after rst_n falls, so the reset synchronizer's
+  // output, which falls with rst_n, is also taken straight to hclk. Two more flops hold it for
+  // the time the core's busy flag needs to follow.
   wgacc_sync u_reset_pin_sync (
     .clk     (hclk),
-    .async_in(rst_n),
+    .async_in(reset_early_n),
     .sync_out(reset_pin_sync)
   );
 

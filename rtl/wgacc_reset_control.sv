@@ -5,7 +5,8 @@ module wgacc_reset_control (
   input  logic test_mode,
   output logic core_reset,
   output logic core_busy,
-  output logic link_enable
+  output logic link_enable,
+  output logic reset_early_n
 );
 
   localparam int STRETCH_CYCLES = 16;
@@ -28,6 +29,9 @@ module wgacc_reset_control (
   // only once the released reset has reached the counter, whose core_reset then holds the
   // units' own ready and valid low.
   assign link_enable = reset_n_async && reset_n_sync;
+
+  // The fabric side takes the early reset straight through its own synchronizer.
+  assign reset_early_n = reset_n_async;
 
   // The counter's flops have synchronous resets, so the asynchronous fall of the reset is
   // taken through two more flops before it reaches their data inputs.

@@ -66,8 +66,8 @@ reason = "test_mode selects rst_n around the reset synchronizer; it is held duri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_command_crossing.acknowledge", "u_control.u_command_crossing.request", "u_control.u_status_crossing.acknowledge", "u_control.u_status_crossing.request", "u_reset_control.core_busy"]
-reason = "four-phase request and acknowledge levels of the command and status handshakes, and the core's busy flag"
+from = ["u_control.u_command_crossing.acknowledge", "u_control.u_command_crossing.request", "u_control.u_status_crossing.acknowledge", "u_control.u_status_crossing.request", "u_reset_control.core_busy", "u_reset_control.u_reset_sync.stage2"]
+reason = "four-phase request and acknowledge levels of the command and status handshakes, the core's busy flag, and the reset synchronizer's output seen early on hclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -97,6 +97,7 @@ module wgacc_control_tb;
   logic        command_take;
   logic        command_refused;
   logic [31:0] core_status;
+  logic        reset_early_n;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -105,7 +106,9 @@ module wgacc_control_tb;
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .core_reset(core_reset),
-    .core_busy (core_busy)
+    .core_busy (core_busy),
+    .link_enable(),
+    .reset_early_n(reset_early_n)
   );
 
   wgacc_control dut (
@@ -124,7 +127,7 @@ module wgacc_control_tb;
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .reset_early_n  (reset_early_n),
     .core_reset     (core_reset),
     .core_busy      (core_busy),
     .command_valid  (command_valid),
