@@ -155,7 +155,8 @@ tile is dropped and counted.
 A delta is zero when its exponent field (bits 14:7) is 0, which takes in
 both zeros and the subnormals that are flushed to zero. Zero deltas are
 dropped at the ingress, one per cycle, and take no accumulator cycle. They
-are dropped even where an activation is infinite or NaN.
+are dropped even where an activation is infinite or NaN, and before the tile
+check, so no drop count includes them.
 
 Arithmetic
 ----------
@@ -275,7 +276,9 @@ Registers
 
 Word registers at ``haddr[11:2]``. Transfers of another size than a word
 (``hsize`` not 2) get an ERROR response. Unmapped addresses read 0 and ignore
-writes. ``hburst`` and ``hprot`` are not used.
+writes, and so do the bits outside the listed fields. Writes to read-only
+registers complete with OKAY and change nothing. ``hburst`` and ``hprot`` are
+not used.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,8 @@ writes. ``hburst`` and ``hprot`` are not used.
      - ``COMMAND``
      - WO, command
      -
-     - [1:0] 1 ``START``, 2 ``DRAIN``; other values are ignored; reads 0
+     - [1:0] 1 ``START``, 2 ``DRAIN``; 0 and 3 are ignored, as are bits
+       31:2; reads 0
    * - 0x018
      - ``STATUS``
      - RO, W1C
@@ -326,7 +330,7 @@ writes. ``hburst`` and ``hprot`` are not used.
    * - 0x01C
      - ``CORE_STATUS``
      - RO, wait states
-     - 0x00000000
+     - 0x00000040
      - A snapshot of the core: [2:0] bank 0 state, [5:3] bank 1 state,
        [6] delta queue empty, [7] a line is partly filled, [15:8] load
        pointer, [23:16] wavelets dropped on other channels, [31:24] deltas
@@ -361,7 +365,9 @@ been reloaded from ``CHANNELS``, ``ingress_ready`` and ``egress_valid`` are
 low. The reset empties the ingress, the delta queue, the walks, the partly
 filled line and the egress buffer, drops every tile and tile word, sets the
 load pointer and the drop counts to 0, and clears both banks. Activations in
-the store are kept but are not defined after a power-up.
+the store are kept but are not defined after a power-up. The ``STATUS``
+error bits are kept. Any pulse on ``rst_n`` resets the core, because the reset
+synchronizer clears asynchronously.
 
 The internal core reset begins at the third ``clk`` edge after ``rst_n``
 falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.
