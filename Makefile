@@ -176,13 +176,25 @@ layout-top: layout-part
 
 layout: layout-top
 
-# Every level from scratch to GDS, then sign-off of the partition and of the top, whole runs.
+# Every level from scratch to GDS, then sign-off of the partition and of the top, whole runs,
+# and the project's own checks on the final netlists and layouts.
 signoff: layout
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/logs/signoff.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/$$level/logs/signoff.log; \
 	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# scan flush and four-state reset check on the final netlists, latency on RTL, analysis across levels
+.PHONY: own-checks
+own-checks: layout
+	status=0; \
+	tb/scan/run.sh --stage final > $(BUILD)/scan.log 2>&1 || status=1; tail -n 1 $(BUILD)/scan.log; \
+	tb/xprop/run.sh --netlist final > $(BUILD)/xprop.log 2>&1 || status=1; tail -n 1 $(BUILD)/xprop.log; \
+	tb/latency/run.sh > $(BUILD)/latency.log 2>&1 || status=1; tail -n 1 $(BUILD)/latency.log; \
+	$(MAKE) analysis > $(BUILD)/analysis.log 2>&1 || status=1; tail -n 1 $(BUILD)/analysis.log; \
 	exit $$status
 
 # pictures of the final layouts
@@ -229,3 +241,5 @@ clean-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+include mk/analysis.mk
