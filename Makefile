@@ -187,13 +187,15 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# scan flush and four-state reset check on the final netlists, latency on RTL, analysis across levels
+# scan flush, four-state reset check and latency on the final netlists, latency on RTL, analysis
 .PHONY: own-checks
 own-checks: layout
 	status=0; \
 	tb/scan/run.sh --stage final > $(BUILD)/scan.log 2>&1 || status=1; tail -n 1 $(BUILD)/scan.log; \
 	tb/xprop/run.sh --netlist final > $(BUILD)/xprop.log 2>&1 || status=1; tail -n 1 $(BUILD)/xprop.log; \
 	tb/latency/run.sh > $(BUILD)/latency.log 2>&1 || status=1; tail -n 1 $(BUILD)/latency.log; \
+	tb/latency/run_netlist.sh > $(BUILD)/latency_netlist.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/latency_netlist.log; \
 	$(MAKE) analysis > $(BUILD)/analysis.log 2>&1 || status=1; tail -n 1 $(BUILD)/analysis.log; \
 	exit $$status
 
