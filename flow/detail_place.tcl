@@ -8,7 +8,8 @@ set_dont_use $env(DONT_USE)
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 # scan_en is held by case analysis in this mode, so its net is only buffered when asked for.
-repair_design -case_ports
+# The level's slew margin leaves room for what routing adds to long trees such as scan_en's.
+repair_design -case_ports -slew_margin $repair_slew_margin
 repair_timing -setup
 
 detailed_placement

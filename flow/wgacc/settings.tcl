@@ -44,6 +44,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
+# design repair at placement (percent of the slew limit kept free): the top's scan_en tree reached
+# 0.40 ns against 0.32 after routing with none
+set repair_slew_margin 20
 set place_density 0.55
 
 # clock trees and repair (ps)

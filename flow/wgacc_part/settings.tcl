@@ -41,6 +41,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
+# design repair at placement (percent of the slew limit kept free)
+set repair_slew_margin 0
 set place_density 0.62
 
 # clock tree and repair (ps)
