@@ -52,8 +52,9 @@ wgacc_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_slow.lib)
 wgacc_FAST_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_fast.lib)
 wgacc_GDS := $(BUILD)/wgacc_part/final.gds
 
-# Levels listed here take their final layout from the ECO stage.
-ECO_LEVELS ?=
+# Levels listed here take their final layout from the ECO stage. The top's scan_en tree left SE
+# pins over the slew limit after routing, which the ECO's design repair mends.
+ECO_LEVELS ?= wgacc
 routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
 LEVELS := wgacc_part wgacc

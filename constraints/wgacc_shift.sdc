@@ -45,11 +45,6 @@ set fabric [at_mean_arrival hclk]
 set_false_path -hold -from [get_ports rst_n] \
   -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN}]
 
-# Through the test_mode bypass rst_n also reaches the fabric side's synchronizer of the early
-# reset, which samples it as it samples any crossing, so that path is bounded by the shift period.
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_control.u_reset_pin_sync.stage1*/D}]
-
 # every port at 30% of the shift period, on the clock of its side
 set budget [expr {0.30 * $period}]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hready ahb_hwdata* hresetn scan_in[8]}]

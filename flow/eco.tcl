@@ -12,6 +12,8 @@ read_spef $build/eco_before.spef
 
 remove_fillers
 global_route -start_incremental
+# Slew on long trees of held inputs such as scan_en is judged on the routed wires.
+repair_design -case_ports
 repair_timing -setup -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -14,6 +14,7 @@ module wgacc_reset_control (
   localparam int COUNT_BITS = $clog2(STRETCH_CYCLES + CLEAR_CYCLES + 1);
 
   logic                  reset_n_async;
+  logic                  reset_n_flop;
   logic                  reset_n_sync;
   logic [COUNT_BITS-1:0] count;
 
@@ -21,7 +22,8 @@ module wgacc_reset_control (
     .clk        (clk),
     .async_rst_n(rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (reset_n_async)
+    .sync_rst_n (reset_n_async),
+    .flop_rst_n (reset_n_flop)
   );
 
   // The synchronizer output falls with rst_n, before any flop has seen the reset, so the
@@ -30,8 +32,9 @@ module wgacc_reset_control (
   // units' own ready and valid low.
   assign link_enable = reset_n_async && reset_n_sync;
 
-  // The fabric side takes the early reset straight through its own synchronizer.
-  assign reset_early_n = reset_n_async;
+  // The fabric side takes the early reset straight through its own synchronizer. It comes from
+  // the flop, not from the test-mode bypass, so that in test too it leaves a clk register.
+  assign reset_early_n = reset_n_flop;
 
   // The counter's flops have synchronous resets, so the asynchronous fall of the reset is
   // taken through two more flops before it reaches their data inputs.

@@ -3,7 +3,8 @@ module wgacc_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic sync_rst_n
+  output logic sync_rst_n,
+  output logic flop_rst_n
 );
 
   logic stage1;
@@ -22,5 +23,8 @@ module wgacc_reset_sync (
 
   // test mode bypass
   assign sync_rst_n = test_mode ? async_rst_n : stage2;
+
+  // the synchronizer's own output, also in test mode
+  assign flop_rst_n = stage2;
 
 endmodule
