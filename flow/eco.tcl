@@ -12,8 +12,15 @@ read_spef $build/eco_before.spef
 
 remove_fillers
 global_route -start_incremental
-# Slew on long trees of held inputs such as scan_en is judged on the routed wires.
-repair_design -case_ports
+# Slew on the long trees of held inputs such as scan_en is repaired on the routed wires. The
+# timer gives a held net no transitions, so the hold is lifted for the repair.
+foreach port $constant_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach port $constant_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
