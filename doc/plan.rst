@@ -479,6 +479,11 @@ returning ``ready`` has the budget of the data travelling in its direction.
 Floorplan
 ---------
 
+The RTL is frozen. The partition's outline was fixed at the freeze from 53%
+utilization of the frozen RTL: a die of 69.77 x 66.96 um (4,671.7 um2) around
+a core of 67.61 x 64.80 um. The top's die is 389.12 x 96.12 um. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 Why the bus feeds through
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -31,8 +31,8 @@ step top-smoke tests/top_smoke/run.sh
 step latency tb/latency/run.sh
 
 # sign-off of the function on both levels
-step signoff-partition signoff run signoff/wgacc_part.toml --only lock,design,bench,mutants --out build/ci/signoff-wgacc_part
-step signoff-top signoff run signoff/wgacc.toml --only lock,design,bench,mutants --out build/ci/signoff-wgacc
+step signoff-partition signoff run signoff/wgacc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc_part
+step signoff-top signoff run signoff/wgacc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc
 
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something; the records beside this file give the
+cause, the fix and the figures of each. Setup is at SS and hold at FF, in ps,
+with 5% OCV; "ideal" means before the clock tree. Overflow is the global
+router's, DRC the detailed router's markers. ``signoff.csv`` holds the figures
+of the last recorded sign-off runs, which the sign-off's ``record`` check
+compares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Die (um2)
+   * - ``01-first-placement``
+     - partition
+     - detailed placement
+     - +57.0
+     - 0
+     - -6.5 (ideal)
+     - not routed
+     - not routed
+     - 4,697
+   * - ``01-first-placement``
+     - top
+     - detailed placement
+     - +51.6
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 31,795
+   * - ``02-partition-to-gds``
+     - partition
+     - GDS, sign-off PASS
+     - +45.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,672
+   * - ``03-top-to-gds``
+     - top
+     - GDS, sign-off FAIL
+     - +178.0
+     - 0
+     - +11.4 (func), +2.9 (shift)
+     - 0
+     - 0
+     - 37,403
+   * - ``04-final-signoff``
+     - top
+     - ECO, GDS, sign-off OPEN
+     - +190.4
+     - 0
+     - +6.1 (shift), +15.4 (func)
+     - 0
+     - 0
+     - 37,403
