@@ -54,7 +54,7 @@ if {$view in {part flat}} {
 if {$view in {top flat}} { read_spef $env(TOP_SPEF) }
 
 # The port budgets of the SDC count from the mean register arrival once the clocks are
-# propagated, so the helper is told that the tree stands before the file is read.
+# propagated, so the sign-off's SDC procedures are told that the tree stands before the file is read.
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
