@@ -711,6 +711,14 @@ west along the corridor and then through the top's own ``clk`` flops to
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops. Starting the chains at the
 partitions keeps every partition pin connected as in the RTL, so that the
 equivalence checks compare the partitions' scan inputs unchanged. Both clocks run at 10 ns in ``shift``.
+
+Every chain ends on a flop with a synchronous reset, a valid or state bit,
+so that ``scan_out`` is known after a functional reset. The stitch script
+moves the reset flop nearest to each chain's end into the last place, in
+exchange for the flop that stood there, so the chains keep their lengths. In
+a partition the tails are the lanes' forwarding valids, the drain port's
+pending bit and the station's and bank control's valids. The first stage of
+a synchronizer never ends a chain.
 ``test_mode`` bypasses the reset synchronizer, and ``scan_en`` enables every
 clock gate.
 

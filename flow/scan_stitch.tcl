@@ -65,18 +65,46 @@ proc bands {flops count} {
   return $result
 }
 
-# A chain must not end on the first stage of a synchronizer: such a flop trades places with
-# the flop before it.
-proc guard_chain_end {flops} {
-  global sync_first_stages
-  set last [lindex $flops end 0]
-  foreach pattern $sync_first_stages {
-    if {[string match $pattern [$last getName]] && [llength $flops] > 1} {
-      set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
-      break
+# Ends every chain on a flop with a reset, and never on the first stage of a synchronizer. The
+# free reset flop nearest to the chain's end trades places with its last flop, in whichever chain
+# it stood, so the chains keep their lengths. Each chain is a list of {instance x y}.
+proc end_on_reset_flops {chains} {
+  global reset_flops sync_first_stages
+  set tails {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index end] last x y
+    set best {}
+    set nearest {}
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      set position 0
+      foreach flop [lindex $chains $other] {
+        lassign $flop inst flop_x flop_y
+        set name [$inst getName]
+        set candidate 0
+        foreach pattern $reset_flops {
+          if {[string match $pattern $name]} { set candidate 1 }
+        }
+        if {[lsearch -exact $tails $name] >= 0} { set candidate 0 }
+        foreach pattern $sync_first_stages {
+          if {[string match $pattern $name]} { set candidate 0 }
+        }
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$candidate && ($nearest eq "" || $distance < $nearest)} {
+          set nearest $distance
+          set best [list $other $position]
+        }
+        incr position
+      }
     }
+    if {$best eq ""} { error "no flop with a reset is left for the end of chain $index" }
+    lassign $best other position
+    set moved [lindex $chains $other $position]
+    lset chains $other $position [lindex $chains $index end]
+    lset chains $index end $moved
+    lappend tails [[lindex $moved 0] getName]
+    puts "chain $index ends on [lindex $tails end]"
   }
-  return $flops
+  return $chains
 }
 
 source $flow_dir/$level/chains.tcl

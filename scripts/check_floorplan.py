@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow settings of a level to the floorplan and scan targets."""
 import argparse
+import fnmatch
 import re
 import subprocess
 import sys
@@ -41,13 +42,14 @@ RULES = {
     },
 }
 SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "scan_chains",
+            "reset_flops", "sync_first_stages",
             "macro_channel_least"]
 LEAST_CHANNEL = 5.0
 
 
 def read_settings(path):
     script = f"source {path}\n" + "".join(
-        f'if {{[info exists {name}]}} {{ puts "{name}=[set {name}]" }}\n' for name in SETTINGS)
+        f'if {{[info exists {name}]}} {{ puts "{name}=[join [set {name}]]" }}\n' for name in SETTINGS)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("=", 1) for line in text.splitlines() if "=" in line)
 
@@ -328,7 +330,9 @@ def main():
             step = reach(by_pin.get(("PIN", f"scan_in[{chain}]")), chain)
             count = 0
             crossed = []
+            last = None
             while step and step[0] != "PIN" and count <= len(masters):
+                last = step[0]
                 if step[0] in rules["partitions"]:
                     crossed.append(step[0])
                     step = reach(by_pin.get((step[0], f"scan_out[{chain}]")), chain)
@@ -337,6 +341,14 @@ def main():
                 step = reach(by_pin.get((step[0], "QN")), chain)
             if not step:
                 faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+            else:
+                notes.append(f"chain {chain} ends on {last}")
+                # the tail must hold a reset value, so that scan_out is known after a functional reset
+                tail = (last or "").replace("\\", "")
+                if not any(fnmatch.fnmatchcase(tail, pattern) for pattern in settings.get("reset_flops", "").split()):
+                    faults.append(f"chain {chain} ends on {last}, which has no reset")
+                elif any(fnmatch.fnmatchcase(tail, pattern) for pattern in settings.get("sync_first_stages", "").split()):
+                    faults.append(f"chain {chain} ends on the synchronizer stage {last}")
             if chain < rules["balanced_chains"] and crossed != rules["partitions"]:
                 faults.append(f"chain {chain} crosses {crossed or 'no partition'}, not {rules['partitions']}")
             lengths.append(count)

@@ -1,6 +1,6 @@
 # wgacc scan chains. Chain i (0 to 7) runs from scan_in[i] through chain i of each partition from
 # west to east, back along the corridor, and through a band of the top's core flops from east to
-# west to scan_out[i]. Chain 8 holds the hclk flops.
+# west to scan_out[i]. Chain 8 holds the hclk flops. Each ends on a flop with a reset.
 
 # Finds the clock port behind a flop, through buffers, inverters and clock gates.
 proc clock_port {inst} {
@@ -29,18 +29,19 @@ foreach flop [scan_flops] {
 
 # The partitions come first, so that their scan inputs keep the connections of the RTL, where
 # scan_in feeds u_part0.
+set core_bands [lmap band [bands $core_flops $core_chains] { lreverse $band }]
 set chain 0
-foreach band [bands $core_flops $core_chains] {
+foreach band [end_on_reset_flops $core_bands] {
   set elements {}
   foreach name $partitions {
     lappend elements [list [[block] findInst $name] "scan_in\[$chain\]" "scan_out\[$chain\]"]
   }
-  lappend elements {*}[lmap flop [guard_chain_end [lreverse $band]] { list [lindex $flop 0] SI QN }]
+  lappend elements {*}[lmap flop $band { list [lindex $flop 0] SI QN }]
   stitch_chain $chain $elements
   puts "chain $chain: [llength $band] top flops and [llength $partitions] partition chains"
   incr chain
 }
 
-set band [guard_chain_end [lindex [bands $fabric_flops 1] 0]]
+set band [lindex [end_on_reset_flops [bands $fabric_flops 1]] 0]
 stitch_chain $chain [lmap flop $band { list [lindex $flop 0] SI QN }]
 puts "chain $chain: [llength $band] hclk flops"

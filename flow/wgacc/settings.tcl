@@ -86,3 +86,21 @@ set scan_flops {
   DFFLQNx3 SDFLx3
 }
 set sync_first_stages {*u_*sync*.stage1*}
+
+# Flops with a reset, one of which ends each chain so that scan_out is known after a functional
+# reset. Synthesis names a register whose synchronous reset it keeps after its cell type, but it
+# folds most of the core's resets into the logic ahead of the flop, so valid and state bits that
+# the RTL resets are named as well.
+set reset_flops {
+  *$_SDFF*
+  u_sequencer.issue_valid$*
+  u_sequencer.read_valid$*
+  u_bus_launch.bus_acc_valid$*
+  u_bus_launch.bus_drain_valid$*
+  u_drain_scheduler.drain_valid$*
+  u_ingress.classify_valid$*
+  u_egress_register.egress_valid$*
+  u_core_control.tile_open$*
+  u_core_control.configured$*
+  u_core_control.ingress_open$*
+}

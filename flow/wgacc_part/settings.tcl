@@ -76,3 +76,7 @@ set scan_flops {
   DFFLQNx3 SDFLx3
 }
 set sync_first_stages {*stage1*}
+
+# Flops with a reset, one of which ends each chain so that scan_out is known after a functional
+# reset. Synthesis names a register whose synchronous reset it keeps after its cell type.
+set reset_flops {*$_SDFF*}
