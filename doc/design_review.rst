@@ -198,4 +198,8 @@ first review also worked its cases by reading and arithmetic, and so were
 P-1 to P-3. P-4 and P-5 were found by runs, as their rows say. The first review recomputed both latencies (15 of 17 cycles,
 9 of 11), the drain offsets and chain slots, the egress credits, the bus width
 and rotation, the macro areas, the partition outline at 53%, the port budget
-split and the IR split, and found them sound.
+split, the IR split, the forwarding window and the three-cycle loop, and
+found them sound. The same-row bench (``tb/same_row/run.sh``) measures that
+spacing at the tile bank macros: same-row updates 3 or more cycles apart issue
+with no stall, and closer ones stall until exactly 3 cycles, at distances 1 to
+6, 8, 10 and 12, with every drained word equal to the reference sums.
