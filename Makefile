@@ -52,9 +52,10 @@ wgacc_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_slow.lib)
 wgacc_FAST_VIEW_LIBERTY := $(if $(wgacc_BLACKBOXES),,$(PART_VIEW)_fast.lib)
 wgacc_GDS := $(BUILD)/wgacc_part/final.gds
 
-# Levels listed here take their final layout from the ECO stage. The top's scan_en tree left SE
-# pins over the slew limit after routing, which the ECO's design repair mends.
-ECO_LEVELS ?= wgacc
+# Levels listed here take their final layout from the ECO stage. At both levels timing repair
+# rebuffers the scan_en tree after placement, which left SE pins over the slew limit after
+# routing (0.347 ns against 0.32 in the partition), and the ECO's design repair mends them.
+ECO_LEVELS ?= wgacc_part wgacc
 routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
 
 LEVELS := wgacc_part wgacc
