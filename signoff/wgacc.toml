@@ -96,30 +96,129 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 
-# The core's bumps, on the M9 straps of the grid (VDD at 8.28 um and VSS at 5.08 um from the
-# west edge, every 40 um) and every 40 um along them
+# The core's bumps: one of each net in every 40 um square, VDD every 40 um from x = 12 um and VSS
+# 20 um east of each, in rows at y = 8, 48 and 88 um. Each bump is a 16 um pad over two M9 straps
+# of its net, which it feeds at points 4 um apart along the pad.
 [power]
+# written by scripts/bump_sources.py from the M9 straps of the layout
 sources.VDD = [
-  ["M9", 8.28, 8.0], ["M9", 8.28, 48.0], ["M9", 8.28, 88.0],
-  ["M9", 48.28, 8.0], ["M9", 48.28, 48.0], ["M9", 48.28, 88.0],
-  ["M9", 88.28, 8.0], ["M9", 88.28, 48.0], ["M9", 88.28, 88.0],
-  ["M9", 128.28, 8.0], ["M9", 128.28, 48.0], ["M9", 128.28, 88.0],
-  ["M9", 168.28, 8.0], ["M9", 168.28, 48.0], ["M9", 168.28, 88.0],
-  ["M9", 208.28, 8.0], ["M9", 208.28, 48.0], ["M9", 208.28, 88.0],
-  ["M9", 248.28, 8.0], ["M9", 248.28, 48.0], ["M9", 248.28, 88.0],
-  ["M9", 288.28, 8.0], ["M9", 288.28, 48.0], ["M9", 288.28, 88.0],
-  ["M9", 328.28, 8.0], ["M9", 328.28, 48.0], ["M9", 328.28, 88.0],
-  ["M9", 368.28, 8.0], ["M9", 368.28, 48.0], ["M9", 368.28, 88.0],
+  ["M9", 8.000, 2.0], ["M9", 8.000, 6.0], ["M9", 8.000, 10.0], ["M9", 8.000, 14.0],
+  ["M9", 16.000, 2.0], ["M9", 16.000, 6.0], ["M9", 16.000, 10.0], ["M9", 16.000, 14.0],
+  ["M9", 8.000, 42.0], ["M9", 8.000, 46.0], ["M9", 8.000, 50.0], ["M9", 8.000, 54.0],
+  ["M9", 16.000, 42.0], ["M9", 16.000, 46.0], ["M9", 16.000, 50.0], ["M9", 16.000, 54.0],
+  ["M9", 8.000, 82.0], ["M9", 8.000, 86.0], ["M9", 8.000, 90.0], ["M9", 8.000, 94.0],
+  ["M9", 16.000, 82.0], ["M9", 16.000, 86.0], ["M9", 16.000, 90.0], ["M9", 16.000, 94.0],
+  ["M9", 48.000, 2.0], ["M9", 48.000, 6.0], ["M9", 48.000, 10.0], ["M9", 48.000, 14.0],
+  ["M9", 56.000, 2.0], ["M9", 56.000, 6.0], ["M9", 56.000, 10.0], ["M9", 56.000, 14.0],
+  ["M9", 48.000, 42.0], ["M9", 48.000, 46.0], ["M9", 48.000, 50.0], ["M9", 48.000, 54.0],
+  ["M9", 56.000, 42.0], ["M9", 56.000, 46.0], ["M9", 56.000, 50.0], ["M9", 56.000, 54.0],
+  ["M9", 48.000, 82.0], ["M9", 48.000, 86.0], ["M9", 48.000, 90.0], ["M9", 48.000, 94.0],
+  ["M9", 56.000, 82.0], ["M9", 56.000, 86.0], ["M9", 56.000, 90.0], ["M9", 56.000, 94.0],
+  ["M9", 88.000, 2.0], ["M9", 88.000, 6.0], ["M9", 88.000, 10.0], ["M9", 88.000, 14.0],
+  ["M9", 96.000, 2.0], ["M9", 96.000, 6.0], ["M9", 96.000, 10.0], ["M9", 96.000, 14.0],
+  ["M9", 88.000, 42.0], ["M9", 88.000, 46.0], ["M9", 88.000, 50.0], ["M9", 88.000, 54.0],
+  ["M9", 96.000, 42.0], ["M9", 96.000, 46.0], ["M9", 96.000, 50.0], ["M9", 96.000, 54.0],
+  ["M9", 88.000, 82.0], ["M9", 88.000, 86.0], ["M9", 88.000, 90.0], ["M9", 88.000, 94.0],
+  ["M9", 96.000, 82.0], ["M9", 96.000, 86.0], ["M9", 96.000, 90.0], ["M9", 96.000, 94.0],
+  ["M9", 128.000, 2.0], ["M9", 128.000, 6.0], ["M9", 128.000, 10.0], ["M9", 128.000, 14.0],
+  ["M9", 136.000, 2.0], ["M9", 136.000, 6.0], ["M9", 136.000, 10.0], ["M9", 136.000, 14.0],
+  ["M9", 128.000, 42.0], ["M9", 128.000, 46.0], ["M9", 128.000, 50.0], ["M9", 128.000, 54.0],
+  ["M9", 136.000, 42.0], ["M9", 136.000, 46.0], ["M9", 136.000, 50.0], ["M9", 136.000, 54.0],
+  ["M9", 128.000, 82.0], ["M9", 128.000, 86.0], ["M9", 128.000, 90.0], ["M9", 128.000, 94.0],
+  ["M9", 136.000, 82.0], ["M9", 136.000, 86.0], ["M9", 136.000, 90.0], ["M9", 136.000, 94.0],
+  ["M9", 168.000, 2.0], ["M9", 168.000, 6.0], ["M9", 168.000, 10.0], ["M9", 168.000, 14.0],
+  ["M9", 176.000, 2.0], ["M9", 176.000, 6.0], ["M9", 176.000, 10.0], ["M9", 176.000, 14.0],
+  ["M9", 168.000, 42.0], ["M9", 168.000, 46.0], ["M9", 168.000, 50.0], ["M9", 168.000, 54.0],
+  ["M9", 176.000, 42.0], ["M9", 176.000, 46.0], ["M9", 176.000, 50.0], ["M9", 176.000, 54.0],
+  ["M9", 168.000, 82.0], ["M9", 168.000, 86.0], ["M9", 168.000, 90.0], ["M9", 168.000, 94.0],
+  ["M9", 176.000, 82.0], ["M9", 176.000, 86.0], ["M9", 176.000, 90.0], ["M9", 176.000, 94.0],
+  ["M9", 208.000, 2.0], ["M9", 208.000, 6.0], ["M9", 208.000, 10.0], ["M9", 208.000, 14.0],
+  ["M9", 216.000, 2.0], ["M9", 216.000, 6.0], ["M9", 216.000, 10.0], ["M9", 216.000, 14.0],
+  ["M9", 208.000, 42.0], ["M9", 208.000, 46.0], ["M9", 208.000, 50.0], ["M9", 208.000, 54.0],
+  ["M9", 216.000, 42.0], ["M9", 216.000, 46.0], ["M9", 216.000, 50.0], ["M9", 216.000, 54.0],
+  ["M9", 208.000, 82.0], ["M9", 208.000, 86.0], ["M9", 208.000, 90.0], ["M9", 208.000, 94.0],
+  ["M9", 216.000, 82.0], ["M9", 216.000, 86.0], ["M9", 216.000, 90.0], ["M9", 216.000, 94.0],
+  ["M9", 248.000, 2.0], ["M9", 248.000, 6.0], ["M9", 248.000, 10.0], ["M9", 248.000, 14.0],
+  ["M9", 256.000, 2.0], ["M9", 256.000, 6.0], ["M9", 256.000, 10.0], ["M9", 256.000, 14.0],
+  ["M9", 248.000, 42.0], ["M9", 248.000, 46.0], ["M9", 248.000, 50.0], ["M9", 248.000, 54.0],
+  ["M9", 256.000, 42.0], ["M9", 256.000, 46.0], ["M9", 256.000, 50.0], ["M9", 256.000, 54.0],
+  ["M9", 248.000, 82.0], ["M9", 248.000, 86.0], ["M9", 248.000, 90.0], ["M9", 248.000, 94.0],
+  ["M9", 256.000, 82.0], ["M9", 256.000, 86.0], ["M9", 256.000, 90.0], ["M9", 256.000, 94.0],
+  ["M9", 288.000, 2.0], ["M9", 288.000, 6.0], ["M9", 288.000, 10.0], ["M9", 288.000, 14.0],
+  ["M9", 296.000, 2.0], ["M9", 296.000, 6.0], ["M9", 296.000, 10.0], ["M9", 296.000, 14.0],
+  ["M9", 288.000, 42.0], ["M9", 288.000, 46.0], ["M9", 288.000, 50.0], ["M9", 288.000, 54.0],
+  ["M9", 296.000, 42.0], ["M9", 296.000, 46.0], ["M9", 296.000, 50.0], ["M9", 296.000, 54.0],
+  ["M9", 288.000, 82.0], ["M9", 288.000, 86.0], ["M9", 288.000, 90.0], ["M9", 288.000, 94.0],
+  ["M9", 296.000, 82.0], ["M9", 296.000, 86.0], ["M9", 296.000, 90.0], ["M9", 296.000, 94.0],
+  ["M9", 328.000, 2.0], ["M9", 328.000, 6.0], ["M9", 328.000, 10.0], ["M9", 328.000, 14.0],
+  ["M9", 336.000, 2.0], ["M9", 336.000, 6.0], ["M9", 336.000, 10.0], ["M9", 336.000, 14.0],
+  ["M9", 328.000, 42.0], ["M9", 328.000, 46.0], ["M9", 328.000, 50.0], ["M9", 328.000, 54.0],
+  ["M9", 336.000, 42.0], ["M9", 336.000, 46.0], ["M9", 336.000, 50.0], ["M9", 336.000, 54.0],
+  ["M9", 328.000, 82.0], ["M9", 328.000, 86.0], ["M9", 328.000, 90.0], ["M9", 328.000, 94.0],
+  ["M9", 336.000, 82.0], ["M9", 336.000, 86.0], ["M9", 336.000, 90.0], ["M9", 336.000, 94.0],
+  ["M9", 368.000, 2.0], ["M9", 368.000, 6.0], ["M9", 368.000, 10.0], ["M9", 368.000, 14.0],
+  ["M9", 376.000, 2.0], ["M9", 376.000, 6.0], ["M9", 376.000, 10.0], ["M9", 376.000, 14.0],
+  ["M9", 368.000, 42.0], ["M9", 368.000, 46.0], ["M9", 368.000, 50.0], ["M9", 368.000, 54.0],
+  ["M9", 376.000, 42.0], ["M9", 376.000, 46.0], ["M9", 376.000, 50.0], ["M9", 376.000, 54.0],
+  ["M9", 368.000, 82.0], ["M9", 368.000, 86.0], ["M9", 368.000, 90.0], ["M9", 368.000, 94.0],
+  ["M9", 376.000, 82.0], ["M9", 376.000, 86.0], ["M9", 376.000, 90.0], ["M9", 376.000, 94.0],
 ]
 sources.VSS = [
-  ["M9", 5.08, 8.0], ["M9", 5.08, 48.0], ["M9", 5.08, 88.0],
-  ["M9", 45.08, 8.0], ["M9", 45.08, 48.0], ["M9", 45.08, 88.0],
-  ["M9", 85.08, 8.0], ["M9", 85.08, 48.0], ["M9", 85.08, 88.0],
-  ["M9", 125.08, 8.0], ["M9", 125.08, 48.0], ["M9", 125.08, 88.0],
-  ["M9", 165.08, 8.0], ["M9", 165.08, 48.0], ["M9", 165.08, 88.0],
-  ["M9", 205.08, 8.0], ["M9", 205.08, 48.0], ["M9", 205.08, 88.0],
-  ["M9", 245.08, 8.0], ["M9", 245.08, 48.0], ["M9", 245.08, 88.0],
-  ["M9", 285.08, 8.0], ["M9", 285.08, 48.0], ["M9", 285.08, 88.0],
-  ["M9", 325.08, 8.0], ["M9", 325.08, 48.0], ["M9", 325.08, 88.0],
-  ["M9", 365.08, 8.0], ["M9", 365.08, 48.0], ["M9", 365.08, 88.0],
+  ["M9", 28.000, 2.0], ["M9", 28.000, 6.0], ["M9", 28.000, 10.0], ["M9", 28.000, 14.0],
+  ["M9", 36.000, 2.0], ["M9", 36.000, 6.0], ["M9", 36.000, 10.0], ["M9", 36.000, 14.0],
+  ["M9", 28.000, 42.0], ["M9", 28.000, 46.0], ["M9", 28.000, 50.0], ["M9", 28.000, 54.0],
+  ["M9", 36.000, 42.0], ["M9", 36.000, 46.0], ["M9", 36.000, 50.0], ["M9", 36.000, 54.0],
+  ["M9", 28.000, 82.0], ["M9", 28.000, 86.0], ["M9", 28.000, 90.0], ["M9", 28.000, 94.0],
+  ["M9", 36.000, 82.0], ["M9", 36.000, 86.0], ["M9", 36.000, 90.0], ["M9", 36.000, 94.0],
+  ["M9", 68.000, 2.0], ["M9", 68.000, 6.0], ["M9", 68.000, 10.0], ["M9", 68.000, 14.0],
+  ["M9", 76.000, 2.0], ["M9", 76.000, 6.0], ["M9", 76.000, 10.0], ["M9", 76.000, 14.0],
+  ["M9", 68.000, 42.0], ["M9", 68.000, 46.0], ["M9", 68.000, 50.0], ["M9", 68.000, 54.0],
+  ["M9", 76.000, 42.0], ["M9", 76.000, 46.0], ["M9", 76.000, 50.0], ["M9", 76.000, 54.0],
+  ["M9", 68.000, 82.0], ["M9", 68.000, 86.0], ["M9", 68.000, 90.0], ["M9", 68.000, 94.0],
+  ["M9", 76.000, 82.0], ["M9", 76.000, 86.0], ["M9", 76.000, 90.0], ["M9", 76.000, 94.0],
+  ["M9", 108.000, 2.0], ["M9", 108.000, 6.0], ["M9", 108.000, 10.0], ["M9", 108.000, 14.0],
+  ["M9", 116.000, 2.0], ["M9", 116.000, 6.0], ["M9", 116.000, 10.0], ["M9", 116.000, 14.0],
+  ["M9", 108.000, 42.0], ["M9", 108.000, 46.0], ["M9", 108.000, 50.0], ["M9", 108.000, 54.0],
+  ["M9", 116.000, 42.0], ["M9", 116.000, 46.0], ["M9", 116.000, 50.0], ["M9", 116.000, 54.0],
+  ["M9", 108.000, 82.0], ["M9", 108.000, 86.0], ["M9", 108.000, 90.0], ["M9", 108.000, 94.0],
+  ["M9", 116.000, 82.0], ["M9", 116.000, 86.0], ["M9", 116.000, 90.0], ["M9", 116.000, 94.0],
+  ["M9", 148.000, 2.0], ["M9", 148.000, 6.0], ["M9", 148.000, 10.0], ["M9", 148.000, 14.0],
+  ["M9", 156.000, 2.0], ["M9", 156.000, 6.0], ["M9", 156.000, 10.0], ["M9", 156.000, 14.0],
+  ["M9", 148.000, 42.0], ["M9", 148.000, 46.0], ["M9", 148.000, 50.0], ["M9", 148.000, 54.0],
+  ["M9", 156.000, 42.0], ["M9", 156.000, 46.0], ["M9", 156.000, 50.0], ["M9", 156.000, 54.0],
+  ["M9", 148.000, 82.0], ["M9", 148.000, 86.0], ["M9", 148.000, 90.0], ["M9", 148.000, 94.0],
+  ["M9", 156.000, 82.0], ["M9", 156.000, 86.0], ["M9", 156.000, 90.0], ["M9", 156.000, 94.0],
+  ["M9", 188.000, 2.0], ["M9", 188.000, 6.0], ["M9", 188.000, 10.0], ["M9", 188.000, 14.0],
+  ["M9", 196.000, 2.0], ["M9", 196.000, 6.0], ["M9", 196.000, 10.0], ["M9", 196.000, 14.0],
+  ["M9", 188.000, 42.0], ["M9", 188.000, 46.0], ["M9", 188.000, 50.0], ["M9", 188.000, 54.0],
+  ["M9", 196.000, 42.0], ["M9", 196.000, 46.0], ["M9", 196.000, 50.0], ["M9", 196.000, 54.0],
+  ["M9", 188.000, 82.0], ["M9", 188.000, 86.0], ["M9", 188.000, 90.0], ["M9", 188.000, 94.0],
+  ["M9", 196.000, 82.0], ["M9", 196.000, 86.0], ["M9", 196.000, 90.0], ["M9", 196.000, 94.0],
+  ["M9", 228.000, 2.0], ["M9", 228.000, 6.0], ["M9", 228.000, 10.0], ["M9", 228.000, 14.0],
+  ["M9", 236.000, 2.0], ["M9", 236.000, 6.0], ["M9", 236.000, 10.0], ["M9", 236.000, 14.0],
+  ["M9", 228.000, 42.0], ["M9", 228.000, 46.0], ["M9", 228.000, 50.0], ["M9", 228.000, 54.0],
+  ["M9", 236.000, 42.0], ["M9", 236.000, 46.0], ["M9", 236.000, 50.0], ["M9", 236.000, 54.0],
+  ["M9", 228.000, 82.0], ["M9", 228.000, 86.0], ["M9", 228.000, 90.0], ["M9", 228.000, 94.0],
+  ["M9", 236.000, 82.0], ["M9", 236.000, 86.0], ["M9", 236.000, 90.0], ["M9", 236.000, 94.0],
+  ["M9", 268.000, 2.0], ["M9", 268.000, 6.0], ["M9", 268.000, 10.0], ["M9", 268.000, 14.0],
+  ["M9", 276.000, 2.0], ["M9", 276.000, 6.0], ["M9", 276.000, 10.0], ["M9", 276.000, 14.0],
+  ["M9", 268.000, 42.0], ["M9", 268.000, 46.0], ["M9", 268.000, 50.0], ["M9", 268.000, 54.0],
+  ["M9", 276.000, 42.0], ["M9", 276.000, 46.0], ["M9", 276.000, 50.0], ["M9", 276.000, 54.0],
+  ["M9", 268.000, 82.0], ["M9", 268.000, 86.0], ["M9", 268.000, 90.0], ["M9", 268.000, 94.0],
+  ["M9", 276.000, 82.0], ["M9", 276.000, 86.0], ["M9", 276.000, 90.0], ["M9", 276.000, 94.0],
+  ["M9", 308.000, 2.0], ["M9", 308.000, 6.0], ["M9", 308.000, 10.0], ["M9", 308.000, 14.0],
+  ["M9", 316.000, 2.0], ["M9", 316.000, 6.0], ["M9", 316.000, 10.0], ["M9", 316.000, 14.0],
+  ["M9", 308.000, 42.0], ["M9", 308.000, 46.0], ["M9", 308.000, 50.0], ["M9", 308.000, 54.0],
+  ["M9", 316.000, 42.0], ["M9", 316.000, 46.0], ["M9", 316.000, 50.0], ["M9", 316.000, 54.0],
+  ["M9", 308.000, 82.0], ["M9", 308.000, 86.0], ["M9", 308.000, 90.0], ["M9", 308.000, 94.0],
+  ["M9", 316.000, 82.0], ["M9", 316.000, 86.0], ["M9", 316.000, 90.0], ["M9", 316.000, 94.0],
+  ["M9", 348.000, 2.0], ["M9", 348.000, 6.0], ["M9", 348.000, 10.0], ["M9", 348.000, 14.0],
+  ["M9", 356.000, 2.0], ["M9", 356.000, 6.0], ["M9", 356.000, 10.0], ["M9", 356.000, 14.0],
+  ["M9", 348.000, 42.0], ["M9", 348.000, 46.0], ["M9", 348.000, 50.0], ["M9", 348.000, 54.0],
+  ["M9", 356.000, 42.0], ["M9", 356.000, 46.0], ["M9", 356.000, 50.0], ["M9", 356.000, 54.0],
+  ["M9", 348.000, 82.0], ["M9", 348.000, 86.0], ["M9", 348.000, 90.0], ["M9", 348.000, 94.0],
+  ["M9", 356.000, 82.0], ["M9", 356.000, 86.0], ["M9", 356.000, 90.0], ["M9", 356.000, 94.0],
+  ["M9", 388.000, 2.0], ["M9", 388.000, 6.0], ["M9", 388.000, 10.0], ["M9", 388.000, 14.0],
+  ["M9", 388.000, 42.0], ["M9", 388.000, 46.0], ["M9", 388.000, 50.0], ["M9", 388.000, 54.0],
+  ["M9", 388.000, 82.0], ["M9", 388.000, 86.0], ["M9", 388.000, 90.0], ["M9", 388.000, 94.0],
 ]

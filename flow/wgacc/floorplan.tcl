@@ -92,11 +92,17 @@ foreach name $partitions x $partition_x {
   [[block] findInst $name] setPlacementStatus FIRM
 }
 
-# M7 bands kept free for the core, over the whole block
+# M7 bands kept free for the core, over the whole block, with a window over the middle of each
+# partition
+set band_pitch [expr {([lindex $partition_x 1] - [lindex $partition_x 0]) / $m7_bands_per_partition}]
+set band_width [expr {$band_pitch * $m7_band_share}]
+set band [expr {[lindex $partition_x 0] + $partition_width / 2 + $band_pitch / 2 - $band_width / 2}]
+set band [expr {$band - ceil($band / $band_pitch) * $band_pitch}]
 set m7 [[$db getTech] findLayer M7]
-for {set band $m7_band_start} {$band < $die_width} {set band [expr {$band + $m7_band_pitch}]} {
-  odb::dbObstruction_create [block] $m7 [dbu $band] 0 \
-    [dbu [expr {min($band + $m7_band_width, $die_width)}]] [dbu $die_height]
+for {} {$band < $die_width} {set band [expr {$band + $band_pitch}]} {
+  if {$band + $band_width <= 0} continue
+  odb::dbObstruction_create [block] $m7 [dbu [expr {max($band, 0)}]] 0 \
+    [dbu [expr {min($band + $band_width, $die_width)}]] [dbu $die_height]
 }
 
 # taps

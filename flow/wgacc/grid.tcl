@@ -14,11 +14,22 @@ foreach {layer straps} [list M5 $m5_straps M6 $m6_straps M8 $m8_straps M9 $m9_st
   lassign $straps width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-# Two pairs of M7 straps in each 20 um window between the reserved bands.
+# M7 straps in the windows between the reserved bands, which repeat at a fixed pitch
+set bands [lsort -real -index 0 [lmap obstruction [[block] getObstructions] {
+  set box [$obstruction getBBox]
+  expr {[[$box getTechLayer] getName] eq "M7" && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]
+    ? [list [microns [$box xMin]] [microns [$box xMax]]] : [continue]}
+}]]
+set band_pitch [expr {[lindex $bands 2 0] - [lindex $bands 1 0]}]
+set window_start [lindex $bands 1 1]
+set window [expr {$band_pitch - ($window_start - [lindex $bands 1 0])}]
 lassign $m7_straps width spacing
-foreach offset [list [expr {$m7_band_start + $m7_band_width + 1.0}] [expr {$m7_band_start + $m7_band_width + 11.0}]] {
-  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $m7_band_pitch \
-    -offset [expr {$offset - $core_margin}]
+set pair [expr {2 * $width + $spacing}]
+set step [expr {($window - 2 * $m7_window_margin - $pair) / ($m7_pairs_per_window - 1)}]
+for {set index 0} {$index < $m7_pairs_per_window} {incr index} {
+  set offset [expr {$window_start + $m7_window_margin + $index * $step - $core_margin}]
+  set offset [expr {$offset - floor($offset / $band_pitch) * $band_pitch}]
+  add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $band_pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

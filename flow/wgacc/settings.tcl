@@ -22,10 +22,11 @@ set macro_halo 1.0
 set west_pin_start 1.0
 set store_clearance 1.0
 
-# one third of M7 stays free for the core's own wiring: 10 um bands every 30 um
-set m7_band_start 10.0
-set m7_band_width 10.0
-set m7_band_pitch 30.0
+# One third of M7 stays free for the core's own wiring, in bands a third of their pitch wide. The
+# pitch is half the partitions' pitch, so every partition sees the same bands, and the windows
+# between them stand over the middle of each partition and over each channel.
+set m7_bands_per_partition 2
+set m7_band_share [expr {1.0 / 3}]
 
 # pins
 set horizontal_pin_layer M4
@@ -37,9 +38,16 @@ set signal_layers M2-M7
 set supply_pin_layer M9
 set m5_straps {0.12 0.072 5.4 0.3}
 set m6_straps {0.288 0.096 5.4 0.513}
-set m7_straps {0.544 0.544 10.0 3.0}
-set m8_straps {1.6 1.6 20.0 2.0}
-set m9_straps {1.6 1.6 40.0 4.0}
+# M7: pairs of the widest strap the kit allows, spread over each window between the bands, 0.6 um
+# in from its edges. M8 and M9 carry only power: straps of the widest M8 and one a net every 10 um
+# on M8 and every 8 um on M9. The M9 straps of each net stand 4 um either side of the core's
+# bumps (VDD every 40 um from x = 12 um, VSS 20 um east of each), so that every 16 um bump pad
+# covers two M9 straps of its net.
+set m7_straps {0.544 0.544}
+set m7_pairs_per_window 3
+set m7_window_margin 0.6
+set m8_straps {2.0 3.0 10.0 2.0}
+set m9_straps {2.0 2.0 8.0 2.92}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
