@@ -30,6 +30,7 @@ step control-unit tests/control/run.sh
 step top-smoke tests/top_smoke/run.sh
 step latency tb/latency/run.sh
 step same-row tb/same_row/run.sh
+step probe tb/probe/run.sh
 
 # sign-off of the function on both levels
 step signoff-partition signoff run signoff/wgacc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc_part

@@ -222,3 +222,15 @@ sources.VSS = [
   ["M9", 388.000, 42.0], ["M9", 388.000, 46.0], ["M9", 388.000, 50.0], ["M9", 388.000, 54.0],
   ["M9", 388.000, 82.0], ["M9", 388.000, 86.0], ["M9", 388.000, 90.0], ["M9", 388.000, 94.0],
 ]
+
+# Probes on the bank and store macros, the clock gates and the partitions' bus ports
+[[extra_bench]]
+top = "wgacc_probe_tb"
+files = ["tb/wgacc_tb_pkg.sv", "tb/probe/wgacc_probe_tb.sv"]
+plusargs = ["+test=workload", "+test=core_reset"]
+
+# Same-row bursts at every distance from 1 to 12, timed at the tile bank macro pins
+[[extra_bench]]
+top = "wgacc_same_row_tb"
+files = ["tb/wgacc_tb_pkg.sv", "tb/same_row/wgacc_same_row_tb.sv"]
+plusargs = ["+seed=1"]

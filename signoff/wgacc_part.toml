@@ -88,3 +88,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Probes on the bank and store macros, the clock gates and the partition's bus ports, with the top's RTL
+# around the partition as in the design's own bench.
+[[extra_bench]]
+top = "wgacc_probe_tb"
+files = [
+  "rtl/wgacc.sv",
+  "rtl/wgacc_reset_control.sv",
+  "rtl/wgacc_reset_sync.sv",
+  "rtl/wgacc_control.sv",
+  "rtl/wgacc_ahb_slave.sv",
+  "rtl/wgacc_command_crossing.sv",
+  "rtl/wgacc_status_crossing.sv",
+  "rtl/wgacc_sync.sv",
+  "rtl/wgacc_ingress.sv",
+  "rtl/wgacc_delta_queue.sv",
+  "rtl/wgacc_activation_loader.sv",
+  "rtl/wgacc_activation_store.sv",
+  "rtl/wgacc_ram_256x128.sv",
+  "rtl/wgacc_sequencer.sv",
+  "rtl/wgacc_bus_launch.sv",
+  "rtl/wgacc_core_control.sv",
+  "rtl/wgacc_drain_scheduler.sv",
+  "rtl/wgacc_egress_buffer.sv",
+  "rtl/wgacc_egress_register.sv",
+  "tb/wgacc_tb_pkg.sv",
+  "tb/probe/wgacc_probe_tb.sv",
+]
+plusargs = ["+test=workload", "+test=core_reset"]
