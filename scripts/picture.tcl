@@ -2,5 +2,10 @@
 read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEF) $env(MACRO_LEF)] { read_lef $lef }
 read_def $env(DEF)
-gui::set_display_controls "Instances/StdCells/*" visible true
-save_image -resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 0.02}] $env(IMAGE)
+# M8 and M9 carry only the supply mesh, which would hide everything below it
+set options [list {Instances/StdCells/* true}]
+foreach layer {M8 V8 M9 V9} {
+  lappend options [list Layers/$layer false]
+}
+set resolution [expr {[info exists env(RESOLUTION)] ? $env(RESOLUTION) : 0.02}]
+save_image -resolution $resolution {*}[concat {*}[lmap option $options { list -display_option $option }]] $env(IMAGE)
