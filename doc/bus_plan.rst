@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from the flat timing of this run: wgacc_part routed layout from final.v with parasitics extracted into detail_route.spef; wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from the flat timing of this run: wgacc_part routed layout from final.v with parasitics extracted into eco.spef; wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -35,33 +35,33 @@ in the channel.
      - station of u_part0
      - 295
      - M2, M3, M4, M5, M6, M7
-     - 433 (3 a bit at most)
-     - 664
-     - 38
+     - 530 (4 a bit at most)
+     - 650
+     - 43
    * - ``u_part0 -> u_part1``
      - station of u_part0
      - station of u_part1
      - 231 (+64 tied)
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - none
-     - 540
-     - 62
+     - 490
+     - 66
    * - ``u_part1 -> u_part2``
      - station of u_part1
      - station of u_part2
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6
      - none
-     - 541
-     - 62
+     - 491
+     - 66
    * - ``u_part2 -> u_part3``
      - station of u_part2
      - station of u_part3
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6
      - none
-     - 533
-     - 66
+     - 483
+     - 70
 
 Westward drain chain
 --------------------
@@ -87,32 +87,32 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - 33
      - M2, M3, M4, M5, M6
      - none
-     - 477
-     - 121
+     - 416
+     - 132
    * - ``u_part2 -> u_part1``
      - chain register of u_part2
      - chain register of u_part1
      - 33
      - M2, M3, M4, M5, M6
      - none
-     - 468
-     - 125
+     - 408
+     - 135
    * - ``u_part1 -> u_part0``
      - chain register of u_part1
      - chain register of u_part0
      - 33
      - M2, M3, M4, M5, M6
      - none
-     - 468
-     - 125
+     - 408
+     - 135
    * - ``u_part0 -> drain register``
      - chain register of u_part0
      - top drain register
      - 33
      - M2, M3, M4, M5, M6, M7
-     - 24 (1 a bit at most)
-     - 648
-     - 73
+     - 19 (1 a bit at most)
+     - 676
+     - 79
 
 Clock trunk
 -----------
@@ -135,38 +135,38 @@ skew that a bus or chain segment between the two must absorb.
      - Step, slow
    * - ``u_part0``
      - 3
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - 104
-     - 248
-     - 60
-     - 146
+     - 249
+     - 61
+     - 145
      - first
    * - ``u_part1``
      - 4
-     - M2, M3, M4, M5, M6
-     - 140
-     - 284
-     - 83
-     - 169
+     - M2, M3, M4, M5, M6, M7
+     - 141
+     - 285
+     - 84
+     - 168
      - +36
    * - ``u_part2``
      - 5
-     - M2, M3, M4, M5, M6
-     - 176
-     - 320
-     - 106
+     - M2, M3, M4, M5, M6, M7
+     - 177
+     - 322
+     - 107
      - 192
-     - +36
+     - +37
    * - ``u_part3``
      - 6
-     - M2, M3, M4, M5, M6
-     - 204
-     - 349
+     - M2, M3, M4, M5, M6, M7
+     - 205
+     - 350
      - 126
      - 211
      - +28
 
-The top's own registers see ``clk`` at 212 ps on average at the slow corner (201 to 220 ps).
+The top's own registers see ``clk`` at 210 ps on average at the slow corner (199 to 219 ps).
 
 Scan hops
 ---------
@@ -191,38 +191,38 @@ and return west along the corridor. The hops are timed in the ``shift`` mode.
      - u_part0
      - 8
      - M2, M3, M4, M5, M6, M7
-     - 33 (5 a bit at most)
-     - 6570
-     - 104
+     - 23 (5 a bit at most)
+     - 6537
+     - 81
    * - ``u_part0 -> u_part1``
      - u_part0
      - u_part1
      - 8
      - M2, M3, M4, M6
      - none
-     - 9582
-     - 63
+     - 9552
+     - 79
    * - ``u_part1 -> u_part2``
      - u_part1
      - u_part2
      - 8
      - M2, M3, M4, M6
      - none
-     - 9582
-     - 63
+     - 9552
+     - 79
    * - ``u_part2 -> u_part3``
      - u_part2
      - u_part3
      - 8
      - M2, M3, M4, M6
      - none
-     - 9574
-     - 67
+     - 9544
+     - 83
    * - ``u_part3 -> scan_out``
      - u_part3
      - scan_out ports (corridor returns)
      - 0
      - none
      - none
-     - 9227
-     - 239
+     - 9129
+     - 286

@@ -593,8 +593,14 @@ hold buffers there would then lie more than 30 um from a tap. The floorplan
 therefore puts a tap at both ends of every row, at both levels.
 
 The core's top level reserves one third of the M7 tracks over the block. We
-block a 10 um band in every 30 um across the whole block, starting 10 um from
-the west edge, and no top wire, power included, uses these bands.
+block a band of 13.25 um in every 39.74 um across the whole block, and no top
+wire, power included, uses these bands. The pitch is half the partitions'
+pitch (69.77 um and a 9.72 um channel), so every partition sees the same
+bands. They stand 13.25 um either side of a partition's middle, which leaves
+a 26.5 um window over the middle of each partition and one over each
+channel. A partition's middle needs M7 straps close by, because the IR
+analysis feeds a hardened block's current into the middle of each of its
+supply pins.
 
 Clock tree
 ----------
@@ -741,16 +747,31 @@ Power grid and IR drop
        reach the M4 supply pins of the macros.
    * - top
      - M1 to M9
-     - M7 straps onto the partitions' M6 pins, outside the reserved bands.
-       M8 and M9 carry power only. The top's own cells get rails and M5/M6
-       straps as in a partition.
+     - Three pairs of 0.544 um M7 straps in each window between the reserved
+       bands, onto the partitions' M6 pins. M8 (2 um every 10 um) and M9
+       (2 um every 8 um) carry power only. The top's own cells get rails and
+       M5/M6 straps as in a partition.
 
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add. We give 2% to the top (from the sources to the partition pins
-and to the top's cells) and 1% to the inside of a partition. The top's
-sources are M9 points on a 40 um grid, standing in for the core's bumps. For
-the analysis each ``fakeregfile_128x64`` draws 1.5 mW and each
-``fakeram_256x128`` 3 mW, as the customer's requirements assume (*estimate*).
+and to the top's cells) and 1% to the inside of a partition. The core's
+bumps stand on a 40 um map, one of each net in every 40 um square, VDD from
+x = 12 um and VSS 20 um east of each, in rows at y = 8, 48 and 88 um. Each
+bump is a 16 um pad. The M9 straps of a net stand 4 um either side of its
+bumps, so every pad covers two straps and feeds them along 16 um. The
+sign-off's source points follow that map (``scripts/bump_sources.py`` writes
+them from the layout). For the analysis each ``fakeregfile_128x64`` draws
+1.5 mW and each ``fakeram_256x128`` 3 mW, as the customer's requirements
+assume (*estimate*), and each partition copy counts at the top with the
+power of its own sign-off run.
+
+A first grid with M9 straps every 40 um, M8 every 20 um, two M7 pairs in
+each 20 um window and one source point a bump dropped 11.0% at the top.
+The M9 straps carried about 10 mA each over 17 um to the next M8 strap, and
+the middle of ``u_part1`` lay under a reserved band, 10 um of M6 from the
+nearest M7 strap. The grid above gives 1.59% on VDD and 1.41% on VSS at the
+top (``runs/05-closure.rst``), which with the partition's 0.71% is 2.3% of
+the 3% a rail.
 
 Threshold voltages
 ------------------

@@ -2,31 +2,33 @@ name,figure,value
 wgacc,bench_lanes,4
 wgacc,bench_macs_per_cycle,16
 wgacc,bench_zero_drops_per_cycle,1
-wgacc,cell_area_um2,1474.15
+wgacc,cell_area_um2,1521.71
 wgacc,core_area_um2,36359.1
 wgacc,die_area_um2,37402.6
 wgacc,excepted_endpoints,618
 wgacc,exceptions,15
-wgacc,hold_slack_ns,0.006075
+wgacc,hold_slack_ns,0.003961
 wgacc,macs_per_lane_cycle,4
 wgacc,max_delays_ns,1.111
+wgacc,outline_aspect,4.04831
 wgacc,period_ns,1.111
-wgacc,setup_slack_ns,0.190384
-wgacc,synth_cells,6102
+wgacc,power_mw,136.89
+wgacc,setup_slack_ns,0.188417
+wgacc,synth_cells,6099
 wgacc,timed_endpoints,12765
-wgacc,wire_length_um,82408.2
+wgacc,wire_length_um,84422
 wgacc_part,bench_lanes,4
 wgacc_part,bench_macs_per_cycle,16
 wgacc_part,bench_zero_drops_per_cycle,1
-wgacc_part,cell_area_um2,1372.81
+wgacc_part,cell_area_um2,1391.3
 wgacc_part,core_area_um2,4381
 wgacc_part,die_area_um2,4671.67
 wgacc_part,excepted_endpoints,0
 wgacc_part,exceptions,2
-wgacc_part,hold_slack_ns,0.00909
+wgacc_part,hold_slack_ns,0.014155
 wgacc_part,period_ns,1.111
-wgacc_part,power_mw,30.7048
-wgacc_part,setup_slack_ns,0.045877
+wgacc_part,power_mw,30.769
+wgacc_part,setup_slack_ns,0.051741
 wgacc_part,synth_cells,7835
 wgacc_part,timed_endpoints,7388
-wgacc_part,wire_length_um,82748.8
+wgacc_part,wire_length_um,84725.8
