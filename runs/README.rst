@@ -65,3 +65,39 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``05-closure`` (first grid)
+     - top
+     - ECO, GDS; sign-off ir 11.0% on VDD
+     - +193.3 (flow)
+     - 0
+     - +15.9 (flow)
+     - 0
+     - 0
+     - 37,403
+   * - ``05-closure`` (bands over the channels)
+     - top
+     - detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 232
+     - 37,403
+   * - ``05-closure``
+     - partition
+     - ECO, GDS, sign-off PASS
+     - +51.7
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 4,672
+   * - ``05-closure``
+     - top
+     - ECO, GDS, sign-off PASS
+     - +188.4
+     - 0
+     - +4.0 (shift), +15.2 (func)
+     - 0
+     - 0
+     - 37,403
