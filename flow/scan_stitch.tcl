@@ -67,9 +67,11 @@ proc bands {flops count} {
 
 # Ends every chain on a flop with a reset, and never on the first stage of a synchronizer. The
 # free reset flop nearest to the chain's end trades places with its last flop, in whichever chain
-# it stood, so the chains keep their lengths. Each chain is a list of {instance x y}.
-proc end_on_reset_flops {chains} {
+# it stood, so the chains keep their lengths. Each chain is a list of {instance x y}, and the
+# reset flops are those that match one of patterns, by default the level's reset_flops.
+proc end_on_reset_flops {chains {patterns ""}} {
   global reset_flops sync_first_stages
+  if {$patterns eq ""} { set patterns $reset_flops }
   set tails {}
   for {set index 0} {$index < [llength $chains]} {incr index} {
     lassign [lindex $chains $index end] last x y
@@ -81,7 +83,7 @@ proc end_on_reset_flops {chains} {
         lassign $flop inst flop_x flop_y
         set name [$inst getName]
         set candidate 0
-        foreach pattern $reset_flops {
+        foreach pattern $patterns {
           if {[string match $pattern $name]} { set candidate 1 }
         }
         if {[lsearch -exact $tails $name] >= 0} { set candidate 0 }

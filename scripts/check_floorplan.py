@@ -42,7 +42,7 @@ RULES = {
     },
 }
 SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "scan_chains",
-            "reset_flops", "sync_first_stages",
+            "reset_flops", "fabric_reset_flops", "sync_first_stages",
             "macro_channel_least"]
 LEAST_CHANNEL = 5.0
 
@@ -345,7 +345,11 @@ def main():
                 notes.append(f"chain {chain} ends on {last}")
                 # the tail must hold a reset value, so that scan_out is known after a functional reset
                 tail = (last or "").replace("\\", "")
-                if not any(fnmatch.fnmatchcase(tail, pattern) for pattern in settings.get("reset_flops", "").split()):
+                # the chains past the balanced ones hold the hclk flops, which have their own tails
+                patterns = settings.get("reset_flops", "")
+                if chain >= rules["balanced_chains"] and settings.get("fabric_reset_flops"):
+                    patterns = settings["fabric_reset_flops"]
+                if not any(fnmatch.fnmatchcase(tail, pattern) for pattern in patterns.split()):
                     faults.append(f"chain {chain} ends on {last}, which has no reset")
                 elif any(fnmatch.fnmatchcase(tail, pattern) for pattern in settings.get("sync_first_stages", "").split()):
                     faults.append(f"chain {chain} ends on the synchronizer stage {last}")

@@ -42,6 +42,6 @@ foreach band [end_on_reset_flops $core_bands] {
   incr chain
 }
 
-set band [lindex [end_on_reset_flops [bands $fabric_flops 1]] 0]
+set band [lindex [end_on_reset_flops [bands $fabric_flops 1] $fabric_reset_flops] 0]
 stitch_chain $chain [lmap flop $band { list [lindex $flop 0] SI QN }]
 puts "chain $chain: [llength $band] hclk flops"

@@ -112,3 +112,6 @@ set reset_flops {
   u_core_control.configured$*
   u_core_control.ingress_open$*
 }
+# The hclk chain ends on an AHB register, which hresetn resets, so that a fabric reset alone
+# makes scan_out[8] known.
+set fabric_reset_flops {u_control.u_ahb_slave.*$_SDFF*}
