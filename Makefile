@@ -218,6 +218,7 @@ check_floorplan = python3 scripts/check_floorplan.py --level $(1) --def $(2) --s
 check-floorplan: $(BUILD)/wgacc_part/placed.def
 	$(call check_floorplan,wgacc_part,$<,--chains)
 	$(if $(wildcard $(BUILD)/wgacc/placed.def),$(call check_floorplan,wgacc,$(BUILD)/wgacc/placed.def,--chains))
+	$(if $(wildcard $(BUILD)/wgacc/placed.def),python3 scripts/bump_sources.py $(BUILD)/wgacc/placed.def --check signoff/wgacc.toml)
 
 # CI: the partition from synthesis to global placement, held to the floorplan targets, then the
 # equivalence check of that netlist against the RTL

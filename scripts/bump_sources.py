@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the sign-off's IR source points of the top from its bump map and the M9 straps of a DEF."""
+"""Writes the sign-off's IR source points of the top from its bump map and the M9 straps of a DEF.
+
+With --check TOML it compares them with the sources of a sign-off configuration instead. Either
+way it fails where a pad that lies wholly over the straps does not cover exactly two straps of
+its own net, so that a grid that misses the bumps can't pass with points that follow the grid."""
 import argparse
 import re
 import sys
@@ -33,33 +37,51 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
+    parser.add_argument("--check", metavar="TOML", help="compare with the sources of this configuration")
     args = parser.parse_args()
     text = open(args.def_file).read()
 
-    print("# written by scripts/bump_sources.py from the M9 straps of the layout")
+    faults = []
+    output = ["# written by scripts/bump_sources.py from the M9 straps of the layout"]
+    everything = straps(text, "VDD", args.layer) + straps(text, "VSS", args.layer)
+    left = min((line[0] for line in everything), default=0.0)
+    right = max((line[0] for line in everything), default=0.0)
     for net in ("VDD", "VSS"):
         lines = straps(text, net, args.layer)
         if not lines:
-            print(f"no {args.layer} straps of {net}", file=sys.stderr)
-            return 1
-        right = max(line[0] for line in lines)
+            faults.append(f"no {args.layer} straps of {net}")
+            continue
         points = []
         x = FIRST_X[net]
         while x - PAD / 2 < right:
             for row in ROWS:
-                for strap_x, low, high, width in lines:
-                    if abs(strap_x - x) > (PAD - width) / 2:
-                        continue
+                covered = [line for line in lines if abs(line[0] - x) <= (PAD - line[3]) / 2]
+                if x - PAD / 2 >= left and x + PAD / 2 <= right and len(covered) != 2:
+                    faults.append(f"the {net} pad at ({x:.1f}, {row:.1f}) covers {len(covered)} {net} straps, not 2")
+                for strap_x, low, high, width in covered:
                     for step in ALONG:
                         y = row + step
                         if low <= y <= high:
                             points.append((strap_x, y))
-            x += PAD + (PITCH - PAD)
-        print(f"sources.{net} = [")
+            x += PITCH
+        output.append(f"sources.{net} = [")
         for index in range(0, len(points), 4):
-            print("  " + " ".join(f'["{args.layer}", {px:.3f}, {py:.1f}],' for px, py in points[index:index + 4]))
-        print("]")
-    return 0
+            output.append("  " + " ".join(f'["{args.layer}", {px:.3f}, {py:.1f}],' for px, py in points[index:index + 4]))
+        output.append("]")
+
+    if args.check:
+        config = open(args.check).read()
+        start = config.find(output[0])
+        end = config.find("\n]\n", config.find("sources.VSS", start)) + 2 if start >= 0 else -1
+        if start < 0 or config[start:end] != "\n".join(output):
+            faults.append(f"the sources of {args.check} are not those of the bump map over this layout")
+    else:
+        print("\n".join(output))
+    for fault in faults:
+        print(f"bump_sources: {fault}", file=sys.stderr)
+    if args.check:
+        print(f"bump_sources: {'FAILED' if faults else 'passed'} ({len(faults)} faults)")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
