@@ -5,7 +5,8 @@ Each row is a fault that was shown with a concrete case against the plan.
 The plan (Design plan of the weight-gradient accumulator) and the interface
 specification (Interface of the weight-gradient accumulator) now carry the fix
 or the rule that settles the case. DR rows come from the first review, R2
-rows from the second, and P rows were found while the plan was written.
+rows from the second, R3 rows from a review of the changed floorplan bands,
+power grid and scan tails, and P rows were found while the plan was written.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +193,84 @@ rows from the second, and P rows were found while the plan was written.
        cycles, so ``core_in_reset`` is 1 from three ``hclk`` cycles after
        ``rst_n`` falls until the reload has ended.
      - ``test=reset_drain``, ``test=crossing``
+   * - R3-1
+     - The bump map is an assumption of the top's IR analysis, and it holds
+       only for one placement. Shifted 20 um in x the nets swap columns and
+       VDD loses its pads east of 352 um. Shifted in y only two rows of pads
+       fall on the 96.12 um die, a third fewer bumps for each net.
+     - medium
+     - The plan marks the map as an assumption for chip integration and
+       states the placement it needs: R0, with the block's origin on the
+       core's 40 um bump grid.
+     - the plan's section Power grid and IR drop
+   * - R3-2
+     - The IR source points are written from the layout's M9 straps. A grid
+       that swaps the nets would still get points on straps of the right net
+       and pass, while on silicon the VDD pads stood over VSS straps.
+     - medium
+     - The source script places the pads from the map and fails where a pad
+       does not cover exactly two straps of its own net. The floorplan check
+       compares its points with the sign-off configuration.
+     - floorplan check in CI and ``make check-floorplan``; seen to fail on a
+       layout with the nets swapped and on a configuration with one point
+       moved
+   * - R3-3
+     - "One of each net in every 40 um square" is false at the east end: the
+       die has 30 VDD pads and 27 VSS pads wholly on it.
+     - low
+     - The plan gives the counts and the three VSS pads that overhang the
+       east edge. The VSS drop (1.41%) was measured with them.
+     - sign-off ``ir`` of the top
+   * - R3-4
+     - The plan does not say where the 2% and 1% shares are held, nor how the
+       partition's own analysis is fed, so a partition at 1.5% and a top at
+       1.59% could both pass with 3.09% on the rail.
+     - low
+     - Each level's limits hold its share (2% at the top, 1% in the
+       partition), and the partition's analysis is fed over all its M6
+       supply pins, as the plan now says.
+     - sign-off ``ir`` at both levels
+   * - R3-5
+     - The rule for chain tails allows chain 8 to end on a flop of the command
+       slot or the snapshot handshake, which ``hresetn`` does not reset, so a
+       fabric reset alone after power-up leaves ``scan_out[8]`` unknown.
+     - low
+     - Chain 8 ends on an AHB register that ``hresetn`` resets, and the
+       interface says when each ``scan_out`` is known in functional
+       operation.
+     - four-state reset check on the final netlists, floorplan check
+   * - R3-6
+     - The plan named the station's valids among the tails, though the
+       station stands at the start of every chain, and the Resets section
+       said that every flop has a synchronous reset, which would make the
+       tail rule needless.
+     - low
+     - The plan says that the nearest free reset flop is taken and that a
+       partition has only 13, so one chain ends on a station valid; only
+       control state has a reset.
+     - floorplan check and scan trace (last flop of each chain)
+   * - R3-7
+     - The M9 pitch ("2 um every 8 um") reads as straps only at 4 um either
+       side of each bump, with gaps of 8 and 12 um.
+     - low
+     - The plan gives every strap's position: VDD at x = 8 um + 8k and VSS
+       4 um east of each.
+     - the plan's grid table
+   * - R3-8
+     - The plan gave the channels as at most 9.7 um but derived the bands
+       from 9.72 um, its width table summed to about 383 um of the 389.12 um
+       die, and it cited a run record by file name.
+     - low
+     - Channel 9.718 um throughout, the width table complete, the record
+       cited by title.
+     - the plan's section Floorplan
+
+The third review (R3 rows) took the changed floorplan bands, power grid,
+bump map and scan tails, with only the requirements, the plan and the
+interface specification, and worked its cases by reading and arithmetic. It
+found the band arithmetic, the windows over every partition and channel, the
+strap widths against the kit's width rules, the identical grid at every
+partition position and the drop budget sound.
 
 The second review's cases were found by reading the plan, with no run. The
 first review also worked its cases by reading and arithmetic, and so were

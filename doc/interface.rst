@@ -93,8 +93,11 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 9, 9
-     -
-     - Scan chains 0 to 8
+     - clk (0 to 7), hclk (8)
+     - Scan chains 0 to 8. In functional operation ``scan_out`` shows the
+       flop at the end of each chain, which has a reset: ``scan_out[7:0]``
+       is known from the fourth ``clk`` edge after ``rst_n`` falls, and
+       ``scan_out[8]`` from the first ``hclk`` edge with ``hresetn`` low.
 
 Wavelets
 --------

@@ -546,21 +546,23 @@ empty strip of about 20 um above the partitions, which is the price of the
    * - Part
      - um
    * - west end, store macros and the top's logic
-     - about 65
-   * - four partitions of 69.8 um
-     - 279
-   * - four channels of 8 to 9.7 um (west end to ``u_part0``, and between
-       partitions; the partitions stand on a 1.728 um grid so that their pins
-       meet the top's tracks)
-     - about 37
+     - 68.7
+   * - four partitions of 69.77 um
+     - 279.1
+   * - four channels, 8.0 um from the west end to ``u_part0`` and 9.72 um
+       between partitions (the partitions stand on a 1.728 um grid so that
+       their pins meet the top's tracks)
+     - 37.2
    * - east margin for the scan returns down to the corridor
-     - 2
+     - 2.1
+   * - core margins, 1.08 um at each side
+     - 2.2
    * - die
      - 389.1 x 96.1 um, 4.05 to 1
 
 The corridor carries the clock trunk, ``scan_en`` and the scan returns,
 because nothing else of the top can cross the partitions east to west. The
-channels are at most 9.7 um against the specification's 10. Besides the
+channels are at most 9.72 um against the specification's 10. Besides the
 crossing wires they hold the hold buffers and the tie cells of the bus inputs.
 
 .. list-table:: Regions and pins of the top
@@ -593,10 +595,11 @@ hold buffers there would then lie more than 30 um from a tap. The floorplan
 therefore puts a tap at both ends of every row, at both levels.
 
 The core's top level reserves one third of the M7 tracks over the block. We
-block a band of 13.25 um in every 39.74 um across the whole block, and no top
-wire, power included, uses these bands. The pitch is half the partitions'
-pitch (69.77 um and a 9.72 um channel), so every partition sees the same
-bands. They stand 13.25 um either side of a partition's middle, which leaves
+block a band of 13.248 um (207 M7 tracks) in every 39.744 um across the whole
+block, and no top wire, power included, uses these bands. The pitch is half
+the partitions' pitch (69.77 um and a 9.718 um channel, 46 steps of the
+1.728 um grid), so every partition sees the same bands on the same tracks.
+Ten bands fit on the die, 34% of its width. They stand 13.25 um either side of a partition's middle, which leaves
 a 26.5 um window over the middle of each partition and one over each
 channel. A partition's middle needs M7 straps close by, because the IR
 analysis feeds a hardened block's current into the middle of each of its
@@ -635,7 +638,9 @@ clear, so it waits 136 cycles after its own reset ends before it raises
 field takes to reach ``u_part3``, with 3 cycles to spare. Every clock gate is
 enabled while the reset is asserted, so that the reset reaches the flops
 behind it. ASAP7 scan flops have no asynchronous reset, so every other flop
-uses a synchronous reset.
+that holds control state (valid bits, counters, pointers, state) uses a
+synchronous reset. Data flops, whose contents are qualified by those, have
+none.
 
 ``hresetn`` is asserted and released synchronously to ``hclk``, as AHB-Lite
 defines it. It is used directly as the synchronous reset of the ``hclk``
@@ -720,11 +725,17 @@ equivalence checks compare the partitions' scan inputs unchanged. Both clocks ru
 
 Every chain ends on a flop with a synchronous reset, a valid or state bit,
 so that ``scan_out`` is known after a functional reset. The stitch script
-moves the reset flop nearest to each chain's end into the last place, in
-exchange for the flop that stood there, so the chains keep their lengths. In
-a partition the tails are the lanes' forwarding valids, the drain port's
-pending bit and the station's and bank control's valids. The first stage of
-a synchronizer never ends a chain.
+moves the reset flop nearest to each chain's end that no earlier chain has
+taken into the last place, in exchange for the flop that stood there, so the
+chains keep their lengths. A partition has only 13 such flops, so its tails
+are the lanes' forwarding valids, the drain port's pending bit, the bank
+control's valids and, for one chain, a station valid from the west edge. The
+``clk`` chains of the top end on the core's valid and state bits, which the
+internal core reset clears, so ``scan_out[7:0]`` is known from the fourth
+``clk`` edge after ``rst_n`` falls. Chain 8 ends on an AHB register that
+``hresetn`` resets, so ``scan_out[8]`` is known from the first ``hclk`` edge
+with ``hresetn`` low, whatever the core does. The first stage of a
+synchronizer never ends a chain.
 ``test_mode`` bypasses the reset synchronizer, and ``scan_en`` enables every
 clock gate.
 
@@ -748,19 +759,33 @@ Power grid and IR drop
    * - top
      - M1 to M9
      - Three pairs of 0.544 um M7 straps in each window between the reserved
-       bands, onto the partitions' M6 pins. M8 (2 um every 10 um) and M9
-       (2 um every 8 um) carry power only. The top's own cells get rails and
-       M5/M6 straps as in a partition.
+       bands, 0.6 um in from its edges and evenly spaced, onto the
+       partitions' M6 pins. M8 and M9 carry power only: 2 um straps, one of
+       each net every 10 um on M8 and every 8 um on M9, where VDD stands at
+       x = 8 um + 8k and VSS 4 um east of each. The top's own cells get rails
+       and M5/M6 straps as in a partition.
 
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add. We give 2% to the top (from the sources to the partition pins
-and to the top's cells) and 1% to the inside of a partition. The core's
-bumps stand on a 40 um map, one of each net in every 40 um square, VDD from
-x = 12 um and VSS 20 um east of each, in rows at y = 8, 48 and 88 um. Each
-bump is a 16 um pad. The M9 straps of a net stand 4 um either side of its
-bumps, so every pad covers two straps and feeds them along 16 um. The
-sign-off's source points follow that map (``scripts/bump_sources.py`` writes
-them from the layout). For the analysis each ``fakeregfile_128x64`` draws
+and to the top's cells) and 1% to the inside of a partition, and each level's
+limits hold its share. The percentages are of the typical corner's 0.7 V. The
+partition's own analysis feeds it over all of its M6 supply pins.
+
+The requirements give no bump map, so the top assumes one, which chip
+integration has to confirm: the core's bumps stand on a 40 um map, one of
+each net in every 40 um square, VDD from x = 12 um and VSS 20 um east of
+each, in rows at y = 8, 48 and 88 um of the block. Each bump is a 16 um pad.
+The M9 straps of a net stand 4 um either side of its bumps, so every pad
+covers two straps and feeds them along 16 um. Over the 389.12 um die that is
+30 VDD pads and 27 VSS pads, and three more VSS pads at x = 392 um overhang
+the east edge and reach only its last strap. The block must therefore be
+placed in R0 with its origin on the core's 40 um bump grid. Shifted by 20 um
+in x the nets would swap columns, and shifted in y only two rows would fall
+on the block. The sign-off's source points follow that map.
+``scripts/bump_sources.py`` writes them from the layout's M9 straps and
+fails where a pad does not cover two straps of its own net, and the
+floorplan check compares them with the sign-off configuration. For the
+analysis each ``fakeregfile_128x64`` draws
 1.5 mW and each ``fakeram_256x128`` 3 mW, as the customer's requirements
 assume (*estimate*), and each partition copy counts at the top with the
 power of its own sign-off run.
@@ -770,8 +795,9 @@ each 20 um window and one source point a bump dropped 11.0% at the top.
 The M9 straps carried about 10 mA each over 17 um to the next M8 strap, and
 the middle of ``u_part1`` lay under a reserved band, 10 um of M6 from the
 nearest M7 strap. The grid above gives 1.59% on VDD and 1.41% on VSS at the
-top (``runs/05-closure.rst``), which with the partition's 0.71% is 2.3% of
-the 3% a rail.
+top (run record Closure of both levels), which with the partition's 0.71% is
+2.3% of the 3% a rail. The partitions draw 30.8 mW each (44 mA at 0.7 V) of
+the top's 136.9 mW.
 
 Threshold voltages
 ------------------

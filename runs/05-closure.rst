@@ -1,5 +1,5 @@
 Closure of both levels: scan tails, top IR drop, probe and same-row benches
-==========================================================================
+===========================================================================
 
 The specification's limits changed after ``04-final-signoff``: the top's
 ``[power] macro_mw`` no longer names the register file, each partition copy
@@ -21,7 +21,9 @@ resets into the logic ahead of the flop, so the top's settings name its valid
 and state bits as well. The floorplan check and the scan trace print each
 chain's last flop, and the floorplan check failed all eight core chains of the
 previous top layout (``chain 0 ends on u_bus_launch.bus_act[141]$_DFF_P_,
-which has no reset``).
+which has no reset``). Chain 8 takes its tail only from the AHB registers,
+which ``hresetn`` resets, so that a fabric reset alone makes ``scan_out[8]``
+known.
 
 .. list-table:: Chain tails
    :header-rows: 1
@@ -55,7 +57,7 @@ which has no reset``).
      - ``u_sequencer.read_valid``
    * - 8
      -
-     - ``u_control.u_ahb_slave.status_data[6]``
+     - ``u_control.u_ahb_slave.status_data[4]``
 
 The first run of the four-state bench on the new top still failed
 (``scan_out[7:0] unknown in 2 samples, from 2224 to 3336 ps``), because the
@@ -194,8 +196,8 @@ bench was added, so its mutants read 96.7% and 85% there.
 Clean checkout
 --------------
 
-``make signoff THREADS=8`` then ran in a fresh clone of this commit's parent
-with an empty ``build/``, and took 27 minutes 51 seconds. It rebuilt both
+``make signoff THREADS=8`` then ran in a fresh clone of commit 20dfe4e with
+an empty ``build/``, and took 27 minutes 51 seconds. It rebuilt both
 levels from the RTL to GDS, signed off the partition and then the top, and
 ran the project's own checks on the same layouts:
 
@@ -213,3 +215,20 @@ the partition's PASS. The bus plan that the analysis wrote was identical to
 the committed one. The mutants reached 30 of 30 and 20 of 20 at both levels
 with the extra benches. The sign-off notes that at a release only the
 design's own bench counts, which gives 96.7% and 85% in the partition.
+
+Review of the changes
+---------------------
+
+After the clean run, a review of the changed floorplan bands, power grid,
+bump map and scan tails, from the requirements and the documents alone, found
+no high-severity fault, two medium and six low ones (rows R3-1 to R3-8 of the design review). The
+fixes changed documents and checks, and one rule of the stitch: chain 8 now
+takes its tail only from the AHB registers. The source script now fails where
+a pad does not cover two straps of its own net, and the floorplan check
+compares its points with the sign-off configuration. It failed on a copy of
+the layout with VDD and VSS swapped (``the VSS pad at (352.0, 88.0) covers 1
+VSS straps, not 2``, 58 faults) and on a configuration with one point moved
+(``the sources of ... are not those of the bump map over this layout``).
+Rebuilt with these changes, the top's final DEF and GDS were bit for bit
+those of the clean run above (same MD5 sums), since the stitch had already
+picked an AHB register, so its sign-off stands for them.
