@@ -232,3 +232,17 @@ VSS straps, not 2``, 58 faults) and on a configuration with one point moved
 Rebuilt with these changes, the top's final DEF and GDS were bit for bit
 those of the clean run above (same MD5 sums), since the stitch had already
 picked an AHB register, so its sign-off stands for them.
+
+Final clean checkout
+--------------------
+
+``make signoff THREADS=8`` ran again in a fresh clone of commit d97b7cc,
+which holds the review's fixes, and took 31 minutes 7 seconds. Both levels
+ended in SIGNOFF PASS as above (``wgacc_part: 28 passed``, ``wgacc: 29
+passed``), the scan flush, the four-state reset check and both latency
+benches passed, and flat timing gave the same figures. The final DEF and GDS
+of both levels had the MD5 sums of the first clean run, and the bus plan was
+again identical to the committed one. ``make check-floorplan`` then passed on
+that build, the bump map check included. CI (``.ci/run``, 12 steps) passed on
+another clone of the same commit with an empty ``HOME`` in 11 minutes 47
+seconds.
