@@ -211,9 +211,9 @@ power grid and scan tails, and P rows were found while the plan was written.
      - The source script places the pads from the map and fails where a pad
        does not cover exactly two straps of its own net. The floorplan check
        compares its points with the sign-off configuration.
-     - floorplan check in CI and ``make check-floorplan``; seen to fail on a
-       layout with the nets swapped and on a configuration with one point
-       moved
+     - ``make check-floorplan`` once the top is placed (CI places only the
+       partition); seen to fail on a layout with the nets swapped and on a
+       configuration with one point moved
    * - R3-3
      - "One of each net in every 40 um square" is false at the east end: the
        die has 30 VDD pads and 27 VSS pads wholly on it.
