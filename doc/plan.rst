@@ -438,11 +438,11 @@ partitions and the setup uncertainty.
 
 After the uncertainty, 132 ps are left for the wire and the skew, and the
 clock tree plans for that. A partition's constraints give every bus and chain
-port the neighbour's share as its external delay, 0.55 x 1,111 = 611 ps on
-inputs and 0.60 x 1,111 = 667 ps on outputs, with a minimum of 0 ps. The
-partition's own analysis subtracts its 35 ps setup uncertainty as well, so a
-partition closes its outputs by 409 ps and its inputs within 465 ps. The flat
-timing counts the uncertainty once and then leaves 202 ps for the wire and
+port the rest of the period as its external delay, less the 35 ps setup
+uncertainty, because the partition's own analysis charges that again: 1,111 -
+500 - 35 = 576 ps on inputs and 1,111 - 444 - 35 = 632 ps on outputs, with a
+minimum of 0 ps. A partition thus closes its outputs by 444 ps and its inputs
+within 500 ps. The flat timing counts the uncertainty once and then leaves 202 ps for the wire and
 the skew. Hold across a channel depends on the real skew, so it is checked in
 the flat timing at the fast corner and mended with buffers in the channel. In
 ``shift`` the scan ports of a partition take 30% of the 10 ns period on each
@@ -759,7 +759,7 @@ Power grid and IR drop
    * - top
      - M1 to M9
      - Three pairs of 0.544 um M7 straps in each window between the reserved
-       bands, 0.6 um in from its edges and evenly spaced, onto the
+       bands, evenly spaced and clear of its edges, onto the
        partitions' M6 pins. M8 and M9 carry power only: 2 um straps, one of
        each net every 10 um on M8 and every 8 um on M9, where VDD stands at
        x = 8 um + 8k and VSS 4 um east of each. The top's own cells get rails

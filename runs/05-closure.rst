@@ -39,16 +39,16 @@ known.
      - ``u_core_control.ingress_open``
    * - 2
      - ``g_lane[3].u_lane.forward_history``
-     - ``u_ingress.classify_valid``
+     - ``u_egress_buffer.arrival_valid``
    * - 3
      - ``u_drain.pending[0]``
-     - ``u_egress_buffer.arrival_valid``
+     - ``u_core_control.configured``
    * - 4
      - ``g_lane[3].u_lane.forward_result``
-     - ``u_core_control.tile_open``
+     - ``u_ingress.classify_valid``
    * - 5
      - ``u_control.drain_word_valid``
-     - ``u_core_control.configured``
+     - ``u_core_control.tile_open``
    * - 6
      - ``u_station.station_drain_valid``
      - ``u_sequencer.issue_valid``
@@ -114,8 +114,10 @@ a 16 um pad over two M9 straps of its net, on the same 40 um map as before
      - 1.41% (9.9 mV)
      - ``u_part0`` (112.64, 38.40)
 
-The partitions' own runs read 0.65% on VDD and 0.71% on VSS, so the worst
-rail sums to 2.30% of the 3% that the specification allows. Away from the
+The partitions' own runs read 0.65% on VDD and 0.71% on VSS, so the rails
+sum to 2.24% (VDD) and 2.12% (VSS) of the 3% that the specification allows.
+(This record first gave 2.30%, which added the partition's VSS drop to the
+top's VDD drop.) Away from the
 partitions' middles the top's drop is 2 to 4 mV, and the store macros read
 3.7 mV (VDD) and 4.5 mV (VSS).
 
