@@ -168,9 +168,8 @@ $(PART_VIEW)_typical.lib: $(PART_VIEW)_slow.lib
 	$(call stage_env,wgacc_part,abstract,$(PART_ROUTED)) LIBERTY="$(TT_LIBERTY)" CORNER=typical \
 	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_typical.log 2>&1
 abstract: $(PART_VIEW)_fast.lib $(PART_VIEW)_typical.lib
-views: abstract
 
-layout-part: $(BUILD)/wgacc_part/final.gds views
+layout-part: $(BUILD)/wgacc_part/final.gds abstract
 
 # The top reads the partition's views, so it runs in a second call that sees them.
 layout-top: layout-part
@@ -247,4 +246,5 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
+include mk/views.mk
 include mk/analysis.mk

@@ -41,7 +41,7 @@ RULES = {
         "m7_share": 1 / 3,
     },
 }
-SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "scan_chains",
+SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "supply_pin_layers", "scan_chains",
             "reset_flops", "fabric_reset_flops", "sync_first_stages",
             "macro_channel_least"]
 LEAST_CHANNEL = 5.0
@@ -155,10 +155,10 @@ def main():
     for name, (layer, _, special) in design["pins"].items():
         if not special and layer_number(layer) > top:
             faults.append(f"pin {name} on {layer}, above M{top}")
-    supply_layer = settings.get("supply_pin_layer")
+    supply_layers = settings.get("supply_pin_layers", settings.get("supply_pin_layer", "")).split()
     for name, (layer, _, special) in design["pins"].items():
-        if special and supply_layer and layer != supply_layer:
-            faults.append(f"supply pin {name} on {layer}, not {supply_layer}")
+        if special and supply_layers and layer not in supply_layers:
+            faults.append(f"supply pin {name} on {layer}, not {' or '.join(supply_layers)}")
 
     # macros: inside the die, apart, pin edge facing the side the rules give, with a channel
     macros = []

@@ -1,5 +1,5 @@
 # wgacc grid: rails and M5/M6 straps for the top's own cells, M7 straps onto the partitions'
-# M6 pins outside the reserved bands, M8 and M9 for power only, block pins on M9
+# M6 pins outside the reserved bands, M8 and M9 for power only, block pins on M8 and M9
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -7,7 +7,7 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach {layer straps} [list M5 $m5_straps M6 $m6_straps M8 $m8_straps M9 $m9_straps] {

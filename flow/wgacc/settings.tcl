@@ -35,7 +35,8 @@ set pin_tracks 2
 
 # grid and routing
 set signal_layers M2-M7
-set supply_pin_layer M9
+# The M8 and M9 straps are both supply pins, so the level above can join the grid on either.
+set supply_pin_layers {M8 M9}
 set m5_straps {0.12 0.072 5.4 0.3}
 set m6_straps {0.288 0.096 5.4 0.513}
 # M7: pairs of the widest strap the kit allows, spread over each window between the bands, 0.6 um
