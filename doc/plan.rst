@@ -444,7 +444,8 @@ uncertainty, because the partition's own analysis charges that again: 1,111 -
 minimum of 0 ps. A partition thus closes its outputs by 444 ps and its inputs
 within 500 ps. The flat timing counts the uncertainty once and then leaves 202 ps for the wire and
 the skew. Hold across a channel depends on the real skew, so it is checked in
-the flat timing at the fast corner and mended with buffers in the channel. In
+the flat timing at the fast corner, where buffers in the channel would mend
+it. None were needed (Bus plan of the top level). In
 ``shift`` the scan ports of a partition take 30% of the 10 ns period on each
 side, as at the top.
 

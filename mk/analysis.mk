@@ -1,4 +1,4 @@
-# Analysis across both levels: flat timing, clocks, utilization and the bus plan
+# Analysis across both levels: flat timing, the timing models against it, clocks, utilization and the bus plan
 
 ANALYSIS := $(BUILD)/analysis
 ANALYSIS_THREADS ?= 4
@@ -26,21 +26,25 @@ ANALYSIS_MACRO_LIBERTY := $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$
 ANALYSIS_LIBERTY_slow := $(SS_LIBERTY) $(ANALYSIS_MACRO_LIBERTY)
 ANALYSIS_LIBERTY_fast := $(FF_LIBERTY) $(ANALYSIS_MACRO_LIBERTY)
 
+# timing models of the partition that the top view reads, wgacc_part_<corner>.lib
+PART_LIBERTY_DIR ?= $(patsubst %/,%,$(dir $(PART_VIEW)))
+
 # environment of an analysis session: view (part, top or flat), corner, constraints
 analysis_env = VIEW=$(1) CORNER=$(2) SDC=$(3) PARTITIONS="$(ANALYSIS_PARTITIONS)" \
-  LIBERTY="$(ANALYSIS_LIBERTY_$(2))" PART_LIBERTY=$(PART_VIEW)_$(2).lib \
+  LIBERTY="$(ANALYSIS_LIBERTY_$(2))" PART_LIBERTY=$(PART_LIBERTY_DIR)/wgacc_part_$(2).lib \
   PART_NETLIST=$(call analysis_netlist,wgacc_part) PART_SPEF=$(call analysis_spef,wgacc_part,$(2)) \
   TOP_NETLIST=$(call analysis_netlist,wgacc) TOP_SPEF=$(call analysis_spef,wgacc,$(2)) \
   PART_SOURCE="$(call analysis_source,wgacc_part,$(2))" TOP_SOURCE="$(call analysis_source,wgacc,$(2))" \
-  TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(wgacc_MACROS)"
+  TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(wgacc_MACROS)" STORE_CELLS="$(wgacc_MACROS)"
 
 # runs a session and shows the end of its log if it fails
 analysis_session = $(1) $(PLACE_ROUTE_RUN) $(2) > $(3) 2>&1 || { tail -n 5 $(3); exit 1; }
 
-.PHONY: analysis analysis-parasitics flat-timing clock-report utilization bus-plan
-analysis flat-timing clock-report analysis-parasitics: THREADS = $(ANALYSIS_THREADS)
+.PHONY: analysis analysis-parasitics flat-timing model-check clock-report utilization bus-plan
+analysis flat-timing model-check clock-report analysis-parasitics: THREADS = $(ANALYSIS_THREADS)
 
-analysis: flat-timing clock-report utilization bus-plan
+# The model check comes last, so that a failing model leaves the other results in place.
+analysis: flat-timing clock-report utilization bus-plan model-check
 
 # placement estimates of every level that is not routed yet, one RC set for both corners
 analysis-parasitics:
@@ -51,14 +55,34 @@ analysis-parasitics:
 	    SPEF=$(ANALYSIS)/parasitics/$(level).spef PLATFORM=$(PLATFORM),\
 	    scripts/estimate_parasitics.tcl,$(ANALYSIS)/logs/parasitics_$(level).log);))
 
-flat-timing: analysis-parasitics
+# The top's port budgets count from the mean clock arrival at the top's own registers, as in its
+# sign-off. Read flat, the sign-off's procedure would take the partitions' registers into the
+# mean as well (75 ps later at SS), so once the top is routed, flat timing and the model check
+# read the top's hand-off constraints, which name the reference pin that the top alone gives.
+analysis_top_sdc = $(if $(call analysis_routed,wgacc),$(VIEWS)/wgacc/wgacc_$(1).sdc,$(ANALYSIS_SDC_DIR)/wgacc_$(1).sdc)
+ANALYSIS_TOP_SDC := $(foreach mode,$(ANALYSIS_MODES),$(call analysis_top_sdc,$(mode)))
+
+flat-timing: analysis-parasitics $(ANALYSIS_TOP_SDC)
 	@mkdir -p $(ANALYSIS)/logs $(ANALYSIS)/timing
 	$(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS),\
-	  $(call analysis_session,$(call analysis_env,flat,$(corner),$(ANALYSIS_SDC_DIR)/wgacc_$(mode).sdc) MODE=$(mode) \
+	  $(call analysis_session,$(call analysis_env,flat,$(corner),$(call analysis_top_sdc,$(mode))) MODE=$(mode) \
 	    REPORT=$(ANALYSIS)/timing/$(mode)_$(corner).txt SUMMARY=$(ANALYSIS)/timing/$(mode)_$(corner).json,\
 	    scripts/flat_timing.tcl,$(ANALYSIS)/logs/timing_$(mode)_$(corner).log);))
 	@tail -q -n 1 $(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS),\
 	  $(ANALYSIS)/logs/timing_$(mode)_$(corner).log))
+
+# The top with the partition's timing models, every segment of the flat timing against its flat
+# slack. Run on its own, the check compares with the flat summaries that $(ANALYSIS)/timing holds.
+MODEL_OPTIMISM_LIMIT ?= 5
+model-check: analysis-parasitics $(ANALYSIS_TOP_SDC) $(if $(filter analysis flat-timing,$(MAKECMDGOALS)),flat-timing)
+	@mkdir -p $(ANALYSIS)/logs $(ANALYSIS)/models
+	$(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS),\
+	  $(call analysis_session,$(call analysis_env,top,$(corner),$(call analysis_top_sdc,$(mode))) MODE=$(mode) \
+	    REPORT=$(ANALYSIS)/models/$(mode)_$(corner).txt SUMMARY=$(ANALYSIS)/models/$(mode)_$(corner).json,\
+	    scripts/flat_timing.tcl,$(ANALYSIS)/logs/models_$(mode)_$(corner).log);))
+	python3 scripts/compare_models.py --flat $(ANALYSIS)/timing --models $(ANALYSIS)/models \
+	  --modes "$(ANALYSIS_MODES)" --corners "$(ANALYSIS_CORNERS)" --limit $(MODEL_OPTIMISM_LIMIT) \
+	  --output $(ANALYSIS)/models/check.txt
 
 clock-report: analysis-parasitics
 	@mkdir -p $(ANALYSIS)/logs $(ANALYSIS)/clock
@@ -78,8 +102,14 @@ utilization:
 	  --settings wgacc_part=flow/wgacc_part/settings.tcl --settings wgacc=flow/wgacc/settings.tcl \
 	  --output $(ANALYSIS)/utilization.txt
 
+# The bus plan names the commit of its run, with +changes where the tree differs from it apart
+# from the plan itself, and reads the latency bench of the final netlists.
+analysis_run = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- . ':!doc/bus_plan.rst'),+changes)
+ANALYSIS_LATENCY ?= $(BUILD)/latency_netlist.log
+
 bus-plan: flat-timing clock-report
 	python3 scripts/bus_plan.py --timing $(ANALYSIS)/timing --clock $(ANALYSIS)/clock \
-	  --top-def $(call analysis_def,wgacc) --partitions "$(ANALYSIS_PARTITIONS)" \
+	  --top-def $(call analysis_def,wgacc) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(wgacc_MACROS)" \
 	  --top-source "$(call analysis_source,wgacc,slow)" --part-source "$(call analysis_source,wgacc_part,slow)" \
+	  --run "$(analysis_run)" --latency $(ANALYSIS_LATENCY) --write-limit 17 --egress-limit 11 \
 	  --output doc/bus_plan.rst

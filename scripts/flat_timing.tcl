@@ -1,6 +1,7 @@
-# Flat timing of wgacc with the four partitions as hierarchy, one mode and corner a session
+# Timing of wgacc across both levels, flat or with the partitions' timing models, one mode and corner a session
 
 source [file join [file dirname [info script]] analysis_load.tcl]
+if {$view ni {flat top}} { error "view $view: the segments are timed flat or at the top only" }
 set mode $env(MODE)
 set report $env(REPORT)
 set summary $env(SUMMARY)
@@ -18,13 +19,38 @@ proc worst_path {delay args} {
 
 proc pins {pattern} { get_pins -quiet $pattern }
 
+# partition that a pin or port belongs to, or top
+proc owner {name} {
+  set head [lindex [split $name /] 0]
+  expr {[string first / $name] > 0 && $head in $::partitions ? $head : "top"}
+}
+
+# A segment names the owners of its two ends and the pin groups that its paths take, each as
+# from, through, to or in (a partition's input). In the top view a path into a timing model ends
+# at the model's input pin, so an in group is the path's -to there.
+proc segment {table name from to args} {
+  upvar $table segments
+  dict set segments $name [list $from $to $args]
+}
+
+proc path_arguments {groups} {
+  global view
+  set arguments {}
+  foreach {role group} $groups {
+    if {![llength $group]} { return {} }
+    if {$role eq "in"} { set role [expr {$view eq "top" ? "to" : "through"}] }
+    lappend arguments -$role $group
+  }
+  return $arguments
+}
+
 # constraints: no unclocked register and no unconstrained endpoint
 with_output_to_variable setup_text { check_setup -verbose -no_clock -unconstrained_endpoints }
 set unused_inputs {}
 set faults {}
 foreach line [split $setup_text \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Warning:* $name]} continue
+  if {$name eq "" || [string match Warning:* $name] || [string match {\[WARNING *} $name]} continue
   set port [get_ports -quiet $name]
   if {[llength $port] && [get_property $port direction] eq "input"} {
     lappend unused_inputs $name
@@ -42,35 +68,53 @@ foreach clock [all_clocks] {
   }
 }
 
-# segments between the partitions, as pairs of hierarchical pins that a path passes
-set last [expr {[llength $partitions] - 1}]
+# Segments that cross a partition boundary. A path into a partition from its neighbour is named
+# by the input pins alone, and the owner check confirms where it starts, because two -through
+# lists on the pins of one net lose the paths that pass both.
+set first [lindex $partitions 0]
+set last [lindex $partitions end]
 set segments {}
 if {$mode eq "func"} {
-  dict set segments "bus launch -> [lindex $partitions 0]" [list [pins [lindex $partitions 0]/bus_in_*]]
-  for {set k 0} {$k < $last} {incr k} {
-    set west [lindex $partitions $k]
-    set east [lindex $partitions [expr {$k + 1}]]
-    dict set segments "$west -> $east" [list [pins $west/bus_out_*] [pins $east/bus_in_*]]
+  segment segments "bus launch -> $first" top $first in [pins $first/bus_in_*]
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    segment segments "$west -> $east" $west $east in [pins $east/bus_in_*]
   }
-  for {set k $last} {$k > 0} {incr k -1} {
-    set east [lindex $partitions $k]
-    set west [lindex $partitions [expr {$k - 1}]]
-    dict set segments "$east -> $west" [list [pins $east/drain_out_*] [pins $west/drain_in_*]]
+  foreach east [lreverse [lrange $partitions 1 end]] west [lreverse [lrange $partitions 0 end-1]] {
+    segment segments "$east -> $west" $east $west in [pins $west/drain_in_*]
   }
-  dict set segments "[lindex $partitions 0] -> drain register" [list [pins [lindex $partitions 0]/drain_out_*]]
+  segment segments "$first -> drain register" $first top through [pins $first/drain_out_*]
 } else {
-  dict set segments "top chains -> [lindex $partitions 0]" [list [pins [lindex $partitions 0]/scan_in*]]
-  for {set k 0} {$k < $last} {incr k} {
-    set west [lindex $partitions $k]
-    set east [lindex $partitions [expr {$k + 1}]]
-    dict set segments "$west -> $east" [list [pins $west/scan_out*] [pins $east/scan_in*]]
+  segment segments "scan_in -> $first" top $first in [pins $first/scan_in*]
+  foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+    segment segments "$west -> $east" $west $east in [pins $east/scan_in*]
   }
-  dict set segments "[lindex $partitions end] -> scan_out" [list [pins [lindex $partitions end]/scan_out*]]
+  segment segments "$last -> top chains" $last top through [pins $last/scan_out*]
+}
+
+# the top's own buses and port budgets, for the bus plan
+set top_paths {}
+if {$view eq "flat" && $mode eq "func"} {
+  set store_pins {}
+  foreach master $env(STORE_CELLS) {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      lappend store_pins {*}[pins [get_full_name $cell]/rd_out*]
+    }
+  }
+  segment top_paths "store read -> bus launch" top top through $store_pins
+  segment top_paths "ingress ports" top top from [get_ports -quiet {ingress_data* ingress_tag* ingress_valid}]
+  segment top_paths "ingress_ready" top top to [get_ports -quiet ingress_ready]
+  segment top_paths "egress ports" top top to [get_ports -quiet {egress_data* egress_tag* egress_valid}]
+  segment top_paths "egress_ready" top top from [get_ports -quiet egress_ready]
+} elseif {$view eq "flat"} {
+  set returns [lmap pin [pins $last/scan_out*] { regsub {^.*/} [get_full_name $pin] {} }]
+  segment top_paths "top chains -> scan_out" top top to [get_ports -quiet $returns]
 }
 
 # report head
+if {$view eq "top"} { lappend source_lines "wgacc_part: timing model $env(PART_LIBERTY)" }
+set title [expr {$view eq "flat" ? "flat timing" : "timing with the partition's timing model"}]
 set channel [open $report w]
-puts $channel "wgacc flat timing, mode $mode, corner $corner, propagated clocks, 5% OCV"
+puts $channel "wgacc $title, mode $mode, corner $corner, propagated clocks, 5% OCV"
 foreach line $source_lines { puts $channel $line }
 puts $channel "parasitics: one RC set for both corners, as the kit has one"
 with_output_to_variable annotation { report_parasitic_annotation }
@@ -100,25 +144,52 @@ foreach delay {max min} label {setup hold} {
 puts $channel "\nsegments between the levels (worst slack, ps)"
 close $channel
 
-# segments
-set segment_json {}
-dict for {name throughs} $segments {
-  set through_args {}
-  foreach group $throughs {
-    if {![llength $group]} { error "$mode, $corner: segment $name has no pins" }
-    lappend through_args -through $group
+# Every segment must have a path of each check, from and to the owners it names.
+proc time_segments {table} {
+  global view mode corner report
+  set entries {}
+  dict for {name segment} $table {
+    lassign $segment from to groups
+    set arguments [path_arguments $groups]
+    if {![llength $arguments]} { error "$view $mode $corner: segment $name has no pins" }
+    set entry {}
+    foreach delay {max min} label {setup hold} {
+      set worst [worst_path $delay {*}$arguments]
+      if {![llength $worst]} { error "$view $mode $corner: segment $name has no constrained path ($label)" }
+      lassign $worst slack start end
+      if {[owner $start] ne $from || [owner $end] ne $to} {
+        error "$view $mode $corner: segment $name ($label) runs from $start to $end, not from $from to $to"
+      }
+      set channel [open $report a]
+      puts $channel [format "  %-28s %-5s %8.1f  %s -> %s" $name $label $slack $start $end]
+      close $channel
+      lappend entry "[quoted $label]: {\"slack\": $slack, \"from\": [quoted $start], \"to\": [quoted $end]}"
+    }
+    lappend entries "    [quoted $name]: {[join $entry {, }]}"
   }
-  set entry {}
+  return $entries
+}
+
+set segment_json [time_segments $segments]
+set top_json {}
+if {[dict size $top_paths]} {
   set channel [open $report a]
-  foreach delay {max min} label {setup hold} {
-    set worst [worst_path $delay {*}$through_args]
-    if {![llength $worst]} { error "$mode, $corner: segment $name has no constrained path ($label)" }
-    lassign $worst slack start end
-    puts $channel [format "  %-28s %-5s %8.1f  %s -> %s" $name $label $slack $start $end]
-    lappend entry "[quoted $label]: {\"slack\": $slack, \"from\": [quoted $start], \"to\": [quoted $end]}"
-  }
+  puts $channel "\nbuses and ports of the top (worst slack, ps)"
   close $channel
-  lappend segment_json "    [quoted $name]: {[join $entry {, }]}"
+  set top_json [time_segments $top_paths]
+}
+
+# worst path of each segment in full
+foreach table [list $segments $top_paths] {
+  dict for {name segment} $table {
+    set arguments [path_arguments [lindex $segment 2]]
+    foreach delay {max min} {
+      set channel [open $report a]
+      puts $channel "\n$name, [dict get {max setup min hold} $delay]"
+      close $channel
+      tee -file $report -append [list report_checks -path_delay $delay {*}$arguments -fields {slew cap} -digits 1]
+    }
+  }
 }
 
 # worst paths of the whole design, then those that cross a partition boundary
@@ -141,13 +212,14 @@ foreach delay {max min} {
 # summary for the bus plan
 set channel [open $summary w]
 puts $channel "{"
-puts $channel "  \"mode\": [quoted $mode], \"corner\": [quoted $corner],"
+puts $channel "  \"view\": [quoted $view], \"mode\": [quoted $mode], \"corner\": [quoted $corner],"
 puts $channel "  \"sources\": \[[join [lmap line $source_lines { quoted $line }] {, }]\],"
 lassign [dict get $results max] wns tns
 puts $channel "  \"setup\": {\"wns\": $wns, \"tns\": $tns},"
 lassign [dict get $results min] wns tns
 puts $channel "  \"hold\": {\"wns\": $wns, \"tns\": $tns},"
-puts $channel "  \"segments\": {\n[join $segment_json ",\n"]\n  }"
+puts $channel "  \"segments\": {\n[join $segment_json ",\n"]\n  },"
+puts $channel "  \"top_paths\": {[expr {[llength $top_json] ? "\n[join $top_json ",\n"]\n  " : ""}]}"
 puts $channel "}"
 close $channel
-puts "$mode $corner: setup WNS [lindex [dict get $results max] 0] ps, hold WNS [lindex [dict get $results min] 0] ps"
+puts "$view $mode $corner: setup WNS [lindex [dict get $results max] 0] ps, hold WNS [lindex [dict get $results min] 0] ps"
