@@ -200,14 +200,18 @@ own-checks: layout
 	$(MAKE) analysis > $(BUILD)/analysis.log 2>&1 || status=1; tail -n 1 $(BUILD)/analysis.log; \
 	exit $$status
 
-# pictures of the final layouts
-picture = TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" \
-  MACRO_LEF="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)" DEF=$(BUILD)/$(1)/final.def \
-  IMAGE=$(BUILD)/$(1)/$(1).png RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
-  scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+# placement pictures of both levels and the top's supply grid
+PICTURES ?= $(BUILD)/pictures
+placement_picture = $(PYTHON_EXE) scripts/picture.py --def $(BUILD)/$(1)/final.def --width $(2) \
+  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $(PART_VIEW).lef,--lef $(lef)) \
+  --output $(PICTURES)/$(1).png > $(PICTURES)/$(1).log 2>&1
 pictures:
-	$(call picture,wgacc_part,0.1)
-	$(call picture,wgacc,0.4)
+	@mkdir -p $(PICTURES)
+	$(call placement_picture,wgacc_part,700)
+	$(call placement_picture,wgacc,1600)
+	TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" MACRO_LEF="$(foreach m,$(wgacc_MACROS),$(LEF_DIR)/$(m).lef) $(PART_VIEW).lef" \
+	  DEF=$(BUILD)/wgacc/final.def IMAGE=$(PICTURES)/wgacc_grid.png RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURES)/wgacc_grid.log 2>&1
 
 # floorplan and scan targets
 CHECK_LEF = $(CELL_LEF) $(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)

@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+"""Draws the placement of a level from its final DEF: cells coloured by unit, macros, partitions, bus band."""
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+import klayout.db as db
+import klayout.lay as lay
+
+# units by instance name, first match wins
+UNITS = {
+    "wgacc": [
+        ("ingress", 0x1f77b4, r"u_ingress\."),
+        ("delta queue", 0xff7f0e, r"u_delta_queue\."),
+        ("activation loader", 0x2ca02c, r"u_activation_loader\."),
+        ("sequencer", 0xd62728, r"u_sequencer\."),
+        ("bus launch", 0x9467bd, r"u_bus_launch\."),
+        ("drain scheduler and egress", 0x8c564b, r"u_(drain_scheduler|egress_buffer|egress_register)\."),
+        ("control, AHB slave and reset", 0xe377c2, r"u_(control|core_control|reset_control)\."),
+    ],
+    "wgacc_part": [
+        ("station", 0x9467bd, r"u_station\."),
+        ("lane multipliers", 0xd62728, r"g_lane\[\d+\]\.u_lane\.u_multiply\."),
+        ("lane adders", 0xff7f0e, r"g_lane\[\d+\]\.u_lane\.u_add\."),
+        ("lane registers", 0xbcbd22, r"g_lane\[\d+\]\.u_lane\."),
+        ("bank ports", 0x2ca02c, r"g_bank\[\d+\]\."),
+        ("bank control", 0xe377c2, r"u_control\."),
+        ("drain port", 0x8c564b, r"u_drain\."),
+    ],
+}
+HOLD = ("hold buffers", 0x17becf, r"hold\d+")
+OTHER = ("clock tree, buffers, ties", 0x8a8a8a)
+PHYSICAL = re.compile(r"FILLER|TAPCELL|DECAP")
+# Synthesis and the remapping leave most gates without a hierarchical name. Such a gate takes
+# the unit that most of its small nets lead to, round after round until none is left to trace.
+GLUE = re.compile(r"_\d+_|remap\d+")
+NET_LIMIT = 16
+ORIENTATIONS = {"N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.DTrans.R270,
+                "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M135, "FE": db.DTrans.M45}
+# KLayout's sans serif font, about 0.85 of its height a character
+FONT, CHARACTER = 2, 0.85
+
+
+def read_lef(path, masters):
+    macro = pin = None
+    for line in open(path):
+        words = line.replace(";", " ").split() or [""]
+        if words[0] == "MACRO":
+            macro = masters.setdefault(words[1], {"size": None, "block": False, "bus": []})
+        elif macro and words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif macro and words[:2] == ["CLASS", "BLOCK"]:
+            macro["block"] = True
+        elif macro and words[0] == "PIN":
+            pin = words[1]
+        elif macro and words[0] == "RECT" and re.match(r"bus_(in|out)_", pin or ""):
+            macro["bus"].append(db.DBox(*map(float, words[1:5])))
+
+
+def read_def(path):
+    text = open(path).read().replace("\\", "")
+    header = re.search(r"^DESIGN (\S+) ;.*?^UNITS DISTANCE MICRONS (\d+) ;.*?"
+                       r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.S | re.M)
+    if not header:
+        sys.exit(f"error: {path} has no DESIGN, UNITS or DIEAREA")
+    scale = float(header.group(2))
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}$", text, re.S | re.M)
+        return found.group(1) if found else ""
+
+    components = [(instance, master, db.DVector(float(x) / scale, float(y) / scale), orientation)
+                  for instance, master, x, y, orientation in re.findall(
+                      r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", section("COMPONENTS"))]
+    blockages = [(layer or "placement", db.DBox(*(float(corner) / scale for corner in corners)))
+                 for layer, *corners in re.findall(r"- (?:LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) "
+                                                   r"\( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
+    nets = [(statement.split()[1], re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement))
+            for statement in (part.split("+")[0] for part in section("NETS").split(";")) if statement.strip()]
+    die = db.DBox(*(float(value) / scale for value in header.groups()[2:]))
+    return header.group(1), die, components, blockages, nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="tech, cell, macro and partition LEFs")
+    parser.add_argument("--width", type=int, default=1400, help="image width in pixels")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+    for path in [args.def_file] + args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"error: no file {path}")
+    masters = {}
+    for path in args.lef:
+        read_lef(path, masters)
+    name, die, components, blockages, nets = read_def(args.def_file)
+    if name not in UNITS:
+        sys.exit(f"error: no units for design {name}")
+    units = [(label, colour, re.compile(pattern)) for label, colour, pattern in UNITS[name]]
+    groups = units + [(HOLD[0], HOLD[1], re.compile(HOLD[2])), (*OTHER, re.compile(""))]
+
+    # cells by name, blocks apart
+    group_of, boxes, blocks = {}, {}, []
+    for instance, master, origin, orientation in components:
+        if masters.get(master, {}).get("size") is None:
+            sys.exit(f"error: no LEF size for {master} ({instance})")
+        turn = db.DTrans(ORIENTATIONS[orientation])
+        outline = turn * db.DBox(0, 0, *masters[master]["size"])
+        placed = db.DTrans(origin - outline.p1) * turn
+        if masters[master]["block"]:
+            blocks.append((instance, masters[master], placed))
+        elif not PHYSICAL.search(master):
+            boxes[instance] = outline.moved(origin - outline.p1)
+            group_of[instance] = next(label for label, _, pattern in groups if pattern.match(instance))
+    glue = {instance for instance in boxes if group_of[instance] == OTHER[0] and GLUE.fullmatch(instance)}
+
+    # glue through the nets
+    unit_labels = {label for label, _, _ in units}
+    while True:
+        votes = defaultdict(Counter)
+        for net, members in nets:
+            if len(members) > NET_LIMIT:
+                continue
+            tally = Counter(group_of[member] for member in members if group_of.get(member) in unit_labels)
+            tally.update(next(([label] for label, _, pattern in units if pattern.match(net)), []))
+            for member in members:
+                if tally and member in glue and group_of[member] == OTHER[0]:
+                    votes[member].update(tally)
+        for member, tally in votes.items():
+            group_of[member] = tally.most_common(1)[0][0]
+        if not votes:
+            break
+    traced = sum(1 for member in glue if group_of[member] != OTHER[0])
+    print(f"{name}: {len(boxes)} cells, {len(glue)} without a unit name, {traced} of them traced to a unit")
+
+    # picture layout, one layer a style, drawn in order
+    layout = db.Layout()
+    top = layout.create_cell(name)
+    styles = []
+
+    def layer(colour, dither=0, frame=None, width=1):
+        styles.append((colour, dither, colour if frame is None else frame, width))
+        return top.shapes(layout.layer(len(styles), 0))
+
+    def text(words, at, size, rotate=False, centre=True):
+        label = db.DText(words, db.DTrans(db.DTrans.R90 if rotate else db.DTrans.R0, at.to_v()))
+        label.size, label.font, label.valign = size, FONT, db.VAlign.VAlignCenter
+        label.halign = db.HAlign.HAlignCenter if centre else db.HAlign.HAlignLeft
+        texts.insert(label)
+
+    partitions = layer(0xf4f4f4, 0, 0x000000, 2)
+    kinds = {kind: layer(0x808080, 9) for kind in sorted({kind for kind, _ in blockages})}
+    for kind, box in blockages:
+        kinds[kind].insert(box)
+    band = layer(0x0050ff, 3, 0x0050ff, 2)
+    legend = []
+    for label, colour, _ in groups:
+        members = [box for instance, box in boxes.items() if group_of[instance] == label]
+        if not members:
+            sys.exit(f"error: group '{label}' matches no instance in {args.def_file}")
+        legend.append((layer(colour), f"{label} ({len(members)})"))
+        for box in members:
+            legend[-1][0].insert(box)
+    macros = layer(0xd0d0d0, 0, 0x303030, 2)
+    layer(0x000000, 1, 0x000000, 2).insert(die)
+    texts = layer(0x000000)
+    legend += [(macros, "macro"), (partitions, "partition"), (band, "bus band (bus pin heights)")]
+    legend += [(shapes, f"{kind} band kept free for the core" if kind != "placement" else "partial placement blockage")
+               for kind, shapes in kinds.items()]
+
+    # macros and partitions with their names, the band over the bus pins
+    pixel = die.width() * 1.04 / args.width
+    bus = db.DBox()
+    for pin in masters.get(name, {"bus": []})["bus"]:
+        bus += pin
+    for instance, master, placed in blocks:
+        box = placed * db.DBox(0, 0, *master["size"])
+        (partitions if master["bus"] else macros).insert(box)
+        for pin in master["bus"]:
+            bus += placed * pin
+        size = min(0.9 * max(box.width(), box.height()) / (CHARACTER * len(instance)), 16 * pixel)
+        text(instance, box.center(), size, box.height() > box.width())
+    if bus.empty():
+        sys.exit(f"error: no bus_in_ or bus_out_ pins for {name} in the LEFs")
+    band.insert(bus)
+
+    # legend below the die
+    size = 11 * pixel
+    legend = [(shapes, label) for shapes, label in legend if not shapes.is_empty()]
+    column = max(CHARACTER * size * len(label) for _, label in legend) + 3 * size
+    columns = max(1, int(die.width() // column))
+    for number, (shapes, label) in enumerate(legend):
+        x = die.left + (number % columns) * column
+        y = die.bottom - 1.5 * size - (number // columns + 1) * 1.8 * size
+        shapes.insert(db.DBox(x, y, x + 1.2 * size, y + 1.2 * size))
+        text(label, db.DPoint(x + 1.7 * size, y + 0.6 * size), size, centre=False)
+
+    # offscreen rendering, twice oversampled
+    view = lay.LayoutView()
+    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
+                       ("text-color", "#000000"), ("text-lazy-rendering", "false")):
+        view.set_config(key, value)
+    frame = top.dbbox().enlarged(16 * pixel, 16 * pixel)
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for index, (colour, dither, frame_colour, width) in enumerate(styles):
+        props = lay.LayerProperties()
+        props.source = f"{index + 1}/0@1"
+        props.fill_color, props.frame_color, props.dither_pattern, props.width = colour, frame_colour, dither, width
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    height = int(args.width * frame.height() / frame.width())
+    view.save_image_with_options(args.output, args.width, height, 0, 2, 0, frame, False)
+    print(f"wrote {args.output}: {args.width} x {height} px")
+
+
+if __name__ == "__main__":
+    main()
