@@ -4,7 +4,8 @@
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git status --porcelain 2>/dev/null | grep -q . && echo +changes)
+# The bus plan is written by the analysis of the same run, so it does not count as a change.
+COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(if $(shell git status --porcelain -- . ':!doc/bus_plan.rst' 2>/dev/null),+changes)
 
 # the top's abstract, one corner a session, with the partition's view of the same corner
 TOP_VIEW := $(BUILD)/wgacc/abstract/wgacc
