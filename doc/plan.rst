@@ -526,10 +526,17 @@ Each ``bus_out_`` pin sits on the east edge level with the ``bus_in_`` pin of
 the same name, so the top's wires run straight across the channels. The
 rotation of the activation bits (``bus_out_act[i]`` is fed by
 ``bus_in_act[i + 64]``) therefore happens inside the partition, where the
-192 wires cross the band from the station. The drain chain pins sit just below
-the band, in the same order on both edges. The scan pins are spread over the
-height, ``scan_in`` west and ``scan_out`` east. ``clk`` and ``scan_en`` are on
-the south edge, facing the corridor of the top.
+192 wires cross the band from the station. The drain chain pins sit just above
+the bus pins and the scan pins above them, in the same order on both edges,
+``scan_in`` west and ``scan_out`` east. ``clk`` and ``scan_en`` are on the
+south edge, facing the corridor of the top.
+
+.. figure:: images/wgacc_part.png
+   :width: 420
+
+   The partition's final placement (``make pictures``): cells coloured by
+   unit, the four bank macros with the partial placement blockages in front
+   of their pin edges, and the bus band at the heights of the bus pins.
 
 Top
 ~~~

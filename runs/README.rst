@@ -101,3 +101,21 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``06-release``
+     - partition
+     - release 1.0, sign-off PASS
+     - +51.7
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 4,672
+   * - ``06-release``
+     - top
+     - release 1.0, sign-off PASS
+     - +188.4
+     - 0
+     - +4.0 (shift), +15.2 (func)
+     - 0
+     - 0
+     - 37,403

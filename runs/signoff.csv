@@ -13,7 +13,7 @@ wgacc,max_delays_ns,1.111
 wgacc,outline_aspect,4.04831
 wgacc,period_ns,1.111
 wgacc,power_mw,136.89
-wgacc,setup_slack_ns,0.188417
+wgacc,setup_slack_ns,0.188398
 wgacc,synth_cells,6099
 wgacc,timed_endpoints,12765
 wgacc,wire_length_um,84422

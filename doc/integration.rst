@@ -1,0 +1,996 @@
+Integration notes of the weight-gradient accumulator
+=====================================================
+
+``wgacc`` is the weight-gradient accumulator of one 16-core cluster of the
+training core. It is handed over as two hardened blocks. The core instantiates
+the top level ``wgacc`` once, and the top holds four instances of the
+partition ``wgacc_part``. The partition comes along as a block of its own,
+because the top's views are built on it and a flat analysis needs its netlist
+and parasitics. Both levels are routed and signed off in ASAP7, with ``clk``
+at 1,111 ps (900 MHz) at SS and ``hclk`` at 2,222 ps (450 MHz). What the block
+does at its ports and registers is in the interface specification (Interface
+of the weight-gradient accumulator), and how it is built inside is in the
+design plan (Design plan of the weight-gradient accumulator).
+
+Every figure in these notes comes from the release run (run record Release
+1.0 in ``runs/``): its final DEF and LEF files, its constraints and layout
+settings, the clock and flat timing reports of its analysis, and the sign-off
+reports of both levels. Figures marked *estimate* rest on SRAM views that
+have a typical corner only (see Estimates and checks not run).
+
+Block and instances
+-------------------
+
+The top's die is 389.124 x 96.12 um. It must be placed in R0 with its origin
+on the core's 40 um bump grid, because its power grid and its IR analysis
+follow the bump map given under Power. That map is an assumption, and
+integration must confirm it. Inside the top the two store macros stand at the
+west end, and the four partitions stand in a row east of them, over a 6 um
+corridor along the south edge that carries the clock trunk, ``scan_en`` and
+the scan returns.
+
+.. list-table:: Hardened blocks and macros (final DEF of each level)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Size (um)
+     - Origin (um)
+     - Orientation
+   * - ``u_part0`` to ``u_part3``
+     - ``wgacc_part``
+     - 69.768 x 66.96
+     - x = 77.760, 157.248, 236.736 and 316.224, y = 7.104
+     - R0
+   * - ``u_activation_store.u_ram_high.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - (1.080, 11.040)
+     - MY (FN in the DEF)
+   * - ``u_activation_store.u_ram_low.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - (22.842, 11.040)
+     - MY (FN in the DEF)
+   * - ``g_bank[0]`` to ``g_bank[3]`` ``.u_macro.u_macro`` in each partition
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - x = 17.118 (bank 0), 31.374 (2), 45.630 (1) and 60.318 (3), y = 1.104,
+       in the partition's coordinates
+     - R0
+
+The partitions stand at a pitch of 79.488 um with channels of 9.72 um between
+them. With four register files in each partition and two store macros at the
+top, the block holds 18 SRAM macros. The partition uses M1 to M6 and
+obstructs all of them over its outline. The top routes signals on M2 to M7
+and supplies on M1 to M9. Over the top the core keeps the reserved M7 bands
+(Reserved M7 bands), and M8 and M9 hold the top's supply straps.
+
+Pins of the top
+---------------
+
+Positions are pin centres from the top's final DEF, y from the south edge for
+the west edge and x from the west edge for the north and south edges. Budgets
+are the external delays of the top's constraints in ``func``, in ps.
+
+.. list-table:: Pins of ``wgacc``
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position (um)
+     - Layer
+     - Dir
+     - Clock
+     - Budget (ps)
+   * - west
+     - ``ingress_data[31:0]``
+     - y 2.076 to 5.052
+     - M4
+     - in
+     - clk
+     - input 450
+   * - west
+     - ``ingress_ready``
+     - y 5.148
+     - M4
+     - out
+     - clk
+     - output 500
+   * - west
+     - ``ingress_tag[4:0]``, ``ingress_valid``
+     - y 5.244 to 5.724
+     - M4
+     - in
+     - clk
+     - input 450
+   * - west
+     - ``egress_data[31:0]``
+     - y 5.820 to 8.796
+     - M4
+     - out
+     - clk
+     - output 500
+   * - west
+     - ``egress_ready``
+     - y 8.892
+     - M4
+     - in
+     - clk
+     - input 450
+   * - west
+     - ``egress_tag[4:0]``, ``egress_valid``
+     - y 8.988 to 9.468
+     - M4
+     - out
+     - clk
+     - output 500
+   * - west
+     - ``clk``
+     - y 9.564
+     - M4
+     - in
+     - clk
+     - clock
+   * - west
+     - ``rst_n``
+     - y 9.660
+     - M4
+     - in
+     - none in ``func``, clk in ``shift``
+     - maximum delay 1,111 to the reset synchronizer, no hold
+   * - north
+     - ``ahb_haddr[11:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
+     - x 41.580 to 43.308
+     - M5
+     - in
+     - hclk
+     - input 1,000
+   * - north
+     - ``ahb_hrdata[31:0]``
+     - x 43.404 to 46.380
+     - M5
+     - out
+     - hclk
+     - output 1,000
+   * - north
+     - ``ahb_hready``
+     - x 46.476
+     - M5
+     - in
+     - hclk
+     - input 1,000
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hresp``
+     - x 46.572 to 46.668
+     - M5
+     - out
+     - hclk
+     - output 1,000
+   * - north
+     - ``ahb_hsel``, ``ahb_hsize[2:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hwrite``
+     - x 46.764 to 50.412
+     - M5
+     - in
+     - hclk
+     - input 1,000
+   * - north
+     - ``hclk``
+     - x 50.508
+     - M5
+     - in
+     - hclk
+     - clock
+   * - north
+     - ``hresetn``
+     - x 50.604
+     - M5
+     - in
+     - hclk
+     - input 1,000
+   * - south
+     - ``scan_in[8:0]``
+     - x 5.100 to 5.868
+     - M5
+     - in
+     - clk (0 to 7), hclk (8)
+     - input 333 on clk, 667 on hclk
+   * - south
+     - ``scan_out[8:0]``
+     - x 5.964 to 6.732
+     - M5
+     - out
+     - clk (0 to 7), hclk (8)
+     - output 333 on clk, 667 on hclk
+   * - south
+     - ``scan_en``, ``test_mode``
+     - x 6.828, 6.924
+     - M5
+     - in
+     - none
+     - held at 0 in ``func`` and at 1 in ``shift``, not timed
+   * - all
+     - every other signal port in ``shift``
+     -
+     -
+     -
+     - the clock of its side at 10 ns
+     - input and output 3,000
+   * - supply
+     - ``VDD``
+     - 48 straps at x = 8 + 8k (8 to 384), y 1.071 to 95.049
+     - M9
+     -
+     -
+     -
+   * - supply
+     - ``VSS``
+     - 49 straps at x = 4 + 8k (4 to 388), y 1.071 to 95.049
+     - M9
+     -
+     -
+     -
+   * - supply
+     - ``VDD``
+     - 9 straps at y = 8.08 + 10k, x 5.244 to 385
+     - M8
+     -
+     -
+     -
+   * - supply
+     - ``VSS``
+     - 10 straps at y = 3.08 + 10k
+     - M8
+     -
+     -
+     -
+
+Every external delay has a minimum of 0 ps for hold. The constraints drive
+every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 4 fF
+(6 fF on the AHB ports, and on every output in ``shift``). The core's real
+drivers and loads are an assumption that integration must confirm. The
+delays count from the mean arrival of the port's clock at the top's own
+registers, which the constraints name as a register clock pin, and not from
+the ``clk`` or ``hclk`` pin. The core must therefore add the top's insertion
+delay (Clocks) when it budgets its side of a link. The core's wavelet router
+both drives and samples the links, so each returning ``ready`` carries the
+budget of the data that travels in its direction.
+
+Pins of the partition
+---------------------
+
+Every east pin stands at the height of its west partner (``bus_out_X[i]`` of
+``bus_in_X[i]``, ``drain_in_`` of ``drain_out_`` and ``scan_out[i]`` of
+``scan_in[i]``), so the top's wires run straight across the channels. The
+pins take every second track of M4 and of M6, the M6 slots clear of the
+supply straps, and the LEF gives the layer of each bit. The partition has no
+reset pin, because its reset comes as ``bus_in_reset``.
+
+.. list-table:: Pins of ``wgacc_part`` (final DEF of the partition)
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from the south
+     - Position (um)
+     - Layer
+     - Dir
+     - Clock
+     - Budget
+   * - west
+     - ``bus_in_reset``, ``bus_in_acc_valid``, ``bus_in_acc_bank``,
+       ``bus_in_acc_row[6:0]``, ``bus_in_delta[15:0]``
+     - y 41.004 to 42.384
+     - M4, M6
+     - in
+     - clk
+     - bus input
+   * - west
+     - ``bus_in_act[255:0]``
+     - y 42.444 to 57.516
+     - M4, M6
+     - in
+     - clk
+     - bus input
+   * - west
+     - ``bus_in_drain_valid``, ``bus_in_drain_bank``,
+       ``bus_in_drain_row[6:0]``, ``bus_in_drain_select[3:0]``
+     - y 57.612 to 58.256
+     - M4, M6
+     - in
+     - clk
+     - bus input
+   * - west
+     - ``drain_out_data[31:0]``, ``drain_out_valid``
+     - y 58.284 to 60.048
+     - M4, M6
+     - out
+     - clk
+     - bus output
+   * - west
+     - ``scan_in[7:0]``
+     - y 60.108 to 60.492
+     - M4, M6
+     - in
+     - clk
+     - scan
+   * - east
+     - ``bus_out_reset``, ``bus_out_acc_valid``, ``bus_out_acc_bank``,
+       ``bus_out_acc_row[6:0]``, ``bus_out_delta[15:0]``
+     - y 41.004 to 42.384
+     - M4, M6
+     - out
+     - clk
+     - bus output
+   * - east
+     - ``bus_out_act[191:0]``
+     - y 42.444 to 53.648
+     - M4, M6
+     - out
+     - clk
+     - bus output
+   * - east
+     - ``bus_out_drain_valid``, ``bus_out_drain_bank``,
+       ``bus_out_drain_row[6:0]``, ``bus_out_drain_select[3:0]``
+     - y 57.612 to 58.256
+     - M4, M6
+     - out
+     - clk
+     - bus output
+   * - east
+     - ``drain_in_data[31:0]``, ``drain_in_valid``
+     - y 58.284 to 60.048
+     - M4, M6
+     - in
+     - clk
+     - bus input
+   * - east
+     - ``scan_out[7:0]``
+     - y 60.108 to 60.492
+     - M4, M6
+     - out
+     - clk
+     - scan
+   * - south
+     - ``clk``
+     - x 9.084
+     - M5
+     - in
+     - clk
+     - clock
+   * - south
+     - ``scan_en``
+     - x 11.052
+     - M5
+     - in
+     - none
+     - held at 0 in ``func`` and at 1 in ``shift``, not timed
+   * - supply
+     - ``VDD``
+     - 12 straps at y = 1.977 + 5.4k (to 61.377), x 1.08 to 68.688
+     - M6
+     -
+     -
+     -
+   * - supply
+     - ``VSS``
+     - 12 straps at y = 1.593 + 5.4k (to 60.993), x 1.08 to 68.688
+     - M6
+     -
+     -
+     -
+
+The top ties ``bus_in_act[255:192]`` of ``u_part1`` to ``u_part3`` and the
+chain input of ``u_part3`` to zero in the channels, and leaves the bus outputs
+of ``u_part3`` open.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus and chain port of a partition faces a register of its neighbour
+across one channel, and the top keeps the same shares on its side of
+``u_part0`` (the bus launch register and the top's drain register). One set
+of budgets therefore holds in all four positions, and the netlist is the same
+in each. The table splits the period of one crossing between the sender,
+the channel and the receiver. The channel's share pays for the wire, the clock
+skew between the two neighbours and the setup uncertainty.
+
+.. list-table:: Budget of one crossing between neighbours, ``clk`` at 1,111 ps
+   :header-rows: 1
+
+   * - Share
+     - Percent
+     - ps
+     - Ports
+     - External delay in the partition's constraints (ps, max and min)
+   * - bus output, from the clock to the sender's output pin
+     - 40
+     - 444
+     - ``bus_out_*``, ``drain_out_*``
+     - output 632 and 0
+   * - channel wire and skew between neighbours (132 ps), setup uncertainty
+       (35 ps)
+     - 15
+     - 167
+     -
+     -
+   * - bus input, from the input pin to the receiving register, setup
+       included
+     - 45
+     - 500
+     - ``bus_in_*``, ``drain_in_*``
+     - input 576 and 0
+   * - period
+     - 100
+     - 1,111
+     -
+     -
+   * - scan, in ``shift`` at 10 ns
+     - 30
+     - 3,000
+     - ``scan_in*``, ``scan_out*``
+     - input and output 3,000 and 0 (333 in ``func``, where ``scan_en`` is
+       low)
+
+Each partition's constraints give a port the neighbour's share as its
+external delay, less the setup uncertainty, because the partition's own
+analysis charges the uncertainty again. The delays count from the mean clock
+arrival at the partition's registers, so the partition's insertion delay is
+not part of the budget. Hold across a channel depends on the real skew, so it
+is checked in the flat timing of both levels.
+
+The flat timing checks every crossing with the routed channel wires, which
+carry no repeater between partitions, and the real clock arrivals. The mean
+register arrival steps by 39.4 ps at most from one group of registers to its
+eastern neighbour at SS (Clocks). The worst crossing keeps 407.7 ps of setup
+slack at SS (westward, ``u_part2`` to ``u_part1``) and 42.9 ps of hold slack
+at FF (bus launch to ``u_part0``). The Bus plan of the top level gives the
+figures of every segment.
+
+Clocks
+------
+
+``clk`` enters on the west edge of the top and runs through a head buffer
+east along the south corridor as a trunk, with a repeater and a
+``BUFx12_ASAP7_75t_L`` tap under the ``clk`` pin of each partition. The
+top's own register tree hangs on the head buffer's net, and each partition
+builds its own tree from its pin on the south edge. ``hclk`` enters on the
+north edge and has a small tree of its own. The two clocks are asynchronous,
+and every crossing between them lies inside the top. The constraints give
+``clk`` an uncertainty of 35 ps for setup and 8 ps for hold, ``hclk`` 70 ps
+and 8 ps, and every level 5% of on-chip variation.
+
+Latencies are the mean arrival of the rising edge at the register clock pins,
+in ps from the named pin. The SS and FF figures of the flat view come from
+the flat clock report, the TT figures and the rows marked sign-off from the
+sign-off reports.
+
+.. list-table:: Clock insertion and skew (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - partition alone, ``clk`` pin to its registers, driven by a
+       ``BUFx2_ASAP7_75t_R`` (sign-off)
+     - 173.7
+     - 123.5
+     - 95.2
+   * - partition alone, port registers off the mean, at most (sign-off)
+     - 18.1
+     - 13.5
+     - 10.8
+   * - partition in the top, ``clk`` pin to its registers, driven by the tap
+     - 144.7
+     -
+     - 84.7
+   * - partition in the top, spread of its registers
+     - 22.7
+     -
+     - 16.1
+   * - partition, register file clock pins after the register mean
+     - +36.5 to +41.4
+     -
+     - +20.3 to +24.7
+   * - top ``clk`` pin to the top's own registers (sign-off)
+     - 209.4
+     - 154.1
+     - 122.8
+   * - top's own registers, spread
+     - 20.1 (199.3 to 219.5)
+     -
+     - 14.4 (115.2 to 129.6)
+   * - top, ``clk`` port registers off the mean, at most (sign-off)
+     - 9.9
+     - 7.9
+     - 7.0
+   * - top ``clk`` pin to the ``clk`` pins of ``u_part0`` to ``u_part3``
+     - 104.2, 140.6, 177.1, 205.2
+     -
+     - 60.6, 83.7, 106.9, 126.1
+   * - top ``clk`` pin to the registers of ``u_part0`` to ``u_part3``
+     - 248.9, 285.3, 321.8, 350.1
+     -
+     - 145.3, 168.4, 191.6, 211.0
+   * - step of the register mean, top to ``u_part0`` and then to each
+       eastern neighbour
+     - +39.4, +36.4, +36.5, +28.3
+     -
+     - +22.8, +23.1, +23.2, +19.3
+   * - top ``clk`` pin to the store macro clock pins
+     - 212.8, 213.1
+     -
+     - 126.6, 126.7
+   * - top ``hclk`` pin to its registers (sign-off)
+     - 77.7
+     - 56.6
+     - 44.8
+   * - ``hclk`` registers, spread
+     - 2.1
+     -
+     - 2.5
+
+The partition's insertion delay depends on what drives its pin. Signed off
+alone with a ``BUFx2_ASAP7_75t_R`` on ``clk`` it is about 29 ps longer at SS
+than behind the top's tap. The steps between neighbours are the skew that the
+channel's share of a crossing must absorb together with the wire (Partition
+port budgets). The clock slew at the register pins is at most 32.2 ps in the
+partition and 33.2 ps at the top, at TT.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release
+     - Reaches
+   * - ``rst_n``, core, active low
+     - asserted asynchronously (any pulse resets the core), released through
+       the top's reset synchronizer on ``clk``
+     - the core's flops, from the third ``clk`` edge after ``rst_n`` falls
+       until at least 16 cycles after it rises, and then the bank clear, for
+       which the core waits 136 cycles
+   * - ``bus_in_reset``, in each partition
+     - the internal core reset on the eastward bus
+     - the partition's flops, one cycle later at every station
+   * - ``hresetn``, fabric, active low
+     - asserted and released synchronously to ``hclk``, as AHB-Lite defines it
+     - the ``hclk`` flops as their synchronous reset, with no synchronizer
+
+No order between the two resets is required, and either can be asserted
+alone. After a core reset, though, the wavelet links open only once the
+``hclk`` side has reloaded the core's channel numbers, and that reload waits
+for ``hresetn`` to be high.
+So ``ingress_ready`` stays low after ``rst_n`` rises until both clocks run and
+``hresetn`` is released. The block testbench and the four-state reset check
+power up with both resets low and both clocks running, and release
+``hresetn`` before ``rst_n``. With ``test_mode`` high, ``rst_n`` bypasses the
+synchronizer's two flops and acts on the core directly.
+
+A reset of one domain alone leaves the other domain running, as the interface
+specification describes in its section Resets of one domain alone. The
+table gives what integration sees of it.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Core (``clk``)
+     - Fabric (``hclk``)
+   * - ``rst_n`` alone
+     - ``ingress_ready`` and ``egress_valid`` fall with ``rst_n``. Tiles,
+       queued deltas and the egress buffer are dropped, and the activations in
+       the store are kept. The links open again after the stretch, the bank
+       clear and the channel reload.
+     - Stays up. ``STATUS.core_in_reset`` is 1, command writes and
+       ``CORE_STATUS`` reads get an ERROR response, and the other registers
+       stay readable and writable.
+   * - ``hresetn`` alone
+     - Carries on with its tiles and its own channel numbers.
+     - ``CHANNELS``, ``TILE_SIZE``, ``TILE_BASE`` and the ``STATUS`` error
+       bits return to their reset values, and a command already in the slot
+       is still delivered. ``CHANNELS`` then reads its reset value while the
+       core keeps the old numbers, so software that relies on the register
+       should write it again.
+
+Scan
+----
+
+Every flop except the two of the reset synchronizer is a scan flop, 1,537 in
+each partition and 8,575 at the top with the partitions. A partition has 8
+chains, ``scan_in`` west and ``scan_out`` east. At the top, chain ``i`` (0 to
+7) enters at ``scan_in[i]``, runs through chain ``i`` of ``u_part0`` to
+``u_part3``, returns west along the corridor and passes the top's own ``clk``
+flops to ``scan_out[i]``. Chain 8 holds the 153 ``hclk`` flops. ASAP7 scan
+flops have only a QN output, so every flop inverts, and the table gives the
+polarity that the scan trace of the final netlists found at ``scan_out``.
+
+.. list-table:: Scan chains (scan trace of the final netlists)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top, shift cycles
+     - Top, inverted
+     - Top, last flop
+     - Partition, shift cycles
+     - Partition, inverted
+     - Partition, last flop
+   * - 0
+     - clk
+     - 1,057
+     - yes
+     - ``u_egress_register.egress_valid``
+     - 193
+     - yes
+     - ``g_lane[2].u_lane.forward_result``
+   * - 1
+     - clk
+     - 1,053
+     - yes
+     - ``u_core_control.ingress_open``
+     - 192
+     - no
+     - ``g_lane[2].u_lane.forward_history``
+   * - 2
+     - clk
+     - 1,052
+     - no
+     - ``u_egress_buffer.arrival_valid``
+     - 192
+     - no
+     - ``g_lane[3].u_lane.forward_history``
+   * - 3
+     - clk
+     - 1,052
+     - no
+     - ``u_core_control.configured``
+     - 192
+     - no
+     - ``u_drain.pending[0]``
+   * - 4
+     - clk
+     - 1,052
+     - no
+     - ``u_ingress.classify_valid``
+     - 192
+     - no
+     - ``g_lane[3].u_lane.forward_result``
+   * - 5
+     - clk
+     - 1,052
+     - no
+     - ``u_core_control.tile_open``
+     - 192
+     - no
+     - ``u_control.drain_word_valid``
+   * - 6
+     - clk
+     - 1,052
+     - no
+     - ``u_sequencer.issue_valid``
+     - 192
+     - no
+     - ``u_station.station_drain_valid``
+   * - 7
+     - clk
+     - 1,052
+     - no
+     - ``u_sequencer.read_valid``
+     - 192
+     - no
+     - ``u_control.update_valid[1]``
+   * - 8
+     - hclk
+     - 153
+     - yes
+     - ``u_control.u_ahb_slave.status_data[4]``
+     -
+     -
+     -
+
+Every chain ends on a flop with a reset, so ``scan_out`` is known in
+functional operation, ``scan_out[7:0]`` from the fourth ``clk`` edge after
+``rst_n`` falls and ``scan_out[8]`` from the first ``hclk`` edge with
+``hresetn`` low.
+
+To shift, ``scan_en`` and ``test_mode`` are held high and both clocks run at
+10 ns. ``scan_en`` selects the scan input of every flop and enables every
+clock gate, and ``test_mode`` bypasses the reset synchronizer. Both pins are
+held by case analysis in each mode, so neither is timed. Their trees were
+repaired for slew on the routed wires (0.32 ns at most), and the tester must
+let them settle before the next clock edge. The chains never mix the clocks,
+and the scan flush drives both from one 10 ns clock. The scan flush passed
+on the final netlists of both levels, with an 80-bit pattern through every
+chain. Only ``shift`` is constrained for test. Capture, with ``scan_en`` low
+and ``test_mode`` high, has no mode of its own, and no test patterns were
+generated.
+
+Reserved M7 bands
+-----------------
+
+The core keeps one third of the M7 tracks over the block for its own wiring.
+The top reserves ten bands of 13.248 um (207 M7 tracks each) at a pitch of
+39.744 um over the full height of the die (y = 0 to 96.12 um), and no wire of
+the block, supply included, uses them. Together they take 132.48 um of the
+389.124 um width, 34%. The pitch is half that of the partitions, so every
+partition has the same two bands at the same place in its own coordinates,
+13.248 um either side of its middle. That leaves a window of 26.496 um over
+the middle of each partition and one over each channel, where the top's M7
+supply straps stand.
+
+.. list-table:: Reserved M7 bands (blockages of the top's final DEF, um)
+   :header-rows: 1
+
+   * - Band
+     - x from
+     - x to
+     - Over
+     - In the partition's coordinates
+   * - 1
+     - 6.660
+     - 19.908
+     - west end
+     -
+   * - 2
+     - 46.404
+     - 59.652
+     - west end
+     -
+   * - 3
+     - 86.148
+     - 99.396
+     - ``u_part0``
+     - 8.388 to 21.636
+   * - 4
+     - 125.892
+     - 139.140
+     - ``u_part0``
+     - 48.132 to 61.380
+   * - 5
+     - 165.636
+     - 178.884
+     - ``u_part1``
+     - 8.388 to 21.636
+   * - 6
+     - 205.380
+     - 218.628
+     - ``u_part1``
+     - 48.132 to 61.380
+   * - 7
+     - 245.124
+     - 258.372
+     - ``u_part2``
+     - 8.388 to 21.636
+   * - 8
+     - 284.868
+     - 298.116
+     - ``u_part2``
+     - 48.132 to 61.380
+   * - 9
+     - 324.612
+     - 337.860
+     - ``u_part3``
+     - 8.388 to 21.636
+   * - 10
+     - 364.356
+     - 377.604
+     - ``u_part3``
+     - 48.132 to 61.380
+
+The partition itself has no M7.
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.7 V at the typical
+corner, and every drop below is a share of 0.7 V. The partition brings its
+supply pins out on M6 and the top on M8 and M9.
+
+.. list-table:: Supply straps (final DEF of each level, um)
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - 0.018 rails along every row
+     - the same, for the top's own cells
+   * - M5
+     - 0.12 straps every 5.4, ``VDD`` at x = 1.572 + 5.4k, ``VSS`` at
+       x = 1.38 + 5.4k, which also reach the M4 supply pins of the register
+       files
+     - the same pitch outside the partitions, and onto the M4 supply pins of
+       the store macros
+   * - M6
+     - 0.288 straps every 5.4, ``VDD`` at y = 1.977 + 5.4k and ``VSS`` at
+       y = 1.593 + 5.4k, 12 of each over the full core width, the supply pins
+     - the same pitch outside the partitions
+   * - M7
+     -
+     - 0.544 straps in pairs, ``VSS`` at x = 20.508 + 11.832j + 39.744k
+       (j = 0 to 2) and ``VDD`` 1.088 east of each, so three pairs in every
+       window between the bands, with one more pair west of band 1 and two
+       east of band 10 (30 straps a net). They land on the partitions' M6
+       pins.
+   * - M8
+     -
+     - 2.0 straps, ``VDD`` at y = 8.08 + 10k (9 straps) and ``VSS`` at
+       y = 3.08 + 10k (10 straps), supply pins
+   * - M9
+     -
+     - 2.0 straps over the full height, ``VDD`` at x = 8 + 8k (48 straps) and
+       ``VSS`` at x = 4 + 8k (49 straps), the supply pins
+
+.. figure:: images/wgacc_grid.png
+   :width: 700
+
+   The top's M7 supply straps (pink) in the windows between the reserved
+   bands (dark), over the store macros and the partitions, from the release
+   run's final DEF (``make pictures``). M8 and M9 are left out.
+
+The requirements give no bump map, so the top's IR analysis assumes one, and
+integration must confirm it. The core's bumps stand on a 40 um map with one
+of each net in every 40 um square, ``VDD`` at x = 12 + 40k um and ``VSS``
+20 um east of each, in rows at y = 8, 48 and 88 um of the block. Each bump is
+a 16 um pad that covers the two M9 straps of its net 4 um either side of its
+centre, and the analysis feeds each of those straps at four points along the
+pad, 2 um and 6 um either side of the row. Over the die that makes 30
+``VDD`` pads with 240 source points, and 27 ``VSS`` pads plus three at
+x = 392 um that overhang the east edge and reach only the strap at x = 388 um,
+with 228 points. In the top's analysis every partition draws its current at
+the middle of each of its supply pins. The partition's own analysis feeds
+each net over all 12 of its M6 pin shapes as ideal supplies.
+
+The specification allows a static drop of 3% a rail. The top's limits hold
+2% (from the sources to the partitions' pins and to the top's own cells) and
+the partition's limits hold 1% (inside the partition).
+
+.. list-table:: Static IR drop on the workload at TT (sign-off, *estimate*)
+   :header-rows: 1
+
+   * - Rail
+     - Partition, limit 1%
+     - Top, limit 2%
+     - Sum, limit 3%
+   * - ``VDD``
+     - 0.65% (4.53 mV), at ``g_bank[1]`` (49.81, 18.048)
+     - 1.59% (11.15 mV), at ``u_part2`` (271.62, 38.781)
+     - 2.24%
+   * - ``VSS``
+     - 0.71% (4.96 mV), at a cell at (41.742, 35.1)
+     - 1.41% (9.90 mV), at ``u_part0`` (112.644, 38.397)
+     - 2.12%
+
+Power comes from the workload test (``test=workload``) in ``func`` at TT,
+with activity from a simulation without cell delays, so glitch power is left
+out. The sign-off counts every macro with its Liberty power on that activity
+and adds the specification's figure for it, 1.5 mW for each register file
+and 3.0 mW for each store macro. Each partition copy counts at the top with
+the power of its own run.
+
+.. list-table:: Power on the workload at TT (sign-off, mW, *estimate*)
+   :header-rows: 1
+
+   * - Part
+     - Partition, one copy
+     - Top
+   * - ``fakeregfile_128x64``, Liberty
+     - 4 x 5.0 (4.99 to 5.00), 19.98
+     -
+   * - ``fakeregfile_128x64``, the specification's figure
+     - 4 x 1.5, 6.0
+     -
+   * - ``fakeram_256x128``, Liberty
+     -
+     - 2.61 and 2.62, 5.23
+   * - ``fakeram_256x128``, the specification's figure
+     -
+     - 2 x 3.0, 6.0
+   * - the level's own cells, clock trees included
+     - 4.79
+     - 2.58
+   * - partitions
+     -
+     - 4 x 30.77, 123.08
+   * - total
+     - 30.77
+     - 136.89
+
+At 0.7 V the block draws about 196 mA, of which about 44 mA go into each
+partition.
+
+Estimates and checks not run
+----------------------------
+
+The kit's SRAMs, ``fakeram_256x128`` and ``fakeregfile_128x64``, come as
+abstracts only. They have a LEF and a Liberty view for typical conditions,
+which the timing uses unchanged at SS and FF, and no layout. The register
+file's simulation model is the project's own, written to its LEF pins, and
+so is the store macro's. The following figures therefore are estimates:
+
+- Every power figure and both IR drops (Power).
+- Every timing path that starts or ends at an SRAM pin. The constraints
+  derate the SRAMs' own delays by 10% both ways for them, twice the margin of
+  the cells.
+- The clock arrival at the SRAM clock pins, and the load that these pins put
+  on the trees (Clocks).
+- The partition's timing models, which contain its register file paths.
+- The DRC and LVS results around the SRAMs, which take them as black boxes
+  with their LEF pins. Both GDS files hold them as empty cells under their
+  own names, to be filled with the real macros.
+
+These checks did not run in full, for reasons other than the SRAMs:
+
+- DRC ran on a sample of windows, 36 of 49 in the partition and 78 of 390 at
+  the top, and markers of rules that the kit's own cells break too (15,690
+  and 52,611) were not judged.
+- The kit has no LVS deck. Metal and vias were traced to the cells' pins, and
+  no devices were extracted. At the top the partitions were traced to their
+  pins only.
+- The kit has no antenna rules, so no antenna check ran.
+- The kit has one RC corner, so the parasitics of SS, TT and FF are the same.
+- No test patterns were generated, and capture is not timed (Scan).
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of each level from its final routed
+database, into ``build/views/wgacc_part/`` and ``build/views/wgacc/``. The
+figures in these notes come from the release run's sign-off databases and
+reports, not from these files.
+
+.. list-table:: Views of each level (``LEVEL`` is ``wgacc_part`` or ``wgacc``)
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the merged final GDS, where the top's contains the partitions' GDS
+   * - ``LEVEL.lef``
+     - the abstract with every pin on its layer and edge, and obstructions
+       over M1 to M6 for the partition and over M1 to M7 for the top. The
+       top's LEF leaves the reserved M7 bands open and gives its M8 and M9
+       supply straps as pins.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models, each written in a session with one corner loaded, from
+       constraints with no driving cell on the clock port
+   * - ``LEVEL.v``
+     - the final netlist without physical-only cells
+   * - ``LEVEL_physical.v``
+     - the final netlist with fill and tap cells and supply connections
+   * - ``LEVEL.spef``
+     - parasitics extracted with the kit's rules. The kit has one RC corner,
+       and the sign-off extracts its SS, TT and FF corners from the same
+       rules.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - self-contained constraints of each mode, with every number resolved,
+       the clock reference pin named and nothing sourced
+
+``build/views/manifest.csv`` lists every file with its level, view, corner or
+mode, the routed database it was written from (with a checksum), the commit,
+its size and its checksum.
+
+Three checks of the project's own run with ``make views`` and ``make
+analysis``:
+
+- Each LEF is held against its GDS (``scripts/check_abstract.py``): the same
+  outline, every LEF port rectangle covered by a GDS pin shape of the same
+  net and layer, every GDS pin shape inside a LEF pin, and a label on each.
+- Each SDC is read back in a session of its own, which must time the layout
+  exactly as the project's constraints do (the worst path to every endpoint
+  group at SS and FF).
+- The top is timed with the partition's Liberty models against flat timing
+  of both netlists with their SPEF, on every path group that crosses a
+  partition's boundary, in ``func`` and ``shift``, setup and hold, at SS and
+  FF. A model that is optimistic by more than 5 ps fails. In the release run
+  the largest difference was +0.8 ps over 52 groups.
+
+The port budgets in the SDCs count from a reference pin, a register whose
+clock arrives at the mean of the level's own registers. Read in a flat
+analysis of both levels, the top's budgets must keep the top's reference pin.
+A mean over the partitions' registers as well lies 75 ps later at SS, and
+moves every port path of the top by that much.
