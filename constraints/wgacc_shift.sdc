@@ -20,7 +20,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # test inputs
 # scan_en is held high while the chains shift, so every scan flop takes its SI pin.
 set_case_analysis 1 [get_ports scan_en]
-# test_mode is held high in test, so rst_n reaches the flops directly, past the synchronizer.
+# test_mode is held high in test, so rst_n takes the place of the reset synchronizer's two flops.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

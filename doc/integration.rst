@@ -13,7 +13,7 @@ of the weight-gradient accumulator), and how it is built inside is in the
 design plan (Design plan of the weight-gradient accumulator).
 
 Every figure in these notes comes from the release run (run record Release
-1.0 in ``runs/``): its final DEF and LEF files, its constraints and layout
+1.0: hand-off views, model check and the release run): its final DEF and LEF files, its constraints and layout
 settings, the clock and flat timing reports of its analysis, and the sign-off
 reports of both levels. Figures marked *estimate* rest on SRAM views that
 have a typical corner only (see Estimates and checks not run).
@@ -65,6 +65,34 @@ top, the block holds 18 SRAM macros. The partition uses M1 to M6 and
 obstructs all of them over its outline. The top routes signals on M2 to M7
 and supplies on M1 to M9. Over the top the core keeps the reserved M7 bands
 (Reserved M7 bands), and M8 and M9 hold the top's supply straps.
+
+The top's LEF obstructs M1 to M6 and M7 outside the reserved bands, and
+leaves M8 and M9 open beside its supply pins. The requirements give M8 and
+M9 to power, so the core should put only its supply there over the block.
+
+Timing at sign-off
+------------------
+
+.. list-table:: Worst slack of the release run (ps, 5% OCV)
+   :header-rows: 1
+
+   * - Analysis
+     - Setup, SS
+     - Hold, FF
+   * - partition alone (sign-off)
+     - +51.7 (``func``)
+     - +14.2
+   * - top with the partition's timing models (sign-off)
+     - +188.4 (``func``)
+     - +15.2 (``func``), +4.0 (``shift``)
+   * - both levels flat, extracted (flat timing)
+     - +40.2 (``func``)
+     - +15.0 (``func``), +3.5 (``shift``)
+
+Hold in ``shift`` at FF is the thinnest margin, on paths from the AHB inputs
+into the ``hclk`` registers (``ahb_hwdata[17]`` to ``tile_base[17]`` at the
+top), whose minimum input delay is 0 ps. The worst flat setup path lies in
+every partition, at the lane adder's alignment register.
 
 Pins of the top
 ---------------
@@ -138,7 +166,9 @@ are the external delays of the top's constraints in ``func``, in ps.
      - M4
      - in
      - none in ``func``, clk in ``shift``
-     - maximum delay 1,111 to the reset synchronizer, no hold
+     - ``func``: maximum delay 1,111 to the reset synchronizer, no hold.
+       ``shift``: input 3,000, hold checked except at the synchronizer's two
+       flops
    * - north
      - ``ahb_haddr[11:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
      - x 41.580 to 43.308
@@ -233,19 +263,23 @@ are the external delays of the top's constraints in ``func``, in ps.
      -
    * - supply
      - ``VDD``
-     - 9 straps at y = 8.08 + 10k, x 5.244 to 385
+     - 9 straps at y = 8.08 + 10k, x 1.08 to 388.044
      - M8
      -
      -
      -
    * - supply
      - ``VSS``
-     - 10 straps at y = 3.08 + 10k
+     - 10 straps at y = 3.08 + 10k, x 1.08 to 389.0
      - M8
      -
      -
      -
 
+The block reads none of ``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hburst[2:0]``, ``ahb_hprot[3:0]`` and ``ahb_hwdata[31:24]`` (18 inputs
+without a load). Its registers are words of at most 24 bits, and byte lanes,
+SEQ against NONSEQ, bursts and protection do not change a transfer.
 Every external delay has a minimum of 0 ps for hold. The constraints drive
 every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 4 fF
 (6 fF on the AHB ports, and on every output in ``shift``). The core's real
@@ -263,8 +297,9 @@ Pins of the partition
 Every east pin stands at the height of its west partner (``bus_out_X[i]`` of
 ``bus_in_X[i]``, ``drain_in_`` of ``drain_out_`` and ``scan_out[i]`` of
 ``scan_in[i]``), so the top's wires run straight across the channels. The
-pins take every second track of M4 and of M6, the M6 slots clear of the
-supply straps, and the LEF gives the layer of each bit. The partition has no
+pins take every second track of M4 and of M6, and the LEF gives the layer of
+each bit. A few M6 pins lie at the height of a ``VSS`` strap, which starts
+1.08 um inside the edge. The partition has no
 reset pin, because its reset comes as ``bus_in_reset``.
 
 .. list-table:: Pins of ``wgacc_part`` (final DEF of the partition)
@@ -381,7 +416,7 @@ reset pin, because its reset comes as ``bus_in_reset``.
      -
 
 The top ties ``bus_in_act[255:192]`` of ``u_part1`` to ``u_part3`` and the
-chain input of ``u_part3`` to zero in the channels, and leaves the bus outputs
+drain chain input of ``u_part3`` to zero in the channels, and leaves the bus outputs
 of ``u_part3`` open.
 
 Partition port budgets
@@ -425,12 +460,10 @@ skew between the two neighbours and the setup uncertainty.
      - 1,111
      -
      -
-   * - scan, in ``shift`` at 10 ns
-     - 30
-     - 3,000
-     - ``scan_in*``, ``scan_out*``
-     - input and output 3,000 and 0 (333 in ``func``, where ``scan_en`` is
-       low)
+
+In ``shift`` (10 ns) every port of a partition, bus ports included, has
+input and output delays of 3,000 ps (30%) and 0 ps. In ``func`` the scan
+ports have 333 ps, since ``scan_en`` is low there.
 
 Each partition's constraints give a port the neighbour's share as its
 external delay, less the setup uncertainty, because the partition's own
@@ -494,34 +527,34 @@ sign-off reports.
      -
      - +20.3 to +24.7
    * - top ``clk`` pin to the top's own registers (sign-off)
-     - 209.4
-     - 154.1
-     - 122.8
+     - 209.6
+     - 154.2
+     - 122.9
    * - top's own registers, spread
-     - 20.1 (199.3 to 219.5)
+     - 20.1 (199.6 to 219.7)
      -
-     - 14.4 (115.2 to 129.6)
+     - 14.4 (115.3 to 129.7)
    * - top, ``clk`` port registers off the mean, at most (sign-off)
      - 9.9
      - 7.9
      - 7.0
    * - top ``clk`` pin to the ``clk`` pins of ``u_part0`` to ``u_part3``
-     - 104.2, 140.6, 177.1, 205.2
+     - 104.4, 140.8, 177.3, 205.4
      -
-     - 60.6, 83.7, 106.9, 126.1
+     - 60.7, 83.8, 107.0, 126.2
    * - top ``clk`` pin to the registers of ``u_part0`` to ``u_part3``
-     - 248.9, 285.3, 321.8, 350.1
+     - 249.1, 285.5, 322.0, 350.3
      -
-     - 145.3, 168.4, 191.6, 211.0
+     - 145.4, 168.5, 191.7, 211.1
    * - step of the register mean, top to ``u_part0`` and then to each
        eastern neighbour
      - +39.4, +36.4, +36.5, +28.3
      -
      - +22.8, +23.1, +23.2, +19.3
    * - top ``clk`` pin to the store macro clock pins
-     - 212.8, 213.1
+     - 213.0, 213.4
      -
-     - 126.6, 126.7
+     - 126.7, 126.8
    * - top ``hclk`` pin to its registers (sign-off)
      - 77.7
      - 56.6
@@ -550,15 +583,21 @@ Resets
    * - ``rst_n``, core, active low
      - asserted asynchronously (any pulse resets the core), released through
        the top's reset synchronizer on ``clk``
-     - the core's flops, from the third ``clk`` edge after ``rst_n`` falls
-       until at least 16 cycles after it rises, and then the bank clear, for
+     - the core's flops, from the fourth ``clk`` edge after ``rst_n`` falls
+       (the internal core reset rises at the third) until at least 16 cycles
+       after it rises, and then the bank clear, for
        which the core waits 136 cycles
    * - ``bus_in_reset``, in each partition
      - the internal core reset on the eastward bus
      - the partition's flops, one cycle later at every station
    * - ``hresetn``, fabric, active low
-     - asserted and released synchronously to ``hclk``, as AHB-Lite defines it
-     - the ``hclk`` flops as their synchronous reset, with no synchronizer
+     - asserted and released synchronously to ``hclk``, within its 1,000 ps
+       input budget. AHB-Lite requires only the release to be synchronous,
+       but this block uses ``hresetn`` as a synchronous reset and times it
+       as an input.
+     - the AHB slave's registers and flags as their synchronous reset, with no
+       synchronizer. The channel reload state and the synchronizers have no
+       reset.
 
 No order between the two resets is required, and either can be asserted
 alone. After a core reset, though, the wavelet links open only once the
@@ -567,8 +606,10 @@ for ``hresetn`` to be high.
 So ``ingress_ready`` stays low after ``rst_n`` rises until both clocks run and
 ``hresetn`` is released. The block testbench and the four-state reset check
 power up with both resets low and both clocks running, and release
-``hresetn`` before ``rst_n``. With ``test_mode`` high, ``rst_n`` bypasses the
-synchronizer's two flops and acts on the core directly.
+``hresetn`` before ``rst_n``. With ``test_mode`` high, ``rst_n`` takes the
+place of the reset synchronizer's two asynchronous flops. The core reset
+still passes the two-flop release synchronizer and the stretch counter, so it
+needs the clock running and reaches the flops at the fourth ``clk`` edge.
 
 A reset of one domain alone leaves the other domain running, as the interface
 specification describes in its section Resets of one domain alone. The
@@ -813,9 +854,11 @@ supply pins out on M6 and the top on M8 and M9.
      -
      - 0.544 straps in pairs, ``VSS`` at x = 20.508 + 11.832j + 39.744k
        (j = 0 to 2) and ``VDD`` 1.088 east of each, so three pairs in every
-       window between the bands, with one more pair west of band 1 and two
-       east of band 10 (30 straps a net). They land on the partitions' M6
-       pins.
+       window between the bands (27 pairs). One more pair stands west of
+       band 1 (``VSS`` at x = 4.428, ``VDD`` at 5.516) and two east of band
+       10, the last with ``VDD`` (386.768) west of ``VSS`` (387.408) and
+       ending at y = 77.7 um, 30 straps a net in all. They land on the
+       partitions' M6 pins.
    * - M8
      -
      - 2.0 straps, ``VDD`` at y = 8.08 + 10k (9 straps) and ``VSS`` at
@@ -934,6 +977,13 @@ These checks did not run in full, for reasons other than the SRAMs:
 - The kit has no antenna rules, so no antenna check ran.
 - The kit has one RC corner, so the parasitics of SS, TT and FF are the same.
 - No test patterns were generated, and capture is not timed (Scan).
+- Equivalence was proved with ``scan_en`` at 0 (and ``test_mode`` at 0 at the
+  top), and ``scan_out`` was not compared. In the partition, 23 of 5,459
+  compare points rest on 20,000 random cycles instead of a proof.
+- Clock-domain crossings were checked for structure only and in ``func``
+  only, and the ``rst_n`` crossing is listed with its reason, not proved.
+- Nets with a non-default rule (the clock roots) were held to the LEF's
+  spacing, not to the rule's.
 
 Hand-off views
 --------------
@@ -949,15 +999,18 @@ reports, not from these files.
    * - File
      - Content
    * - ``LEVEL.gds``
-     - the merged final GDS, where the top's contains the partitions' GDS
+     - the merged final GDS. The top's holds the partition as a cell whose
+       pin shapes are also drawn as metal, so that the top's wires meet them
+       (``scripts/merge_gds.py``). Use that cell, or repeat the step, rather
+       than the partition's own GDS.
    * - ``LEVEL.lef``
      - the abstract with every pin on its layer and edge, and obstructions
        over M1 to M6 for the partition and over M1 to M7 for the top. The
        top's LEF leaves the reserved M7 bands open and gives its M8 and M9
        supply straps as pins.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models, each written in a session with one corner loaded, from
-       constraints with no driving cell on the clock port
+     - timing models of ``func``, each written in a session with one corner
+       loaded, from constraints with no driving cell on the clock port
    * - ``LEVEL.v``
      - the final netlist without physical-only cells
    * - ``LEVEL_physical.v``
@@ -970,7 +1023,7 @@ reports, not from these files.
      - self-contained constraints of each mode, with every number resolved,
        the clock reference pin named and nothing sourced
 
-``build/views/manifest.csv`` lists every file with its level, view, corner or
+``build/views/manifest.csv`` lists every view with its level, view, corner or
 mode, the routed database it was written from (with a checksum), the commit,
 its size and its checksum.
 
@@ -980,9 +1033,9 @@ analysis``:
 - Each LEF is held against its GDS (``scripts/check_abstract.py``): the same
   outline, every LEF port rectangle covered by a GDS pin shape of the same
   net and layer, every GDS pin shape inside a LEF pin, and a label on each.
-- Each SDC is read back in a session of its own, which must time the layout
-  exactly as the project's constraints do (the worst path to every endpoint
-  group at SS and FF).
+- Each SDC is read back in a session of its own, which must report the same
+  50 worst paths of every path group at SS and FF as the project's
+  constraints.
 - The top is timed with the partition's Liberty models against flat timing
   of both netlists with their SPEF, on every path group that crosses a
   partition's boundary, in ``func`` and ``shift``, setup and hold, at SS and
@@ -992,5 +1045,8 @@ analysis``:
 The port budgets in the SDCs count from a reference pin, a register whose
 clock arrives at the mean of the level's own registers. Read in a flat
 analysis of both levels, the top's budgets must keep the top's reference pin.
-A mean over the partitions' registers as well lies 75 ps later at SS, and
-moves every port path of the top by that much.
+A mean over the partitions' registers as well lies 67 ps later at SS in the
+release run (276.9 against 209.8 ps), and moves every port path of the top
+by that much. The hand-off SDCs pick the reference pin with SS and FF loaded
+together, so its mean can differ from the one that the sign-off takes at one
+corner, by 1.6 ps at most in the release run (``hclk``: 79.2 against 77.7 ps).

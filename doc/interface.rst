@@ -27,7 +27,9 @@ Clocks and resets
        AHB-Lite port.
    * - ``hresetn``
      - Fabric reset, active low, asserted and released synchronously to
-       ``hclk`` as AHB-Lite defines it.
+       ``hclk``. AHB-Lite requires the release to be synchronous, and the
+       block needs the assertion synchronous too, because ``hresetn`` is the
+       synchronous reset of its ``hclk`` flops.
 
 Ports
 -----
