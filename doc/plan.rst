@@ -770,8 +770,9 @@ Power grid and IR drop
        bands, evenly spaced and clear of its edges, onto the
        partitions' M6 pins. M8 and M9 carry power only: 2 um straps, one of
        each net every 10 um on M8 and every 8 um on M9, where VDD stands at
-       x = 8 um + 8k and VSS 4 um east of each. The top's own cells get rails
-       and M5/M6 straps as in a partition.
+       x = 8 um + 8k and VSS 4 um east of each. The M8 and M9 straps are the
+       supply pins. The top's own cells get rails and M5/M6 straps as in a
+       partition.
 
 The specification allows a static drop of 3% per rail, and the drops of the
 two levels add. We give 2% to the top (from the sources to the partition pins
