@@ -191,6 +191,29 @@ column order ``0 .. 16G-1``. Every word of one tile leaves before any word of
 the next. ``egress_valid`` may go low between words. Reading a row clears it,
 so a drained bank is clear for the next tile.
 
+Tile drained flag
+-----------------
+
+*Added by ECO 1.* ``STATUS.tile_drained`` (bit 4) tells the host that a
+drained tile has left the block, so it need not poll ``CORE_STATUS``. The bit
+is set when the last word of a drained tile is accepted on the egress link,
+that is at the ``clk`` edge where ``egress_valid`` and ``egress_ready`` are
+both high for that word. It stays set until the host writes 1 to bit 4 of
+``STATUS``. One bit serves any number of tiles: two tiles that finish before
+the host clears it leave it set once, and a tile that finishes after the
+clear sets it again.
+
+The event crosses from ``clk`` to ``hclk``, so it shows in ``STATUS`` some
+time after the word leaves. Take the ``clk`` edge that accepts the last word
+as time 0. The bit is never set by that tile before 4 ``hclk`` cycles
+(8.9 ns), and a ``STATUS`` read whose data phase ends 7 or more ``hclk``
+cycles (15.6 ns) after time 0 reads it as 1. A read in between may return
+either value. These bounds hold at the nominal periods of both clocks.
+
+A W1C write of bit 4 takes effect at the end of its data phase. If the bit is
+set at that same ``hclk`` edge, the write leaves it set, so an event is never
+lost to a clear that meets it.
+
 Commands
 --------
 
@@ -270,6 +293,9 @@ Where requests meet
    * - Two commands
      - Taken in the order written. A command written while the slot is full
        gets an ERROR response.
+   * - W1C of ``tile_drained`` against a tile finishing (ECO 1)
+     - A set at the ``hclk`` edge that ends the write's data phase wins,
+       and the bit stays 1.
    * - ``CHANNELS`` write against wavelets in flight
      - Wavelets classified after the command is taken use the new numbers,
        and egress words that reach the egress register after it carry the
@@ -331,7 +357,8 @@ not used.
      - RO, W1C
      - 0x00000002 during a core reset
      - [0] ``command_busy``, [1] ``core_in_reset``, [2] ``geometry_error``
-       (W1C), [3] ``command_refused`` (W1C)
+       (W1C), [3] ``command_refused`` (W1C), [4] ``tile_drained`` (W1C,
+       added by ECO 1)
    * - 0x01C
      - ``CORE_STATUS``
      - RO, wait states
@@ -371,8 +398,18 @@ low. The reset empties the ingress, the delta queue, the walks, the partly
 filled line and the egress buffer, drops every tile and tile word, sets the
 load pointer and the drop counts to 0, and clears both banks. Activations in
 the store are kept but are not defined after a power-up. The ``STATUS``
-error bits are kept. Any pulse on ``rst_n`` resets the core, because the reset
-synchronizer clears asynchronously.
+error bits and ``tile_drained`` are kept. Any pulse on ``rst_n`` resets the
+core, because the reset synchronizer clears asynchronously.
+
+For ``tile_drained`` (ECO 1), a tile that is cut by a core reset never sets
+the bit. Its last word is not accepted once ``rst_n`` has fallen, because
+``egress_valid`` falls with ``rst_n``, and the words still in the block are
+dropped. A tile whose last word was accepted 7 or more ``hclk`` cycles before
+``rst_n`` falls has already set the bit, which the reset keeps. A tile whose
+last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
+an event on its way across, and it may or may not set the bit. No event is
+made by the reset itself, and no tile sets the bit while
+``STATUS.core_in_reset`` is 1, since no word leaves then.
 
 The internal core reset begins at the third ``clk`` edge after ``rst_n``
 falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.
@@ -390,6 +427,16 @@ reset values. A transfer in progress is abandoned. A command already in the
 slot is still delivered, and a snapshot already requested completes and is
 discarded. The core, its channel numbers and its tiles carry on unchanged.
 The first transfer after ``hresetn`` rises is taken as usual.
+
+For ``tile_drained`` (ECO 1), the reset clears the bit, and the bit stays 0
+while ``hresetn`` is low, though tiles may go on leaving. A tile whose last
+word is accepted 7 or more ``hclk`` cycles before ``hresetn`` rises is not
+recorded. A tile whose last word is accepted at or after the ``hclk`` edge at
+which ``hresetn`` is first seen high sets the bit as usual, within the bounds
+above. A tile accepted between the two is an event on its way across and may
+or may not set it. A ``STATUS`` read in the first cycle after ``hresetn``
+rises is taken as usual and reads ``tile_drained`` as 0, unless a tile
+finished in the meantime as just described.
 
 Latency
 -------

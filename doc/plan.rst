@@ -875,6 +875,119 @@ With a third of the cells, the partition's outline at 53% utilization is about
 half the first estimate, so the outline figures above are replaced by those
 of the floorplan (see Floorplan).
 
+ECO 1: tile drained flag
+------------------------
+
+ECO 1 adds ``STATUS.tile_drained`` (Interface specification, section Tile
+drained flag) to the released top as a functional ECO on its routed
+database. The partitions, the top's ports, pins and outline, its placement,
+clock tree and M8/M9 grid stay as released. The released RTL, constraints and
+flow scripts are not edited, so ``make`` still rebuilds release 1.0; the
+change lives in ``eco/`` as patches that ``make`` applies to a copy of the
+sources, and as the ECO stage that edits a copy of the released database.
+
+Finding the last word
+~~~~~~~~~~~~~~~~~~~~~
+
+No word on the drain chain or in the egress buffer carries a tile marker, and
+adding one would change the partitions and the buffer. We count words
+instead. A new core unit, the drain monitor, sits beside the egress register.
+When the drain scheduler's ``done`` rises, every word of the finished tile has
+been launched and no word of the next tile has, so the words of that tile
+still on their way to the egress register are exactly the buffer credits in
+use, ``24 - credits`` after that edge's credit return. The monitor loads that
+count into a slot and counts it down with each word that moves from the
+buffer into the egress register. At 1 the last word enters the register, and
+the next accepted handshake on the link is that word.
+
+At ``done`` the last row's final words are still in the partitions (the last
+word reaches the top 4 cycles after ``done``), so a loaded count is at least
+4. A second slot is needed because the next tile can finish its drain before
+the last words of the previous one have left: with the link stalled, a tile of
+one row starts its frame as soon as 16 credits are free, while up to 8 words
+of the previous tile still wait in the buffer. A third tile can't finish
+before the first has left, because its frame needs 16 free credits, so at
+most 8 words are then in flight and all of them belong to the second tile. An
+assertion in the monitor checks both claims.
+
+Crossing to hclk
+~~~~~~~~~~~~~~~~
+
+The event crosses as a toggle. The accepted last word enters a four-stage
+delay, whose output flips the toggle flop. Both have the core's synchronous
+reset. The delay is there for the cut tile: after ``rst_n`` falls, the port's
+``egress_valid`` is low at once, but the egress register may still make an
+internal handshake for up to three edges, until the internal core reset rises.
+Those edges' events sit in the delay when the reset arrives and are cleared
+with it, so a word that the link never accepted can't set the bit. Tapping
+the port's ``egress_valid`` instead would bring the asynchronous fall of
+``rst_n`` to a flop's data input.
+
+On the ``hclk`` side the toggle passes ``u_drained_sync`` (``wgacc_sync``,
+two flops), and a flop holds its last synchronized value. A difference sets
+``tile_drained`` unless the ``hclk`` copy of the core reset is high. The
+internal core reset returns the toggle to 0, which also looks like a
+difference, but it happens at least three ``clk`` edges (3.3 ns, more than an
+``hclk`` period) after ``rst_n`` falls, and the ``hclk`` copy of the reset
+takes the same number of synchronizer stages from the earlier fall of the
+reset synchronizer's output, so it is high before that difference arrives.
+It stays high through the bank clear and the channel reload, long after the
+toggle has settled at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - tile drained toggle
+     - to ``hclk``
+     - toggle flop, two-flop synchronizer, edge detect
+
+Delay from the accepting ``clk`` edge at the nominal periods: the toggle
+flips 4 ``clk`` edges later (4.4 ns, 2 ``hclk`` cycles), the synchronizer takes
+2 ``hclk`` edges and one more where its first stage resolves late, and
+``tile_drained`` is set at the next edge. That is at least 4 and at most 6
+``hclk`` cycles, and a read whose data phase ends one cycle after the set
+sees the bit, hence 7 in the specification.
+
+``tile_drained`` is a W1C bit of the AHB slave with ``hresetn`` as its
+synchronous reset, and a set wins over a clear at the same edge. The
+synchronizer and the holding flop have no reset, so a fabric reset drops an
+event that arrives while it is low, and the core's reset makes the toggle
+known. Added state: 18 ``clk`` flops (two slots of a valid bit and a 5-bit
+count, the last-word flag, four delay stages, the toggle) and 4 ``hclk``
+flops.
+
+Physical ECO
+~~~~~~~~~~~~
+
+The ECO stage starts from the top's final routed database of release 1.0.
+It synthesizes the patched RTL with the project's settings, takes the fan-in
+cones of the new and changed registers and outputs into the database (the
+registers' names match, cone gates get new names), and removes the gates
+that nothing reads any more. The changed cones are the monitor's, the ``hclk``
+side's and the read data bit ``ahb_hrdata[4]``. Every cell of release 1.0 is
+locked while the new cells are placed in free sites near the pins that they
+connect, which puts them at the west end beside the egress register and the
+AHB slave. The new flops become scan flops. The ``clk`` flops join the core
+chain that passes nearest them and the ``hclk`` flops join chain 8, both in
+the middle of the chain, so every chain still ends on its reset flop. Each
+new flop's clock pin joins the leaf net of the released tree that clocks the
+nearest ungated flop of its clock. Hold and slew repair of the new nets, if
+needed, stays in the same stage, followed by incremental global and detailed
+routing, fill and GDS.
+
+The ECO's sign-off configuration holds the result to the released top in a
+``[frozen]`` table (ports, pins, pin order, outline, placement, clock tree,
+and the V7 to M9 grid) and to targets bounded from the patch's size. The
+patch adds about 22 flops and 80 to 120 gates, and removes a few gates of the
+read data bit. Its goals: at most 300 cells added (logic, scan and hold
+buffers with a margin of two), at most 30 removed, none moved and none
+resized, and at most 600 nets rerouted (the new nets, the nets that gain a
+pin, and neighbours that the detailed router moves to make room).
+
 Verification
 ------------
 
