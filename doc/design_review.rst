@@ -6,7 +6,8 @@ The plan (Design plan of the weight-gradient accumulator) and the interface
 specification (Interface of the weight-gradient accumulator) now carry the fix
 or the rule that settles the case. DR rows come from the first review, R2
 rows from the second, R3 rows from a review of the changed floorplan bands,
-power grid and scan tails, and P rows were found while the plan was written.
+power grid and scan tails, E1 rows from the review of ECO 1, and P rows were
+found while the plan was written.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +265,97 @@ power grid and scan tails, and P rows were found while the plan was written.
      - Channel 9.718 um throughout, the width table complete, the record
        cited by title.
      - the plan's section Floorplan
+   * - E1-1
+     - A toggle at 1 and a ``rst_n`` pulse of 0.1 ns between two ``hclk``
+       edges: ``hclk`` never samples the reset synchronizer's output, so the
+       mask comes only from the core-in-reset flag, which the internal reset
+       sets on the same ``clk`` edge that cleared the toggle. With 0.3 ns
+       more wire on the flag's crossing, the toggle's change reaches the
+       edge detect one ``hclk`` edge first and sets ``tile_drained`` at
+       9.19 ns with no tile drained.
+     - high
+     - The toggle holds through the internal reset and returns to 0 in the
+       bank clear after it, at least 16 ``clk`` cycles after the flag is
+       set, which is more than the flag's crossing can take.
+     - ``eco/tests/crossing`` (short pulses at every phase, late
+       synchronizer model; seen to fail on a monitor that clears the toggle
+       with the reset)
+   * - E1-2
+     - The plan's crossing section said the ``hclk`` copy of the core reset
+       comes from the core-in-reset flag alone, while the ECO's argument
+       relied on the earlier fall of the reset synchronizer's output. Built
+       as the section said, every core reset with the toggle at 1 had the
+       race of E1-1.
+     - medium
+     - The section now gives the copy as the OR of both synchronized
+       signals, as built. With the fix of E1-1 the ECO no longer depends on
+       which comes first.
+     - ``eco/tests/crossing`` (long and short core resets)
+   * - E1-3
+     - Read with the plan's Resets list, ``hresetn`` would reset the mask's
+       synchronizers. A one-cycle fabric reset during a core reset would
+       then drop the mask while the toggle's change is pending and set the
+       bit. The list also missed the new flops that ``hresetn`` does not
+       reset.
+     - medium
+     - The Resets list names the synchronizers and holding flops that have
+       no reset (the core-in-reset synchronizers, ``u_drained_sync`` and its
+       holding flop) and the priority ``hresetn``, then set, then W1C.
+     - ``eco/tests/crossing`` (fabric resets), ``test=fabric_reset``
+   * - E1-4
+     - The specification stated the W1C rule at the internal set edge, which
+       no port shows, and its 7-cycle read rule had no exception for a clear
+       in between: a W1C ending 5.2 cycles after time 0 can clear the bit,
+       and a read at 7.2 cycles then returns 0 where the rule said 1.
+     - medium
+     - Both rules are stated from the last word's acceptance: a W1C clears
+       tiles accepted 7 or more cycles before its data phase ends, leaves
+       the bit set for tiles accepted less than 4 cycles before, and either
+       in between; the read rule excepts such a clear.
+     - ``eco/tests/crossing`` (W1C at random distances),
+       ``test=registers``
+   * - E1-5
+     - The register table gave ``STATUS`` as 0x00000002 during a core reset,
+       while the bits 2 to 4 are kept by it.
+     - low
+     - The table gives 0 after a fabric reset, bit 1 set during a core reset
+       and bits 2 to 4 kept.
+     - ``test=core_reset``
+   * - E1-6
+     - The plan said the count loaded at ``done`` is exactly the finished
+       tile's words in flight, which is false when the previous tile still
+       has words in the buffer, and read that way it gives a monitor that
+       counts only its own tile.
+     - low
+     - The plan states that the count covers this tile's and earlier tiles'
+       words not yet in the egress register, that every loaded slot counts
+       every move, and that no credits of another tile are taken at the
+       ``done`` edge.
+     - ``test=backpressure``, ``test=workload``, the monitor's assertions
+   * - E1-7
+     - ``rst_n`` falls 0.16 ns before a ``clk`` edge; the receiver may still
+       take the last word there while the block cancels the event. The
+       specification had no outcome for that word.
+     - low
+     - A word taken at the first ``clk`` edge after ``rst_n`` falls counts
+       as cut and does not set the bit.
+     - ``eco/tests/crossing``, ``test=core_reset``
+   * - E1-8
+     - Two back-to-back tiles can finish 8 ``hclk`` cycles apart, and a W1C
+       after the first can take the second, so one bit can't report every
+       tile of a host that drains back to back.
+     - low
+     - The specification gives the usage: a host that needs one report per
+       tile clears the bit before it writes the next ``DRAIN``. One bit for
+       any number of tiles is what was asked for, so no count was added.
+     - ``test=workload`` (set once over back-to-back tiles)
+
+The review of ECO 1 (E1 rows) took the interface specification and the
+plan's section ECO 1 before the patch was written, with no part in the
+change, and worked by reading and arithmetic: a set meeting a W1C, two tiles
+before a clear, each reset alone in mid-drain and in the cycle the last word
+leaves, a read in the first cycle after each reset, and the word count. It
+found the 4 and 7 cycle bounds, the two slots and the four-stage delay sound.
 
 The third review (R3 rows) took the changed floorplan bands, power grid,
 bump map and scan tails, with only the requirements, the plan and the

@@ -195,24 +195,30 @@ Tile drained flag
 -----------------
 
 *Added by ECO 1.* ``STATUS.tile_drained`` (bit 4) tells the host that a
-drained tile has left the block, so it need not poll ``CORE_STATUS``. The bit
-is set when the last word of a drained tile is accepted on the egress link,
-that is at the ``clk`` edge where ``egress_valid`` and ``egress_ready`` are
-both high for that word. It stays set until the host writes 1 to bit 4 of
-``STATUS``. One bit serves any number of tiles: two tiles that finish before
-the host clears it leave it set once, and a tile that finishes after the
-clear sets it again.
+drained tile has left the block, so it need not poll ``CORE_STATUS``. A tile
+finishes when its last word is accepted on the egress link, that is at the
+``clk`` edge where ``egress_valid`` and ``egress_ready`` are both high for
+that word. Take that edge as the tile's time 0. The finished tile sets the
+bit, which stays set until the host writes 1 to bit 4 of ``STATUS``.
 
-The event crosses from ``clk`` to ``hclk``, so it shows in ``STATUS`` some
-time after the word leaves. Take the ``clk`` edge that accepts the last word
-as time 0. The bit is never set by that tile before 4 ``hclk`` cycles
-(8.9 ns), and a ``STATUS`` read whose data phase ends 7 or more ``hclk``
-cycles (15.6 ns) after time 0 reads it as 1. A read in between may return
-either value. These bounds hold at the nominal periods of both clocks.
+The event crosses from ``clk`` to ``hclk``, so it shows some time after the
+word leaves. A tile never sets the bit before 4 ``hclk`` cycles (8.9 ns)
+after its time 0. A ``STATUS`` read whose data phase ends 7 or more ``hclk``
+cycles (15.6 ns) after time 0 reads the bit as 1, unless a clear took the tile
+as described below. A read in between may return either value. These bounds
+hold at the nominal periods of both clocks.
 
-A W1C write of bit 4 takes effect at the end of its data phase. If the bit is
-set at that same ``hclk`` edge, the write leaves it set, so an event is never
-lost to a clear that meets it.
+A W1C write of bit 4 takes effect at the end of its data phase. It clears
+the tiles whose time 0 lies 7 or more ``hclk`` cycles before that end. A tile
+whose time 0 lies less than 4 ``hclk`` cycles before it, or later, leaves the
+bit at 1 after the write, so a clear never takes a tile that it can't have
+seen. For a tile in between, either outcome is allowed.
+
+One bit serves any number of tiles: two tiles that finish before the host
+clears it leave it set once, and a tile that finishes after the clear sets it
+again. A host that needs one report per tile waits for the bit, clears it and
+only then writes the ``DRAIN`` of the next tile, since the tiles of two
+back-to-back drains can finish less than 7 ``hclk`` cycles apart.
 
 Commands
 --------
@@ -294,8 +300,10 @@ Where requests meet
      - Taken in the order written. A command written while the slot is full
        gets an ERROR response.
    * - W1C of ``tile_drained`` against a tile finishing (ECO 1)
-     - A set at the ``hclk`` edge that ends the write's data phase wins,
-       and the bit stays 1.
+     - A tile whose last word is accepted less than 4 ``hclk`` cycles
+       before the write's data phase ends, or later, leaves the bit at 1.
+       One accepted 7 or more cycles before is cleared. In between the
+       outcome is free.
    * - ``CHANNELS`` write against wavelets in flight
      - Wavelets classified after the command is taken use the new numbers,
        and egress words that reach the egress register after it carry the
@@ -355,7 +363,8 @@ not used.
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0x00000002 during a core reset
+     - 0x00000000 after a fabric reset; bit 1 reads 1 during a core reset,
+       which keeps bits 2 to 4
      - [0] ``command_busy``, [1] ``core_in_reset``, [2] ``geometry_error``
        (W1C), [3] ``command_refused`` (W1C), [4] ``tile_drained`` (W1C,
        added by ECO 1)
@@ -402,14 +411,16 @@ error bits and ``tile_drained`` are kept. Any pulse on ``rst_n`` resets the
 core, because the reset synchronizer clears asynchronously.
 
 For ``tile_drained`` (ECO 1), a tile that is cut by a core reset never sets
-the bit. Its last word is not accepted once ``rst_n`` has fallen, because
-``egress_valid`` falls with ``rst_n``, and the words still in the block are
-dropped. A tile whose last word was accepted 7 or more ``hclk`` cycles before
+the bit. ``egress_valid`` falls with ``rst_n``, and the words still in the
+block are dropped. A word that the receiver still takes at the first ``clk``
+edge after ``rst_n`` falls, while ``egress_valid`` is falling, counts as cut
+too. A tile whose last word was accepted 7 or more ``hclk`` cycles before
 ``rst_n`` falls has already set the bit, which the reset keeps. A tile whose
 last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
 an event on its way across, and it may or may not set the bit. No event is
-made by the reset itself, and no tile sets the bit while
-``STATUS.core_in_reset`` is 1, since no word leaves then.
+made by the reset itself, whatever the length of the pulse on ``rst_n``, and
+no tile sets the bit while ``STATUS.core_in_reset`` is 1, since no word
+leaves then.
 
 The internal core reset begins at the third ``clk`` edge after ``rst_n``
 falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.

@@ -658,7 +658,10 @@ by its acknowledge or by the ``hclk`` copy of the core reset. The status
 snapshot handshake is likewise left to finish, and a new snapshot request is
 raised only once the old acknowledge has fallen. Otherwise a read in the first
 cycle after ``hresetn`` meets the acknowledge of the abandoned read and
-returns its old snapshot.
+returns its old snapshot. The synchronizers and their holding flops have no
+reset at all: the core-in-reset synchronizers and, from ECO 1, the tile
+drained synchronizer and the flop that holds its last value. Where a flop
+has both, ``hresetn`` wins over a set, and a set wins over a W1C clear.
 
 Clock-domain crossings
 ----------------------
@@ -703,10 +706,14 @@ acknowledge. A reset of either side alone therefore can't create or lose a
 command.
 
 The core-in-reset flag is a core flop that is set by the internal core reset
-and cleared when the bank clear and the channel reload are done. Its ``hclk``
-copy is taken through a two-flop synchronizer, so it asserts and releases
-synchronously to ``hclk`` before it selects ERROR responses or cancels the
-slot. It rises within three ``hclk`` cycles of the core reset.
+and cleared when the bank clear is done. Its ``hclk`` copy is the OR of two
+synchronized signals: the flag, and the reset synchronizer's output, which
+falls with ``rst_n`` before any core flop sees the reset. Each passes a
+two-flop synchronizer, so the copy asserts and releases synchronously to
+``hclk`` before it selects ERROR responses or cancels the slot. It rises
+within three ``hclk`` cycles of ``rst_n`` falling, or of the internal reset
+after a pulse too short for ``hclk`` to sample. Two more ``hclk`` flops hold
+it for the time the flag needs to follow.
 
 The core keeps its own copy of the channel numbers. Only a ``CHANNELS``
 command that it takes changes them, so a fabric reset alone leaves them as
@@ -892,13 +899,18 @@ Finding the last word
 No word on the drain chain or in the egress buffer carries a tile marker, and
 adding one would change the partitions and the buffer. We count words
 instead. A new core unit, the drain monitor, sits beside the egress register.
-When the drain scheduler's ``done`` rises, every word of the finished tile has
-been launched and no word of the next tile has, so the words of that tile
-still on their way to the egress register are exactly the buffer credits in
-use, ``24 - credits`` after that edge's credit return. The monitor loads that
-count into a slot and counts it down with each word that moves from the
-buffer into the egress register. At 1 the last word enters the register, and
-the next accepted handshake on the link is that word.
+The drain scheduler takes 16 credits when it launches a row and gets one back
+each time a word moves from the buffer into the egress register, so the
+credits in use are the words on their way to that register. When ``done``
+rises, every row of the finished tile has been launched, and no row of the
+next tile can be, because its drain starts only after its ``START`` and
+``DRAIN``, on a later edge. The credits in use after that edge, ``24 -
+credits`` less the move of that edge, are therefore the words of this tile and
+of earlier tiles that have not yet moved into the egress register. The monitor
+loads that count into a slot. Every loaded slot counts down on every move, and
+the move made while a slot holds 1 takes this tile's last word into the
+egress register. A flag then marks the register's word, and the next
+accepted handshake on the link is that word.
 
 At ``done`` the last row's final words are still in the partitions (the last
 word reaches the top 4 cycles after ``done``), so a loaded count is at least
@@ -914,25 +926,28 @@ Crossing to hclk
 ~~~~~~~~~~~~~~~~
 
 The event crosses as a toggle. The accepted last word enters a four-stage
-delay, whose output flips the toggle flop. Both have the core's synchronous
-reset. The delay is there for the cut tile: after ``rst_n`` falls, the port's
-``egress_valid`` is low at once, but the egress register may still make an
-internal handshake for up to three edges, until the internal core reset rises.
-Those edges' events sit in the delay when the reset arrives and are cleared
-with it, so a word that the link never accepted can't set the bit. Tapping
-the port's ``egress_valid`` instead would bring the asynchronous fall of
-``rst_n`` to a flop's data input.
+delay, whose output flips the toggle flop. The delay stages have the core's
+synchronous reset, and the toggle holds its value while the internal reset
+is high. The delay is there for the cut tile: after ``rst_n`` falls, the
+port's ``egress_valid`` is low at once, but the egress register may still
+make an internal handshake for up to three edges, until the internal core
+reset rises. Those edges' events sit in the delay when the reset arrives and
+are cleared with it, so a word that the link never accepted can't set the
+bit. Tapping the port's ``egress_valid`` instead would bring the asynchronous
+fall of ``rst_n`` to a flop's data input.
 
 On the ``hclk`` side the toggle passes ``u_drained_sync`` (``wgacc_sync``,
 two flops), and a flop holds its last synchronized value. A difference sets
 ``tile_drained`` unless the ``hclk`` copy of the core reset is high. The
-internal core reset returns the toggle to 0, which also looks like a
-difference, but it happens at least three ``clk`` edges (3.3 ns, more than an
-``hclk`` period) after ``rst_n`` falls, and the ``hclk`` copy of the reset
-takes the same number of synchronizer stages from the earlier fall of the
-reset synchronizer's output, so it is high before that difference arrives.
-It stays high through the bank clear and the channel reload, long after the
-toggle has settled at 0.
+toggle returns to 0 in the bank clear that follows the internal reset, at
+least 16 ``clk`` cycles (17.8 ns) after the core-in-reset flag was set. By
+then the flag has crossed (at most 3 ``hclk`` cycles and the crossing's
+1.111 ns, 7.8 ns), whatever the length of the pulse on ``rst_n``, and the
+copy stays high until the bank clear ends, 136 cycles later. So the return to
+0 is always masked. Clearing the toggle with the internal reset itself would
+race: after a pulse too short for ``hclk`` to sample the reset synchronizer's
+output, the flag and the toggle would change on the same ``clk`` edge and
+cross through two synchronizers with nothing to order them.
 
 .. list-table::
    :header-rows: 1
@@ -946,19 +961,23 @@ toggle has settled at 0.
      - toggle flop, two-flop synchronizer, edge detect
 
 Delay from the accepting ``clk`` edge at the nominal periods: the toggle
-flips 4 ``clk`` edges later (4.4 ns, 2 ``hclk`` cycles), the synchronizer takes
-2 ``hclk`` edges and one more where its first stage resolves late, and
-``tile_drained`` is set at the next edge. That is at least 4 and at most 6
-``hclk`` cycles, and a read whose data phase ends one cycle after the set
-sees the bit, hence 7 in the specification.
+flips 4 ``clk`` edges later (4.4 ns, 2 ``hclk`` cycles) and reaches the
+synchronizer within the crossing's 1.111 ns. The synchronizer's first stage
+takes it at the next ``hclk`` edge, or one edge later where it resolves late,
+the second stage one edge after that, and ``tile_drained`` is set at the next
+edge. That is at least 4 and at most about 5.5 ``hclk`` cycles. ``hrdata``
+shows the bit during the data phase, so a read whose data phase ends at
+least one edge after the set sees it, hence 7 in the specification. A W1C
+write meets the same window: it can't clear a tile whose set comes at or
+after the end of its data phase, because a set wins, which covers every tile
+accepted less than 4 cycles before that end.
 
 ``tile_drained`` is a W1C bit of the AHB slave with ``hresetn`` as its
-synchronous reset, and a set wins over a clear at the same edge. The
-synchronizer and the holding flop have no reset, so a fabric reset drops an
-event that arrives while it is low, and the core's reset makes the toggle
-known. Added state: 18 ``clk`` flops (two slots of a valid bit and a 5-bit
-count, the last-word flag, four delay stages, the toggle) and 4 ``hclk``
-flops.
+synchronous reset. The synchronizer and the holding flop have no reset, so a
+fabric reset drops an event that arrives while it is low, and the toggle is
+known from the first bank clear after power-up. Added state: 18 ``clk`` flops
+(two slots of a valid bit and a 5-bit count, the last-word flag, four delay
+stages, the toggle) and 4 ``hclk`` flops.
 
 Physical ECO
 ~~~~~~~~~~~~
