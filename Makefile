@@ -177,15 +177,17 @@ layout-top: layout-part
 
 layout: layout-top
 
-# Every level from scratch to GDS, then sign-off of the partition and of the top, whole runs,
-# and the project's own checks on the final netlists and layouts.
+# Every level from scratch to GDS, then sign-off of the partition, of the top and of its ECOs,
+# whole runs, and the project's own checks on the final netlists and layouts.
+SIGNOFF_LEVELS = $(LEVELS)
+OWN_CHECKS = own-checks
 signoff: layout
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/logs/signoff.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/$$level/logs/signoff.log; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 # scan flush, four-state reset check and latency on the final netlists, latency on RTL, analysis
@@ -252,3 +254,4 @@ ci:
 
 include mk/views.mk
 include mk/analysis.mk
+include mk/eco1.mk

@@ -1,6 +1,9 @@
 # Analysis across both levels: flat timing, the timing models against it, clocks, utilization and the bus plan
 
-ANALYSIS := $(BUILD)/analysis
+ANALYSIS ?= $(BUILD)/analysis
+# the top's build folder (a level name), so that the same analysis runs on an ECO of the top
+ANALYSIS_TOP ?= wgacc
+BUS_PLAN ?= doc/bus_plan.rst
 ANALYSIS_THREADS ?= 4
 ANALYSIS_PARTITIONS := $(shell sed -n 's/^set partitions {\(.*\)}/\1/p' flow/wgacc/settings.tcl)
 ANALYSIS_MODES := func shift
@@ -33,8 +36,8 @@ PART_LIBERTY_DIR ?= $(patsubst %/,%,$(dir $(PART_VIEW)))
 analysis_env = VIEW=$(1) CORNER=$(2) SDC=$(3) PARTITIONS="$(ANALYSIS_PARTITIONS)" \
   LIBERTY="$(ANALYSIS_LIBERTY_$(2))" PART_LIBERTY=$(PART_LIBERTY_DIR)/wgacc_part_$(2).lib \
   PART_NETLIST=$(call analysis_netlist,wgacc_part) PART_SPEF=$(call analysis_spef,wgacc_part,$(2)) \
-  TOP_NETLIST=$(call analysis_netlist,wgacc) TOP_SPEF=$(call analysis_spef,wgacc,$(2)) \
-  PART_SOURCE="$(call analysis_source,wgacc_part,$(2))" TOP_SOURCE="$(call analysis_source,wgacc,$(2))" \
+  TOP_NETLIST=$(call analysis_netlist,$(ANALYSIS_TOP)) TOP_SPEF=$(call analysis_spef,$(ANALYSIS_TOP),$(2)) \
+  PART_SOURCE="$(call analysis_source,wgacc_part,$(2))" TOP_SOURCE="$(call analysis_source,$(ANALYSIS_TOP),$(2))" \
   TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(wgacc_MACROS)" STORE_CELLS="$(wgacc_MACROS)"
 
 # runs a session and shows the end of its log if it fails
@@ -59,7 +62,7 @@ analysis-parasitics:
 # sign-off. Read flat, the sign-off's procedure would take the partitions' registers into the
 # mean as well (75 ps later at SS), so once the top is routed, flat timing and the model check
 # read the top's hand-off constraints, which name the reference pin that the top alone gives.
-analysis_top_sdc = $(if $(call analysis_routed,wgacc),$(VIEWS)/wgacc/wgacc_$(1).sdc,$(ANALYSIS_SDC_DIR)/wgacc_$(1).sdc)
+analysis_top_sdc = $(if $(call analysis_routed,$(ANALYSIS_TOP)),$(VIEWS)/$(ANALYSIS_TOP)/wgacc_$(1).sdc,$(ANALYSIS_SDC_DIR)/wgacc_$(1).sdc)
 ANALYSIS_TOP_SDC := $(foreach mode,$(ANALYSIS_MODES),$(call analysis_top_sdc,$(mode)))
 
 flat-timing: analysis-parasitics $(ANALYSIS_TOP_SDC)
@@ -109,7 +112,7 @@ ANALYSIS_LATENCY ?= $(BUILD)/latency_netlist.log
 
 bus-plan: flat-timing clock-report
 	python3 scripts/bus_plan.py --timing $(ANALYSIS)/timing --clock $(ANALYSIS)/clock \
-	  --top-def $(call analysis_def,wgacc) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(wgacc_MACROS)" \
-	  --top-source "$(call analysis_source,wgacc,slow)" --part-source "$(call analysis_source,wgacc_part,slow)" \
+	  --top-def $(call analysis_def,$(ANALYSIS_TOP)) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(wgacc_MACROS)" \
+	  --top-source "$(call analysis_source,$(ANALYSIS_TOP),slow)" --part-source "$(call analysis_source,wgacc_part,slow)" \
 	  --run "$(analysis_run)" --latency $(ANALYSIS_LATENCY) --write-limit 17 --egress-limit 11 \
-	  --output doc/bus_plan.rst
+	  --output $(BUS_PLAN)

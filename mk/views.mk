@@ -63,6 +63,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 views: layout
 	$(MAKE) view-files
 
+VIEW_SOURCES = $(foreach level,$(LEVELS),--source $(level)=$(call routed,$(level)).odb)
 view-files: $(foreach level,$(LEVELS),$(VIEWS)/$(level)/files.txt)
-	python3 scripts/views_manifest.py --views $(VIEWS) --commit $(COMMIT) \
-	  $(foreach level,$(LEVELS),--source $(level)=$(call routed,$(level)).odb) --output $(VIEWS)/manifest.csv
+	python3 scripts/views_manifest.py --views $(VIEWS) --commit $(COMMIT) $(VIEW_SOURCES) --output $(VIEWS)/manifest.csv

@@ -33,9 +33,12 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--source", action="append", default=[], help="LEVEL=routed database")
+    parser.add_argument("--name", action="append", default=[],
+                        help="LEVEL=NAME where a level's files carry another name, such as the module's")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
+    names = dict(entry.split("=", 1) for entry in args.name)
     rows = []
     faults = []
     for entry in args.source:
@@ -46,7 +49,7 @@ def main():
             faults.append(f"{level}: no views")
         source = f"{database} (sha256 {digest(database)[:16]})"
         for name in listed:
-            rest = name[len(level):]
+            rest = name[len(names.get(level, level)):]
             for pattern, kind, corner in KINDS:
                 match = re.search(pattern, rest)
                 if match:

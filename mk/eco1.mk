@@ -1,0 +1,151 @@
+# ECO 1: STATUS.tile_drained, built into the released top's routed database
+#
+# The released sources stay as they are. The RTL and bench patches are applied to a copy under
+# $(ECO1)/src, which is also a project root of its own for the benches, with its build/ pointing
+# at the ECO's layout and the released partition.
+
+ECO1 := $(BUILD)/wgacc_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/rtl.patch eco/bench.patch
+ECO1_COPIED := rtl tb sim tools model designs
+
+# patched copy
+$(ECO1)/stamps/sources: STAMP_SETTINGS = $(ECO1_COPIED)
+$(ECO1)/stamps/sources: $(ECO1_PATCHES) $(shell git ls-files $(ECO1_COPIED) 2>/dev/null) FORCE
+	$(stamp)
+
+$(ECO1_SRC)/applied: $(ECO1)/stamps/sources
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/build
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	$(foreach patch,$(ECO1_PATCHES),patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $(patch);)
+	ln -s ../.. $(ECO1_SRC)/build/wgacc
+	ln -s $(abspath $(BUILD))/wgacc_part $(ECO1_SRC)/build/wgacc_part
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/applied
+
+# synthesis of the patched top, as the released top's
+wgacc_eco1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wgacc_RTL)) $(ECO1_SRC)/rtl/wgacc_drain_monitor.sv
+$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter rtl/%,$(wgacc_RTL))) $(ECO1_SRC)/rtl/wgacc_drain_monitor.sv: $(ECO1_SRC)/applied ;
+
+$(ECO1)/stamps/synth: STAMP_SETTINGS = $(VTS) $(DONT_USE) $(wgacc_BLACKBOXES)
+$(ECO1)/stamps/synth: $(wgacc_eco1_RTL) constraints/wgacc_func.sdc $(SYNTH_SCRIPT) \
+    $(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_VIEW_LIBERTY) FORCE
+	$(stamp)
+
+$(ECO1)/synth.v: $(ECO1)/stamps/synth
+	@mkdir -p $(ECO1)/reports $(ECO1)/logs
+	rm -rf $(ECO1)/stages
+	TOP=wgacc OUT_DIR=$(ECO1) THREADS=$(THREADS) LIBERTY="$(SS_LIBERTY)" \
+	MACRO_LIBERTY="$(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_VIEW_LIBERTY)" \
+	DONT_USE="$(DONT_USE)" BLACKBOXES="$(wgacc_BLACKBOXES)" RTL_FILES="$(wgacc_eco1_RTL)" \
+	SDC=constraints/wgacc_func.sdc SIGNOFF_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_RUN) > $(ECO1)/logs/synth.log 2>&1
+	python3 scripts/count_cells.py $@ $(ECO1)/reports/synth_counts.txt
+
+# the cones that the patch adds or changes, against the released top's synthesis
+ECO1_LEF := $(CELL_LEF) $(foreach m,$(wgacc_MACROS),$(LEF_DIR)/$(m).lef) $(PART_VIEW).lef
+$(ECO1)/edit.tcl: $(ECO1)/synth.v $(BUILD)/wgacc/synth.v scripts/eco_cones.py
+	@mkdir -p $(ECO1)/reports
+	python3 scripts/eco_cones.py --old $(BUILD)/wgacc/synth.v --new $(ECO1)/synth.v --top wgacc \
+	  $(foreach lef,$(ECO1_LEF),--lef $(lef)) $(foreach lib,$(SS_LIBERTY),--liberty $(lib)) \
+	  --prefix eco1 --output $@ --report $(ECO1)/reports/eco1_cones.txt
+
+# the ECO stage on the released top's final routed database
+ECO1_START := $(call routed,wgacc).odb
+$(ECO1)/stamps/eco1: STAMP_SETTINGS = $(VTS) $(DONT_USE)
+$(ECO1)/stamps/eco1: $(ECO1_START) $(ECO1)/edit.tcl eco/eco1.tcl flow/common.tcl $(LAYOUT_HOOKS) \
+    $(wildcard flow/wgacc/*.tcl) constraints/wgacc_func.sdc $(wgacc_VIEWS) $(wgacc_VIEW_LIBERTY) \
+    $(wgacc_FAST_VIEW_LIBERTY) FORCE
+	$(stamp)
+
+$(ECO1)/eco1.odb: $(ECO1)/stamps/eco1
+	@mkdir -p $(ECO1)/logs $(ECO1)/reports
+	$(call stage_env,wgacc,eco,$(ECO1_START)) STAGE=eco1 BUILD_DIR=$(ECO1) ECO_EDIT=$(ECO1)/edit.tcl \
+	  $(PLACE_ROUTE_RUN) eco/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1
+
+$(ECO1)/final.def: $(ECO1)/eco1.odb
+	cp $(ECO1)/eco1.v $(ECO1)/final.v
+	cp $(ECO1)/eco1.spef $(ECO1)/final.spef
+	cp $(ECO1)/eco1.def $@
+
+$(ECO1)/final.gds: $(ECO1)/final.def scripts/merge_gds.py $(wgacc_GDS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
+	  $(foreach lef,$(ECO1_LEF),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(wgacc_GDS),--gds $(gds)) --allow-empty 'fake.*' \
+	  --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $@ > $(ECO1)/logs/gds.log 2>&1
+
+.PHONY: layout-eco1
+layout-eco1: layout-top
+	$(MAKE) $(ECO1)/final.gds
+layout: layout-eco1
+
+# sign-off and the project's own checks on the ECO's top: scan flush, four-state reset and
+# latency on its final netlist, latency on its RTL, and the analysis across both levels, run
+# from the patched copy, whose build/ sees the ECO's layout as the top
+SIGNOFF_LEVELS += wgacc_eco1
+OWN_CHECKS += own-checks-eco1
+ECO1_ANALYSIS := $(ECO1)/analysis
+
+.PHONY: own-checks-eco1
+own-checks-eco1: layout-eco1
+	status=0; \
+	$(ECO1_SRC)/tb/scan/run.sh --stage final > $(ECO1)/scan.log 2>&1 || status=1; tail -n 1 $(ECO1)/scan.log; \
+	$(ECO1_SRC)/tb/xprop/run.sh --netlist final > $(ECO1)/xprop.log 2>&1 || status=1; tail -n 1 $(ECO1)/xprop.log; \
+	$(ECO1_SRC)/tb/latency/run.sh > $(ECO1)/latency.log 2>&1 || status=1; tail -n 1 $(ECO1)/latency.log; \
+	$(ECO1_SRC)/tb/latency/run_netlist.sh > $(ECO1)/latency_netlist.log 2>&1 || status=1; \
+	tail -n 1 $(ECO1)/latency_netlist.log; \
+	$(MAKE) analysis ANALYSIS_TOP=wgacc_eco1 ANALYSIS=$(ECO1_ANALYSIS) BUS_PLAN=$(ECO1_ANALYSIS)/bus_plan.rst \
+	  ANALYSIS_LATENCY=$(ECO1)/latency_netlist.log > $(ECO1)/analysis.log 2>&1 || status=1; \
+	tail -n 1 $(ECO1)/analysis.log; \
+	exit $$status
+
+# Hand-off views of the ECO's top, as the released top's but from the ECO's database. The files
+# keep the module's name, wgacc, in a folder of their own.
+ECO1_VIEW := $(ECO1)/abstract/wgacc
+ECO1_VIEWS := $(VIEWS)/wgacc_eco1
+ECO1_ROUTED := $(ECO1)/eco1.odb
+eco1_env = $(call stage_env,wgacc,abstract,$(ECO1_ROUTED)) BUILD_DIR=$(ECO1)
+
+$(ECO1_VIEW)_slow.lib: $(ECO1_ROUTED) flow/abstract.tcl flow/abstract_lef.tcl constraints/wgacc_func.sdc
+	@mkdir -p $(ECO1)/logs
+	$(eco1_env) $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(ECO1)/logs/abstract.log 2>&1
+$(ECO1_VIEW)_fast.lib: $(ECO1_VIEW)_slow.lib
+	$(eco1_env) LIBERTY="$(FF_LIBERTY)" MACRO_LIBERTY="$(call top_corner_liberty,fast)" CORNER=fast \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(ECO1)/logs/abstract_fast.log 2>&1
+$(ECO1_VIEW)_typical.lib: $(ECO1_VIEW)_slow.lib
+	$(eco1_env) LIBERTY="$(TT_LIBERTY)" MACRO_LIBERTY="$(call top_corner_liberty,typical)" CORNER=typical \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(ECO1)/logs/abstract_typical.log 2>&1
+
+define eco1_handoff
+$(ECO1_VIEWS)/wgacc_$(1).sdc: $(ECO1_VIEW)_slow.lib flow/handoff.tcl constraints/wgacc_$(1).sdc
+	@mkdir -p $(ECO1_VIEWS)
+	$(call stage_env,wgacc,handoff,$(ECO1_ROUTED)) BUILD_DIR=$(ECO1) SDC=constraints/wgacc_$(1).sdc MODE=$(1) \
+	  FAST_LIBERTY="$(FF_LIBERTY)" FAST_MACRO_LIBERTY="$(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_FAST_VIEW_LIBERTY)" \
+	  VIEWS_DIR=$(ECO1_VIEWS) SPEF=$(ECO1_VIEW).spef COMMIT=$(COMMIT) \
+	  $(PLACE_ROUTE_RUN) flow/handoff.tcl > $(ECO1)/logs/handoff_$(1).log 2>&1
+	$(call stage_env,wgacc,handoff,$(ECO1_ROUTED)) BUILD_DIR=$(ECO1) SDC=constraints/wgacc_$(1).sdc MODE=$(1) CHECK=1 \
+	  FAST_LIBERTY="$(FF_LIBERTY)" FAST_MACRO_LIBERTY="$(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_FAST_VIEW_LIBERTY)" \
+	  VIEWS_DIR=$(ECO1_VIEWS) SPEF=$(ECO1_VIEW).spef \
+	  $(PLACE_ROUTE_RUN) flow/handoff.tcl > $(ECO1)/logs/handoff_$(1)_check.log 2>&1
+	@tail -n 1 $(ECO1)/logs/handoff_$(1)_check.log
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call eco1_handoff,$(mode))))
+
+$(ECO1_VIEWS)/files.txt: $(ECO1)/final.gds $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEW)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/wgacc_$(mode).sdc)
+	cp $(ECO1)/final.gds $(ECO1_VIEWS)/wgacc.gds
+	cp $(ECO1_VIEW).lef $(ECO1_VIEWS)/wgacc.lef
+	cp $(ECO1_VIEW).spef $(ECO1_VIEWS)/wgacc.spef
+	$(foreach corner,$(VIEW_CORNERS),cp $(ECO1_VIEW)_$(corner).lib $(ECO1_VIEWS)/wgacc_$(corner).lib;)
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(ECO1_VIEWS)/wgacc.lef --gds $(ECO1_VIEWS)/wgacc.gds \
+	  --def $(ECO1)/final.def \
+	  --layer-map $(PLATFORM)/KLayout/asap7.lyt > $(ECO1)/logs/check_abstract.log 2>&1 || \
+	  { cat $(ECO1)/logs/check_abstract.log; exit 1; }
+	@tail -n 1 $(ECO1)/logs/check_abstract.log
+	cd $(ECO1_VIEWS) && ls wgacc.* wgacc_* > files.txt
+
+view-files: $(ECO1_VIEWS)/files.txt
+VIEW_SOURCES += --source wgacc_eco1=$(ECO1_ROUTED) --name wgacc_eco1=wgacc
