@@ -208,11 +208,14 @@ cycles (15.6 ns) after time 0 reads the bit as 1, unless a clear took the tile
 as described below. A read in between may return either value. These bounds
 hold at the nominal periods of both clocks.
 
-A W1C write of bit 4 takes effect at the end of its data phase. It clears
-the tiles whose time 0 lies 7 or more ``hclk`` cycles before that end. A tile
-whose time 0 lies less than 4 ``hclk`` cycles before it, or later, leaves the
-bit at 1 after the write, so a clear never takes a tile that it can't have
-seen. For a tile in between, either outcome is allowed.
+A W1C write of bit 4 takes effect at the end of its data phase. A W1C write
+in the same cycle as a set leaves the bit set: where the bit is set at the
+``hclk`` edge that ends the write's data phase, the set wins. Seen from the
+link, the write clears the tiles whose time 0 lies 7 or more ``hclk`` cycles
+before the end of its data phase. A tile whose time 0 lies less than 4
+``hclk`` cycles before it, or later, leaves the bit at 1 after the write. For
+a tile in between, either outcome is allowed, and a clear takes such a tile
+only if the tile had set the bit before the write's data phase ended.
 
 One bit serves any number of tiles: two tiles that finish before the host
 clears it leave it set once, and a tile that finishes after the clear sets it
@@ -300,10 +303,11 @@ Where requests meet
      - Taken in the order written. A command written while the slot is full
        gets an ERROR response.
    * - W1C of ``tile_drained`` against a tile finishing (ECO 1)
-     - A tile whose last word is accepted less than 4 ``hclk`` cycles
+     - A set at the ``hclk`` edge that ends the write's data phase wins.
+       A tile whose last word is accepted less than 4 ``hclk`` cycles
        before the write's data phase ends, or later, leaves the bit at 1.
        One accepted 7 or more cycles before is cleared. In between the
-       outcome is free.
+       outcome follows the internal set edge.
    * - ``CHANNELS`` write against wavelets in flight
      - Wavelets classified after the command is taken use the new numbers,
        and egress words that reach the egress register after it carry the
