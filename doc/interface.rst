@@ -416,9 +416,11 @@ core, because the reset synchronizer clears asynchronously.
 
 For ``tile_drained`` (ECO 1), a tile that is cut by a core reset never sets
 the bit. ``egress_valid`` falls with ``rst_n``, and the words still in the
-block are dropped. A word that the receiver still takes at the first ``clk``
-edge after ``rst_n`` falls, while ``egress_valid`` is falling, counts as cut
-too. A tile whose last word was accepted 7 or more ``hclk`` cycles before
+block are dropped. A word that the receiver still takes after ``rst_n`` falls and
+before the internal reset begins counts as cut too. That can happen at the
+first ``clk`` edge, while ``egress_valid`` is falling, and after a pulse
+shorter than a ``clk`` cycle whose release the reset synchronizer resolves
+late, at the third. A tile whose last word was accepted 7 or more ``hclk`` cycles before
 ``rst_n`` falls has already set the bit, which the reset keeps. A tile whose
 last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
 an event on its way across, and it may or may not set the bit. No event is

@@ -36,6 +36,11 @@ step probe tb/probe/run.sh
 step signoff-partition signoff run signoff/wgacc_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc_part
 step signoff-top signoff run signoff/wgacc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc
 
+# ECO 1 on a patched copy of the sources: its crossing bench, then sign-off of the function
+step eco1-sources make eco1-sources
+step eco1-crossing eco/tests/crossing/run.sh
+step signoff-eco1 signoff run signoff/wgacc_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc_eco1
+
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
 step early make early

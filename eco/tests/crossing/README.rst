@@ -1,0 +1,155 @@
+Tile drained crossing testbench
+===============================
+
+This bench checks how ``STATUS.tile_drained`` crosses from ``clk`` to ``hclk``. It takes
+``wgacc_reset_control``, ``wgacc_drain_monitor`` and ``wgacc_control`` (with the AHB slave and
+both crossings) from the patched RTL and drives the monitor's inputs itself. A row launch takes
+16 credits of the 24-word egress buffer, and its words reach the buffer one per cycle from the
+next cycle on. ``drain_done`` follows the last row of a tile while its last four words are
+still on their way to the buffer. Words move into a model of the egress register, and a
+random receiver drives ``egress_ready``. A tile ends at the ``clk`` edge where the link takes
+its last word, which is the tile's time 0 in the interface specification (section Tile drained
+flag). A small AHB-Lite master reads and writes ``STATUS`` at 0x018, and the core side takes
+every command at once.
+
+Every ``STATUS`` read is held to a model of the bit that follows the interface specification
+(sections Tile drained flag and Resets of one domain alone). A tile must show in a read whose
+data phase ends 7 or more ``hclk`` cycles after its time 0, and it can't show in one that ends
+less than 4 cycles after it. A W1C write removes the tiles 7 or more cycles before the end of
+its data phase, keeps those less than 4 cycles before it or later, and leaves the ones in
+between open. When ``rst_n`` falls, the tiles accepted less than 7 cycles before become open,
+and a word handed over after the fall never ends a tile. When ``hresetn`` rises, the tiles
+accepted 7 or more cycles before are dropped, and those up to the first edge that sees it high
+become open. Besides the reads, every rise of the flag must come 4 to 7 ``hclk`` edges after
+some tile's time 0, or the bench reports a set with no tile.
+
+Both clocks run at their nominal periods (1.111 ns and 2.2231 ns). Before each trial, while
+nothing is in flight, one low phase of ``hclk`` is stretched by a random amount to move it to a
+new phase against ``clk``.
+
+Running
+-------
+
+``eco/tests/crossing/run.sh [RTL_DIR]`` runs the bench on the RTL in ``RTL_DIR`` (or ``$RTL``,
+by default the patched copy that ``make eco1-sources`` writes, ``build/wgacc_eco1/src/rtl``) for seeds 1 to 3 (``$SEEDS``). The simulator (see
+``tools/``) and Verilator each run it with the two-flop synchronizer of the RTL and with the
+late model of ``tests/control``, which takes some changes one cycle late as a metastable first
+stage would. The twelve runs go side by side, took 15 to 26 s, and leave their logs in
+``build/crossing_rtl`` (``$OUT``). A run prints its PASS line only when every check passed.
+
+Verilator runs the late model too because the simulator gives every instance of it the same
+random sequence. Two instances that have made the same number of draws therefore hold a change
+together. The reset control's release synchronizer and the busy flag's synchronizer each draw
+twice per core reset, so the busy flag is held exactly when the core reset itself came late.
+In the simulator with seed 1 that was so at all 2601 falls of ``rst_n`` (1341 late, 1260 not). A
+small test with two instances whose inputs change together gave both held or neither in all of
+400 changes in the simulator, and each of the four outcomes about 100 times in Verilator.
+
+Checks
+------
+
+An aimed pulse of ``rst_n`` falls and rises between an ``hclk`` edge and the next ``clk`` edge.
+``reset_early_n`` is then low for less than one ``hclk`` cycle, between two ``hclk`` edges, and
+the core-in-reset flag reaches the fabric side only through the busy flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Trials in each run
+     - Passes when
+   * - 1, ``rst_n`` with the toggle at 1
+     - 1000 aimed pulses, 600 pulses of 0.05 to 2 ns at a random phase, 200 core resets of
+       2 to 100 ns, each after a clear that reads back 0
+     - the flag never rises, and bit 4 reads 0 after ``core_in_reset`` falls and 4 to 12
+       cycles more
+   * - 2, tiles against ``rst_n``
+     - 400 tiles accepted 0 to 12 ``hclk`` cycles before ``rst_n`` falls, 400 last words that
+       the block hands over at the first, second or third ``clk`` edge after the fall
+     - the flag reads 1 after the reset for a tile 7 or more cycles ahead, and a cut tile never
+       sets it
+   * - 3, visibility
+     - 600 trials of one or two tiles of 1 to 3 rows, with ``STATUS`` read in every cycle
+     - every read agrees with the model, and every rise comes 4 to 7 edges after a tile
+   * - 4, W1C against a set
+     - 800 writes of 0x10 placed at random around the end of a tile, half of them with the
+       flag already set by an earlier tile
+     - the flag is 0 after the write for a tile 7 or more cycles before its end, and 1 for a
+       tile less than 4 cycles before or later
+   * - 5, fabric reset
+     - 600 resets of 1 to 4 cycles with the flag set, two thirds with a tile released around
+       the rise of ``hresetn``, and a read in the first cycle after it
+     - the flag is cleared, a tile at or after the first edge that sees ``hresetn`` high sets
+       it, and one 7 or more cycles before the rise does not
+
+Results
+-------
+
+On the patched RTL all twelve runs passed. Seed 1 in the simulator with the RTL synchronizer
+printed::
+
+    check 1: short rst_n pulses 1600 (aimed 1000, of them unseen by hclk 1000), long core resets 200
+    check 2: tiles accepted before rst_n fell 400 (7 or more cycles before 183), cut 400 (edge 1 126, 2 127, 3 147)
+    check 3: tiles 890, STATUS reads 32838 (read 0 19581, read 1 11457, either 1800), sets at hclk edge 4 3, 5 3744, 6 0, 7 0
+    check 4: W1C writes 800 (cleared 289, kept 401, in between 110 of which kept 38)
+    check 5: fabric resets 600 (flag cleared 190, tile after hresetn seen high 126, 7 or more cycles before 153, in between 131)
+    words taken on the link after rst_n fell 0, of them last words of a tile 0
+    tiles 4923, STATUS reads held to the model 120068, sets traced to a tile 3747
+    PASS
+
+With the late model the sets come at edges 5 and 6 in about equal numbers, and none came at
+edge 7 in any run.
+
+The bench was also run on a copy of the RTL whose drain monitor clears the toggle with the
+internal core reset itself (``if (core_reset) drained_toggle <= 1'b0; else drained_toggle <=
+drained_toggle ^ delay[3];``). Check 1 caught it with the late model in both tools and for all
+three seeds, and it passed with the RTL synchronizer, with which the busy flag always reaches
+``hclk`` no later than the toggle. The first failing lines of seed 1 in the simulator were::
+
+    13536.798 ns ERROR: check 1: tile_drained set with no tile accepted in the last 8 hclk cycles, 11.404 ns after a 0.445 ns rst_n pulse fell
+    13749.104 ns ERROR: check 1: tile_drained set by a 0.445 ns rst_n pulse with the toggle at 1 (short, unseen by hclk)
+
+and in Verilator::
+
+    325.648 ns ERROR: check 1: tile_drained set with no tile accepted in the last 8 hclk cycles, 9.977 ns after a 0.103 ns rst_n pulse fell
+    544.623 ns ERROR: check 1: tile_drained set by a 0.103 ns rst_n pulse with the toggle at 1 (aimed, unseen by hclk)
+
+With the limit of 20 errors lifted, the faulty copy failed these check 1 trials per seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool, late model
+     - Aimed (of 1000)
+     - Random phase (of 600)
+     - Long (of 200)
+   * - simulator, seeds 1 to 3
+     - 0, 0, 0
+     - 20, 29, 26
+     - 0, 0, 0
+   * - Verilator, seeds 1 to 3
+     - 129, 126, 118
+     - 34, 29, 34
+     - 0, 0, 0
+
+The aimed pulses catch nothing in the simulator because of the draws described above. The busy
+flag changes one ``clk`` cycle before the toggle, and in the simulator it is held only when the
+core reset came late too, which puts the two changes in different ``hclk`` cycles.
+
+Words taken after ``rst_n`` falls
+---------------------------------
+
+With the late model, both tools show the link taking a word at the third ``clk`` edge after a
+short ``rst_n`` pulse. It happened 4 to 11 times per run, always in the cut trials of check 2,
+for example ``224401.446 ns note: the link took a word at clk edge 3 after a 0.182 ns rst_n
+pulse fell`` in the simulator with seed 1. The pulse
+ends before the first edge, and the first stage of the reset control's release synchronizer
+keeps its old value at that edge. ``reset_n_async`` is high again from the second edge while
+``reset_n_sync`` falls only at the third, so ``link_enable`` and with it ``egress_valid`` are
+high for that one cycle. The reset control is released RTL, outside the ECO. The drain monitor
+treats such a word as cut (its event waits in the delay and the core reset clears it), and the
+bench counts it as cut too, so a tile whose last word leaves this way never sets the flag. For
+the first stage to keep its old value, ``rst_n`` must fall within that flop's sampling window,
+and the pulse must end before the same edge. The late model takes no account of that, so the
+case needs a pulse narrower than the window. The RTL synchronizer never showed it.
