@@ -149,3 +149,13 @@ $(ECO1_VIEWS)/files.txt: $(ECO1)/final.gds $(foreach corner,$(VIEW_CORNERS),$(EC
 
 view-files: $(ECO1_VIEWS)/files.txt
 VIEW_SOURCES += --source wgacc_eco1=$(ECO1_ROUTED) --name wgacc_eco1=wgacc
+
+# the west end of the ECO's top with the new cells drawn apart
+ECO1_CELLS := eco1_|u_drain_monitor\.|u_control\.(u_drained_sync\.|drained_toggle_seen|u_ahb_slave\.tile_drained)
+.PHONY: pictures-eco1
+pictures-eco1:
+	@mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/picture.py --def $(ECO1)/final.def --width 1100 \
+	  $(foreach lef,$(TECH_LEF) $(ECO1_LEF),--lef $(lef)) --highlight 'ECO 1 cells=($(ECO1_CELLS))' \
+	  --window 0,0,100,96.12 --output $(PICTURES)/wgacc_eco1_west.png > $(PICTURES)/wgacc_eco1_west.log 2>&1
+pictures: pictures-eco1

@@ -17,6 +17,24 @@ wgacc,setup_slack_ns,0.188398
 wgacc,synth_cells,6099
 wgacc,timed_endpoints,12765
 wgacc,wire_length_um,84422
+wgacc_eco1,bench_lanes,4
+wgacc_eco1,bench_macs_per_cycle,16
+wgacc_eco1,bench_zero_drops_per_cycle,1
+wgacc_eco1,cell_area_um2,1540.35
+wgacc_eco1,core_area_um2,36359.1
+wgacc_eco1,die_area_um2,37402.6
+wgacc_eco1,excepted_endpoints,622
+wgacc_eco1,exceptions,15
+wgacc_eco1,hold_slack_ns,0.004313
+wgacc_eco1,macs_per_lane_cycle,4
+wgacc_eco1,max_delays_ns,1.111
+wgacc_eco1,outline_aspect,4.04831
+wgacc_eco1,period_ns,1.111
+wgacc_eco1,power_mw,136.933
+wgacc_eco1,setup_slack_ns,0.0933
+wgacc_eco1,synth_cells,6201
+wgacc_eco1,timed_endpoints,12853
+wgacc_eco1,wire_length_um,85582.2
 wgacc_part,bench_lanes,4
 wgacc_part,bench_macs_per_cycle,16
 wgacc_part,bench_zero_drops_per_cycle,1

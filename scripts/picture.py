@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="tech, cell, macro and partition LEFs")
     parser.add_argument("--width", type=int, default=1400, help="image width in pixels")
+    parser.add_argument("--highlight", metavar="LABEL=PATTERN", help="cells drawn apart, ahead of the units")
+    parser.add_argument("--window", metavar="X0,Y0,X1,Y1", help="part of the die to draw, in um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     for path in [args.def_file] + args.lef:
@@ -101,6 +103,10 @@ def main():
         sys.exit(f"error: no units for design {name}")
     units = [(label, colour, re.compile(pattern)) for label, colour, pattern in UNITS[name]]
     groups = units + [(HOLD[0], HOLD[1], re.compile(HOLD[2])), (*OTHER, re.compile(""))]
+    if args.highlight:
+        label, pattern = args.highlight.split("=", 1)
+        groups.insert(0, (label, 0xffc000, re.compile(pattern)))
+    shown = die if not args.window else db.DBox(*map(float, args.window.split(",")))
 
     # cells by name, blocks apart
     group_of, boxes, blocks = {}, {}, []
@@ -172,7 +178,7 @@ def main():
                for kind, shapes in kinds.items()]
 
     # macros and partitions with their names, the band over the bus pins
-    pixel = die.width() * 1.04 / args.width
+    pixel = shown.width() * 1.04 / args.width
     bus = db.DBox()
     for pin in masters.get(name, {"bus": []})["bus"]:
         bus += pin
@@ -191,10 +197,10 @@ def main():
     size = 11 * pixel
     legend = [(shapes, label) for shapes, label in legend if not shapes.is_empty()]
     column = max(CHARACTER * size * len(label) for _, label in legend) + 3 * size
-    columns = max(1, int(die.width() // column))
+    columns = max(1, int(shown.width() // column))
     for number, (shapes, label) in enumerate(legend):
-        x = die.left + (number % columns) * column
-        y = die.bottom - 1.5 * size - (number // columns + 1) * 1.8 * size
+        x = shown.left + (number % columns) * column
+        y = shown.bottom - 1.5 * size - (number // columns + 1) * 1.8 * size
         shapes.insert(db.DBox(x, y, x + 1.2 * size, y + 1.2 * size))
         text(label, db.DPoint(x + 1.7 * size, y + 0.6 * size), size, centre=False)
 
@@ -204,6 +210,10 @@ def main():
                        ("text-color", "#000000"), ("text-lazy-rendering", "false")):
         view.set_config(key, value)
     frame = top.dbbox().enlarged(16 * pixel, 16 * pixel)
+    if args.window:
+        rows = (len(legend) + columns - 1) // columns
+        frame = db.DBox(shown.left, shown.bottom - 1.5 * size - (rows + 1) * 1.8 * size, shown.right,
+                        shown.top).enlarged(16 * pixel, 16 * pixel)
     view.show_layout(layout, False)
     view.clear_layers()
     for index, (colour, dither, frame_colour, width) in enumerate(styles):
