@@ -331,7 +331,8 @@ found while the plan was written.
        words not yet in the egress register, that every loaded slot counts
        every move, and that no credits of another tile are taken at the
        ``done`` edge.
-     - ``test=backpressure``, ``test=workload``, the monitor's assertions
+     - ``test=backpressure`` (a drain ending behind the last words of the
+       tile before), ``test=tile_switch``, the monitor's assertions
    * - E1-7
      - ``rst_n`` falls 0.16 ns before a ``clk`` edge; the receiver may still
        take the last word there while the block cancels the event. The
@@ -348,7 +349,8 @@ found while the plan was written.
      - The specification gives the usage: a host that needs one report per
        tile clears the bit before it writes the next ``DRAIN``. One bit for
        any number of tiles is what was asked for, so no count was added.
-     - ``test=workload`` (set once over back-to-back tiles)
+     - ``test=tile_switch`` (set once over two tiles back to back, then
+       one report per tile)
 
 The review of ECO 1 (E1 rows) took the interface specification and the
 plan's section ECO 1 before the patch was written, with no part in the

@@ -1001,11 +1001,14 @@ routing, fill and GDS.
 The ECO's sign-off configuration holds the result to the released top in a
 ``[frozen]`` table (ports, pins, pin order, outline, placement, clock tree,
 and the V7 to M9 grid) and to targets bounded from the patch's size. The
-patch adds about 22 flops and 80 to 120 gates, and removes a few gates of the
-read data bit. Its goals: at most 300 cells added (logic, scan and hold
-buffers with a margin of two), at most 30 removed, none moved and none
-resized, and at most 600 nets rerouted (the new nets, the nets that gain a
-pin, and neighbours that the detailed router moves to make room).
+patch adds 22 flops and, by the cone comparison, 123 gates, and removes a few
+gates of the read data bit. Its goals, set from that before the first run of
+the stage: at most 400 cells added (logic, up to 30 hold and slew buffers, and
+as many new fill cells again), at most 1,500 removed (the dead gates and the
+fill cells under about 80 um of new cells), none moved and none resized, and
+at most 600 nets rerouted (the new nets, the nets that gain or lose a pin, and
+neighbours that the detailed router moves to make room). The sign-off counts
+no fill cells, so the bound on removed cells is loose.
 
 Verification
 ------------

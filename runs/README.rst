@@ -119,3 +119,12 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``07-eco1``
+     - top with ECO 1
+     - ECO stage to GDS, sign-off PASS
+     - +93.3
+     - 0
+     - +4.3 (shift), +10.1 (func)
+     - none reported (incremental)
+     - 0
+     - 37,403
