@@ -18,6 +18,55 @@ settings, the clock and flat timing reports of its analysis, and the sign-off
 reports of both levels. Figures marked *estimate* rest on SRAM views that
 have a typical corner only (see Estimates and checks not run).
 
+Release 1.1 and ECO 1
+---------------------
+
+Release 1.1 hands over the top with ECO 1 (``wgacc_eco1``), which adds
+``STATUS.tile_drained``, bit 4, to the released top (interface
+specification, section Tile drained flag). The partition, the top's outline,
+ports, pins, LEF abstract, clock tree and grid are those of release 1.0, and
+every figure in these notes holds for both tops unless a figure of ECO 1 is
+given beside it. Its figures come from the ECO's sign-off and analysis in the
+release run (run records ECO 1: the tile drained flag on the released top, and
+Release 1.1).
+
+.. list-table:: What ECO 1 changes at the boundary
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1 (ECO 1)
+   * - ``STATUS``
+     - bits 3 to 0
+     - bit 4 ``tile_drained`` added, W1C, 0 after a fabric reset, kept by a
+       core reset
+   * - clock-domain crossings
+     - command and snapshot handshakes, core-in-reset flag
+     - one more: the tile drained toggle, ``clk`` to ``hclk``, through a
+       two-flop synchronizer, inside the existing 1,111 ps maximum delay
+       between the clocks
+   * - scan chains at the top
+     - chain 3 1,052 shift cycles, chain 8 153 flops
+     - chain 3 1,070 cycles (18 more ``clk`` flops), chain 8 157 flops; the
+       last flop and the polarity of every chain are unchanged
+   * - top's setup slack at SS, sign-off
+     - +188.4 ps
+     - +93.3 ps, on ``egress_ready`` into the drain monitor
+   * - top's hold slack at FF, sign-off
+     - +15.2 ps (``func``), +4.0 ps (``shift``)
+     - +10.1 ps (``func``, ``egress_ready`` into the monitor), +4.3 ps
+       (``shift``)
+   * - views in ``build/views``
+     - ``wgacc``
+     - ``wgacc_eco1``, files named ``wgacc.*``: new GDS, netlists, SPEF and
+       timing models; the same LEF; hand-off SDCs whose ``hclk`` reference
+       pin and mean arrival (80.1 ps at SS against 79.2) moved with the new
+       flops on the tree
+
+``egress_ready`` now also feeds the drain monitor, so its input budget of
+450 ps holds with +93.3 ps of setup slack left at SS instead of the top's
++188.4 ps. Nothing else at the ports changed.
+
 Block and instances
 -------------------
 
@@ -641,11 +690,11 @@ Scan
 ----
 
 Every flop except the two of the reset synchronizer is a scan flop, 1,537 in
-each partition and 8,575 at the top with the partitions. A partition has 8
+each partition and 8,575 at the top with the partitions (8,597 with ECO 1). A partition has 8
 chains, ``scan_in`` west and ``scan_out`` east. At the top, chain ``i`` (0 to
 7) enters at ``scan_in[i]``, runs through chain ``i`` of ``u_part0`` to
 ``u_part3``, returns west along the corridor and passes the top's own ``clk``
-flops to ``scan_out[i]``. Chain 8 holds the 153 ``hclk`` flops. ASAP7 scan
+flops to ``scan_out[i]``. Chain 8 holds the 153 ``hclk`` flops (157 with ECO 1). ASAP7 scan
 flops have only a QN output, so every flop inverts, and the table gives the
 polarity that the scan trace of the final netlists found at ``scan_out``.
 
@@ -686,7 +735,7 @@ polarity that the scan trace of the final netlists found at ``scan_out``.
      - ``g_lane[3].u_lane.forward_history``
    * - 3
      - clk
-     - 1,052
+     - 1,052 (1,070 with ECO 1)
      - no
      - ``u_core_control.configured``
      - 192
@@ -726,7 +775,7 @@ polarity that the scan trace of the final netlists found at ``scan_out``.
      - ``u_control.update_valid[1]``
    * - 8
      - hclk
-     - 153
+     - 153 (157 with ECO 1)
      - yes
      - ``u_control.u_ahb_slave.status_data[4]``
      -
@@ -745,8 +794,8 @@ held by case analysis in each mode, so neither is timed. Their trees were
 repaired for slew on the routed wires (0.32 ns at most), and the tester must
 let them settle before the next clock edge. The chains never mix the clocks,
 and the scan flush drives both from one 10 ns clock. The scan flush passed
-on the final netlists of both levels, with an 80-bit pattern through every
-chain. Only ``shift`` is constrained for test. Capture, with ``scan_en`` low
+on the final netlists of both levels and of the ECO's top, with an 80-bit
+pattern through every chain. Only ``shift`` is constrained for test. Capture, with ``scan_en`` low
 and ``test_mode`` high, has no mode of its own, and no test patterns were
 generated.
 

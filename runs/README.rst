@@ -128,3 +128,12 @@ compares.
      - none reported (incremental)
      - 0
      - 37,403
+   * - ``08-release-1.1``
+     - top with ECO 1
+     - release 1.1, sign-off PASS
+     - +93.3
+     - 0
+     - +4.3 (shift), +10.1 (func)
+     - none reported (incremental)
+     - 0
+     - 37,403
