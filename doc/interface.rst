@@ -426,7 +426,8 @@ last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
 an event on its way across, and it may or may not set the bit. No event is
 made by the reset itself, whatever the length of the pulse on ``rst_n``, and
 no tile sets the bit while ``STATUS.core_in_reset`` is 1, since no word
-leaves then.
+leaves then. A ``STATUS`` read in the first cycle after ``core_in_reset``
+falls reads ``tile_drained`` as the reset kept it.
 
 The internal core reset begins at the third ``clk`` edge after ``rst_n``
 falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.

@@ -13,10 +13,18 @@ gds = "build/wgacc_eco1/final.gds"
 start = "build/wgacc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-# The new flops are sinks of the released tree's leaves, and two gates of the old read data bit
-# 4 drive nothing once its port buffer takes the new cone, so they are removed.
-except = ["u_drain_monitor.*", "u_control.u_drained_sync.*", "u_control.drained_toggle_seen*",
-  "u_control.u_ahb_slave.tile_drained*", "_07484_", "_07485_"]
+except = [
+  # new: the drain monitor's flops and the tile drained flops, sinks of the released tree's leaves
+  "u_drain_monitor.*", "u_control.u_drained_sync.*", "u_control.drained_toggle_seen*",
+  "u_control.u_ahb_slave.tile_drained*",
+  # removed: two gates of the old ahb_hrdata[4] cone, which drive nothing once the port buffer
+  # takes the new cone
+  "_07484_", "_07485_",
+]
+# Rewired, not listed: the port buffer of ahb_hrdata[4] (output2021) reads the new cone, and
+# u_bus_launch.bus_act[186] and u_control.u_ahb_slave.geometry_error, ahead of which the new
+# flops join chains 3 and 8, take their scan input from the last new flop. No kept item covers
+# connections, and an except entry that matches no change fails.
 reason = "ECO 1 adds the drain monitor and the tile drained flops on leaves of the released clock tree, and removes the dead gates of the old ahb_hrdata[4] cone"
 
 # Targets from the size of the patch, set before the first ECO run: 22 flops and 123 cone gates
