@@ -1010,6 +1010,13 @@ at most 600 nets rerouted (the new nets, the nets that gain or lose a pin, and
 neighbours that the detailed router moves to make room). The sign-off counts
 no fill cells, so the bound on removed cells is loose.
 
+The patched block testbench judges bit 4 of every ``STATUS`` read against the
+last words that it sees accepted at the egress port, and a crossing bench
+(``eco/tests/crossing``) runs the reset control, the drain monitor and the
+control unit alone, with random ``hclk`` phases, short and long core resets,
+W1C writes and fabric resets, in both simulators and with the late-resolving
+synchronizer model.
+
 Verification
 ------------
 
