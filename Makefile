@@ -16,17 +16,29 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 LEF_DIR := $(PLATFORM)/lef
 VTS ?= LVT RVT
-SS_LIBERTY := $(foreach vt,$(VTS),\
+ss_liberty = $(foreach vt,$(1),\
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+cell_lef = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+cell_gds = $(foreach vt,$(1),$(PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+SS_LIBERTY := $(call ss_liberty,$(VTS))
 FF_LIBERTY := $(subst _SS_,_FF_,$(SS_LIBERTY))
 TT_LIBERTY := $(subst _SS_,_TT_,$(SS_LIBERTY))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEF := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
-CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+CELL_LEF := $(call cell_lef,$(VTS))
+CELL_GDS := $(call cell_gds,$(VTS))
+
+# A level may name its own threshold voltages and cells not to use; the others take these.
+level_vts = $(or $($(1)_VTS),$(VTS))
+level_ss = $(call ss_liberty,$(call level_vts,$(1)))
+level_ff = $(subst _SS_,_FF_,$(call level_ss,$(1)))
+level_tt = $(subst _SS_,_TT_,$(call level_ss,$(1)))
+level_cell_lef = $(call cell_lef,$(call level_vts,$(1)))
+level_cell_gds = $(call cell_gds,$(call level_vts,$(1)))
+level_dont_use = $(or $($(1)_DONT_USE),$(DONT_USE))
 PYTHON_EXE ?= python3
 SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -82,7 +94,7 @@ endef
 
 # synthesis
 define synthesis
-$(BUILD)/$(1)/stamps/synth: STAMP_SETTINGS = $(VTS) $(DONT_USE) $$($(1)_BLACKBOXES)
+$(BUILD)/$(1)/stamps/synth: STAMP_SETTINGS = $(call level_vts,$(1)) $(call level_dont_use,$(1)) $$($(1)_BLACKBOXES)
 $(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) \
     $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib) $$($(1)_VIEW_LIBERTY) FORCE
 	$$(stamp)
@@ -90,9 +102,9 @@ $(BUILD)/$(1)/stamps/synth: $$($(1)_RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIP
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
 	rm -rf $(BUILD)/$(1)/stages
-	TOP=$$($(1)_TOP) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LIBERTY="$(SS_LIBERTY)" \
+	TOP=$$($(1)_TOP) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LIBERTY="$(call level_ss,$(1))" \
 	MACRO_LIBERTY="$$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib) $$($(1)_VIEW_LIBERTY)" \
-	DONT_USE="$(DONT_USE)" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	DONT_USE="$(call level_dont_use,$(1))" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
 	SDC=constraints/$(1)_func.sdc SIGNOFF_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1
 	python3 scripts/count_cells.py $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/reports/synth_counts.txt
@@ -104,11 +116,11 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 # Environment of a layout stage: level, stage and its input.
 define stage_env
 LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) INPUT=$(3) TOP=$($(1)_TOP) PLATFORM=$(PLATFORM) \
-TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEF)" LIBERTY="$(SS_LIBERTY)" CORNER=slow \
+TECH_LEF=$(TECH_LEF) CELL_LEF="$(call level_cell_lef,$(1))" LIBERTY="$(call level_ss,$(1))" CORNER=slow \
 MACRO_LEF="$(foreach m,$($(1)_MACROS),$(LEF_DIR)/$(m).lef) $($(1)_VIEWS)" \
 MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_VIEW_LIBERTY)" \
-SDC=constraints/$(1)_func.sdc DONT_USE="$(DONT_USE)" HOOKS=$(LAYOUT_HOOKS) \
-$(if $(filter $(2),$(CORNER_STAGES)),FAST_LIBERTY="$(FF_LIBERTY)" \
+SDC=constraints/$(1)_func.sdc DONT_USE="$(call level_dont_use,$(1))" HOOKS=$(LAYOUT_HOOKS) \
+$(if $(filter $(2),$(CORNER_STAGES)),FAST_LIBERTY="$(call level_ff,$(1))" \
   FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)")
 endef
 
@@ -117,8 +129,8 @@ CORNER_STAGES := cts global_route detail_route eco
 
 # A layout stage reads the database of the stage before and saves its own.
 define layout_stage
-$(BUILD)/$(1)/stamps/$(2): STAMP_SETTINGS = $(VTS) $(DONT_USE)
-$(BUILD)/$(1)/stamps/$(2): $(3) flow/$(2).tcl flow/common.tcl $(LAYOUT_HOOKS) $$(wildcard flow/$(1)/*.tcl) \
+$(BUILD)/$(1)/stamps/$(2): STAMP_SETTINGS = $(call level_vts,$(1)) $(call level_dont_use,$(1))
+$(BUILD)/$(1)/stamps/$(2): $(3) flow/$(2).tcl flow/common.tcl $(LAYOUT_HOOKS) $$(wildcard flow/$(1)/*.tcl) $$($(1)_FLOW_INPUTS) \
     constraints/$(1)_func.sdc $$($(1)_VIEWS) $$($(1)_VIEW_LIBERTY) $$($(1)_FAST_VIEW_LIBERTY) FORCE
 	$$(stamp)
 
@@ -151,22 +163,25 @@ $(BUILD)/$(1)/final.def: $(call routed,$(1)).odb
 # GDS: the kit's cells and the partition's own GDS merged into the DEF by KLayout
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $$($(1)_GDS)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $$< --tech-lef $(TECH_LEF) \
-	  $$(foreach lef,$(CELL_LEF) $$(foreach m,$$($(1)_MACROS),$(LEF_DIR)/$$(m).lef) $$($(1)_VIEWS),--lef $$(lef)) \
-	  $$(foreach gds,$(CELL_GDS) $$($(1)_GDS),--gds $$(gds)) --allow-empty 'fake.*' \
+	  $$(foreach lef,$(call level_cell_lef,$(1)) $$(foreach m,$$($(1)_MACROS),$(LEF_DIR)/$$(m).lef) $$($(1)_VIEWS),--lef $$(lef)) \
+	  $$(foreach gds,$(call level_cell_gds,$(1)) $$($(1)_GDS),--gds $$(gds)) --allow-empty 'fake.*' \
 	  --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
 # Partition views from the routed layout: LEF, netlist, SPEF and a timing model of each corner,
 # every corner in a session of its own.
+define partition_views
+$(eval $(call layout_stage,$(1),abstract,$(call routed,$(1)).odb,$(2)_slow.lib))
+$(2)_fast.lib: $(2)_slow.lib
+	$(call stage_env,$(1),abstract,$(call routed,$(1)).odb) LIBERTY="$(call level_ff,$(1))" CORNER=fast \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_fast.log 2>&1
+$(2)_typical.lib: $(2)_slow.lib
+	$(call stage_env,$(1),abstract,$(call routed,$(1)).odb) LIBERTY="$(call level_tt,$(1))" CORNER=typical \
+	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_typical.log 2>&1
+endef
 PART_ROUTED := $(call routed,wgacc_part).odb
-$(eval $(call layout_stage,wgacc_part,abstract,$(PART_ROUTED),$(PART_VIEW)_slow.lib))
-$(PART_VIEW)_fast.lib: $(PART_VIEW)_slow.lib
-	$(call stage_env,wgacc_part,abstract,$(PART_ROUTED)) LIBERTY="$(FF_LIBERTY)" CORNER=fast \
-	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_fast.log 2>&1
-$(PART_VIEW)_typical.lib: $(PART_VIEW)_slow.lib
-	$(call stage_env,wgacc_part,abstract,$(PART_ROUTED)) LIBERTY="$(TT_LIBERTY)" CORNER=typical \
-	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc_part/logs/abstract_typical.log 2>&1
+$(eval $(call partition_views,wgacc_part,$(PART_VIEW)))
 abstract: $(PART_VIEW)_fast.lib $(PART_VIEW)_typical.lib
 
 layout-part: $(BUILD)/wgacc_part/final.gds abstract

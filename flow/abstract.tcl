@@ -25,7 +25,8 @@ extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
 write_spef $build/abstract/${level}_$corner.spef
 read_spef $build/abstract/${level}_$corner.spef
 tee -file $build/reports/abstract_$corner.txt {report_clock_skew -digits 1}
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/abstract/${level}_$corner.lib
+# The library carries the level's name, so that the grades' models of one module differ.
+write_timing_model -library_name ${level}_$corner -cell_name $env(TOP) $build/abstract/${level}_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef

@@ -47,6 +47,12 @@ proc read_constraints {{tree_built 0}} {
   source $env(PLATFORM)/setRC.tcl
 }
 
+# Setup repair keeps a margin in hand only where the level's settings give one.
+proc setup_margin_option {} {
+  if {[info exists ::setup_margin]} { return [list -setup_margin $::setup_margin] }
+  return {}
+}
+
 proc save_stage {} {
   global build stage
   write_db $build/$stage.odb.tmp

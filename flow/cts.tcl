@@ -67,11 +67,21 @@ foreach {iterm root} $sram_clock_pins {
       }
     }
     if {$best eq ""} { error "no register leaf for [$inst getName]" }
+    set parent [[$best findITerm A] getNet]
+    # Behind the clock gates the registers see the clock later than a sibling of their leaves
+    # does, so a level may hang its SRAMs that many tree levels higher.
+    if {[info exists sram_leaf_rise]} {
+      for {set step 0} {$step < $sram_leaf_rise} {incr step} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set parent [[[$driver getInst] findITerm A] getNet]
+      }
+    }
     set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $sram_leaf_buffer] clkbuf_sram_$name]
     $buffer setLocation [expr {$x - [dbu 3.0]}] $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create [block] clknet_sram_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -90,7 +100,7 @@ tee -file $build/reports/cts_skew.txt {report_clock_skew -digits 1}
 tee -file $build/reports/cts_skew.txt -append {report_clock_skew -hold -digits 1}
 
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[setup_margin_option]
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/cts_check.txt
 estimate_parasitics -placement

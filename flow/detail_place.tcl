@@ -10,7 +10,7 @@ buffer_ports -inputs -outputs
 # scan_en is held by case analysis in this mode, so its net is only buffered when asked for.
 # The level's slew margin leaves room for what routing adds to long trees such as scan_en's.
 repair_design -case_ports -slew_margin $repair_slew_margin
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 
 detailed_placement
 optimize_mirroring

@@ -21,7 +21,7 @@ repair_design
 foreach port $constant_ports {
   set_case_analysis 0 [get_ports $port]
 }
-repair_timing -setup -hold -hold_margin $eco_hold_margin
+repair_timing -setup -hold -hold_margin $eco_hold_margin {*}[setup_margin_option]
 detailed_placement
 global_route -end_incremental
 

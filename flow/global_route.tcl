@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 
 # last repair on the routes, then the routes of what it moved
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[setup_margin_option]
 buffer_bare_inputs $port_buffer $constant_ports
 detailed_placement
 global_route -end_incremental

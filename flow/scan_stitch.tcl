@@ -59,10 +59,31 @@ proc bands {flops count} {
   set start 0
   for {set band 0} {$band < $count} {incr band} {
     set size [expr {$total / $count + ($band < $total % $count)}]
-    lappend result [lsort -integer -index 1 [lrange $flops $start [expr {$start + $size - 1}]]]
+    set members [lsort -integer -index 1 [lrange $flops $start [expr {$start + $size - 1}]]]
+    if {[info exists ::scan_order_by_clock]} { set members [order_by_clock $members] }
+    lappend result $members
     incr start $size
   }
   return $result
+}
+
+# Orders a band by the net at its flops' clock pins, each group west to east and the groups by
+# their mean x, so that a shift hop leaves its clock branch only between groups.
+proc order_by_clock {band} {
+  set groups [dict create]
+  foreach flop $band {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $flop
+  }
+  set keyed {}
+  dict for {net flops} $groups {
+    set sum 0
+    foreach flop $flops { incr sum [lindex $flop 1] }
+    lappend keyed [list [expr {double($sum) / [llength $flops]}] $flops]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] { lappend ordered {*}[lindex $entry 1] }
+  return $ordered
 }
 
 # Ends every chain on a flop with a reset, and never on the first stage of a synchronizer. The

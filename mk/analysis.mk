@@ -3,6 +3,12 @@
 ANALYSIS ?= $(BUILD)/analysis
 # the top's build folder (a level name), so that the same analysis runs on an ECO of the top
 ANALYSIS_TOP ?= wgacc
+# the partition's build folder and the levels read, so that the same analysis runs on the 1 GHz grade
+ANALYSIS_PART ?= wgacc_part
+ANALYSIS_LEVELS ?= $(LEVELS)
+# the top's constraints by mode, <name>_<mode>.sdc, and the name of its hand-off constraints
+ANALYSIS_TOP_CONSTRAINTS ?= wgacc
+ANALYSIS_TOP_VIEW ?= wgacc
 BUS_PLAN ?= doc/bus_plan.rst
 ANALYSIS_THREADS ?= 4
 ANALYSIS_PARTITIONS := $(shell sed -n 's/^set partitions {\(.*\)}/\1/p' flow/wgacc/settings.tcl)
@@ -26,18 +32,18 @@ analysis_source = $(if $(call analysis_routed,$(1)),routed layout from final.v w
   parasitics estimated from placement$(if $(filter detail_place,$(call analysis_stage,$(1))), and no clock tree))
 
 ANALYSIS_MACRO_LIBERTY := $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LIB_DIR)/$(macro).lib)
-ANALYSIS_LIBERTY_slow := $(SS_LIBERTY) $(ANALYSIS_MACRO_LIBERTY)
-ANALYSIS_LIBERTY_fast := $(FF_LIBERTY) $(ANALYSIS_MACRO_LIBERTY)
+ANALYSIS_LIBERTY_slow := $(call level_ss,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
+ANALYSIS_LIBERTY_fast := $(call level_ff,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
 
-# timing models of the partition that the top view reads, wgacc_part_<corner>.lib
+# timing models of the partition that the top view reads, <partition level>_<corner>.lib
 PART_LIBERTY_DIR ?= $(patsubst %/,%,$(dir $(PART_VIEW)))
 
 # environment of an analysis session: view (part, top or flat), corner, constraints
 analysis_env = VIEW=$(1) CORNER=$(2) SDC=$(3) PARTITIONS="$(ANALYSIS_PARTITIONS)" \
-  LIBERTY="$(ANALYSIS_LIBERTY_$(2))" PART_LIBERTY=$(PART_LIBERTY_DIR)/wgacc_part_$(2).lib \
-  PART_NETLIST=$(call analysis_netlist,wgacc_part) PART_SPEF=$(call analysis_spef,wgacc_part,$(2)) \
+  LIBERTY="$(ANALYSIS_LIBERTY_$(2))" PART_LIBERTY=$(PART_LIBERTY_DIR)/$(ANALYSIS_PART)_$(2).lib \
+  PART_NETLIST=$(call analysis_netlist,$(ANALYSIS_PART)) PART_SPEF=$(call analysis_spef,$(ANALYSIS_PART),$(2)) \
   TOP_NETLIST=$(call analysis_netlist,$(ANALYSIS_TOP)) TOP_SPEF=$(call analysis_spef,$(ANALYSIS_TOP),$(2)) \
-  PART_SOURCE="$(call analysis_source,wgacc_part,$(2))" TOP_SOURCE="$(call analysis_source,$(ANALYSIS_TOP),$(2))" \
+  PART_SOURCE="$(call analysis_source,$(ANALYSIS_PART),$(2))" TOP_SOURCE="$(call analysis_source,$(ANALYSIS_TOP),$(2))" \
   TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(wgacc_MACROS)" STORE_CELLS="$(wgacc_MACROS)"
 
 # runs a session and shows the end of its log if it fails
@@ -52,8 +58,8 @@ analysis: flat-timing clock-report utilization bus-plan model-check
 # placement estimates of every level that is not routed yet, one RC set for both corners
 analysis-parasitics:
 	@mkdir -p $(ANALYSIS)/logs
-	$(foreach level,$(LEVELS),$(if $(call analysis_routed,$(level)),,\
-	  $(call analysis_session,LIBERTY="$(ANALYSIS_LIBERTY_slow) $(if $(filter wgacc,$(level)),$(PART_VIEW)_slow.lib)" \
+	$(foreach level,$(ANALYSIS_LEVELS),$(if $(call analysis_routed,$(level)),,\
+	  $(call analysis_session,LIBERTY="$(ANALYSIS_LIBERTY_slow) $(if $(filter $(ANALYSIS_TOP),$(level)),$(PART_LIBERTY_DIR)/$(ANALYSIS_PART)_slow.lib)" \
 	    DB=$(BUILD)/$(level)/$(call analysis_stage,$(level)).odb SDC=$(ANALYSIS_SDC_DIR)/$(level)_func.sdc \
 	    SPEF=$(ANALYSIS)/parasitics/$(level).spef PLATFORM=$(PLATFORM),\
 	    scripts/estimate_parasitics.tcl,$(ANALYSIS)/logs/parasitics_$(level).log);))
@@ -62,7 +68,7 @@ analysis-parasitics:
 # sign-off. Read flat, the sign-off's procedure would take the partitions' registers into the
 # mean as well (75 ps later at SS), so once the top is routed, flat timing and the model check
 # read the top's hand-off constraints, which name the reference pin that the top alone gives.
-analysis_top_sdc = $(if $(call analysis_routed,$(ANALYSIS_TOP)),$(VIEWS)/$(ANALYSIS_TOP)/wgacc_$(1).sdc,$(ANALYSIS_SDC_DIR)/wgacc_$(1).sdc)
+analysis_top_sdc = $(if $(call analysis_routed,$(ANALYSIS_TOP)),$(VIEWS)/$(ANALYSIS_TOP)/$(ANALYSIS_TOP_VIEW)_$(1).sdc,$(ANALYSIS_SDC_DIR)/$(ANALYSIS_TOP_CONSTRAINTS)_$(1).sdc)
 ANALYSIS_TOP_SDC := $(foreach mode,$(ANALYSIS_MODES),$(call analysis_top_sdc,$(mode)))
 
 flat-timing: analysis-parasitics $(ANALYSIS_TOP_SDC)
@@ -90,19 +96,19 @@ model-check: analysis-parasitics $(ANALYSIS_TOP_SDC) $(if $(filter analysis flat
 clock-report: analysis-parasitics
 	@mkdir -p $(ANALYSIS)/logs $(ANALYSIS)/clock
 	$(foreach view,part top flat,$(foreach corner,$(ANALYSIS_CORNERS),\
-	  $(call analysis_session,$(call analysis_env,$(view),$(corner),$(ANALYSIS_SDC_DIR)/$(if $(filter part,$(view)),wgacc_part,wgacc)_func.sdc) \
+	  $(call analysis_session,$(call analysis_env,$(view),$(corner),$(ANALYSIS_SDC_DIR)/$(if $(filter part,$(view)),$(ANALYSIS_PART),$(ANALYSIS_TOP_CONSTRAINTS))_func.sdc) \
 	    REPORT=$(ANALYSIS)/clock/$(view)_$(corner).txt SUMMARY=$(ANALYSIS)/clock/$(view)_$(corner).json,\
 	    scripts/clock_report.tcl,$(ANALYSIS)/logs/clock_$(view)_$(corner).log);))
 
 # utilization by region and the SLVT share, of the placed and the routed layout of each level
 utilization:
 	@mkdir -p $(ANALYSIS)
-	python3 scripts/utilization.py $(foreach level,$(LEVELS),\
+	python3 scripts/utilization.py $(foreach level,$(ANALYSIS_LEVELS),\
 	  --def $(level)=$(BUILD)/$(level)/detail_place.def \
 	  $(if $(wildcard $(BUILD)/$(level)/final.def),--def $(level)=$(BUILD)/$(level)/final.def)) \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LEF_DIR)/$(macro).lef) \
-	    $(PART_VIEW).lef,--lef $(lef)) \
-	  --settings wgacc_part=flow/wgacc_part/settings.tcl --settings wgacc=flow/wgacc/settings.tcl \
+	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,$(ANALYSIS_PART)) $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LEF_DIR)/$(macro).lef) \
+	    $(PART_LIBERTY_DIR)/$(ANALYSIS_PART).lef,--lef $(lef)) \
+	  $(foreach level,$(ANALYSIS_LEVELS),--settings $(level)=flow/$(level)/settings.tcl) \
 	  --output $(ANALYSIS)/utilization.txt
 
 # The bus plan names the commit of its run, with +changes where the tree differs from it apart
@@ -113,6 +119,6 @@ ANALYSIS_LATENCY ?= $(BUILD)/latency_netlist.log
 bus-plan: flat-timing clock-report
 	python3 scripts/bus_plan.py --timing $(ANALYSIS)/timing --clock $(ANALYSIS)/clock \
 	  --top-def $(call analysis_def,$(ANALYSIS_TOP)) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(wgacc_MACROS)" \
-	  --top-source "$(call analysis_source,$(ANALYSIS_TOP),slow)" --part-source "$(call analysis_source,wgacc_part,slow)" \
+	  --top-source "$(call analysis_source,$(ANALYSIS_TOP),slow)" --part-source "$(call analysis_source,$(ANALYSIS_PART),slow)" \
 	  --run "$(analysis_run)" --latency $(ANALYSIS_LATENCY) --write-limit 17 --egress-limit 11 \
 	  --output $(BUS_PLAN)

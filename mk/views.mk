@@ -21,7 +21,7 @@ $(TOP_VIEW)_typical.lib: $(TOP_VIEW)_slow.lib
 	  MACRO_LIBERTY="$(call top_corner_liberty,typical)" CORNER=typical \
 	  $(PLACE_ROUTE_RUN) flow/abstract.tcl > $(BUILD)/wgacc/logs/abstract_typical.log 2>&1
 
-level_abstract = $(if $(filter wgacc,$(1)),$(TOP_VIEW),$(PART_VIEW))
+level_abstract = $(or $($(1)_ABSTRACT),$(if $(filter wgacc,$(1)),$(TOP_VIEW),$(PART_VIEW)))
 
 # Netlists and constraints, each mode in a session with the slow and the fast corner loaded, so
 # that the reference pin of the port budgets suits both. A second session reads the written
@@ -30,11 +30,11 @@ define handoff
 $(VIEWS)/$(1)/$(1)_$(2).sdc: $(call level_abstract,$(1))_slow.lib flow/handoff.tcl constraints/$(1)_$(2).sdc
 	@mkdir -p $(VIEWS)/$(1) $(BUILD)/$(1)/logs
 	$(call stage_env,$(1),handoff,$(call routed,$(1)).odb) SDC=constraints/$(1)_$(2).sdc MODE=$(2) \
-	  FAST_LIBERTY="$(FF_LIBERTY)" FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)" \
+	  FAST_LIBERTY="$(call level_ff,$(1))" FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)" \
 	  VIEWS_DIR=$(VIEWS)/$(1) SPEF=$(call level_abstract,$(1)).spef COMMIT=$(COMMIT) \
 	  $(PLACE_ROUTE_RUN) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$(2).log 2>&1
 	$(call stage_env,$(1),handoff,$(call routed,$(1)).odb) SDC=constraints/$(1)_$(2).sdc MODE=$(2) CHECK=1 \
-	  FAST_LIBERTY="$(FF_LIBERTY)" FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)" \
+	  FAST_LIBERTY="$(call level_ff,$(1))" FAST_MACRO_LIBERTY="$(foreach m,$($(1)_MACROS),$(LIB_DIR)/$(m).lib) $($(1)_FAST_VIEW_LIBERTY)" \
 	  VIEWS_DIR=$(VIEWS)/$(1) SPEF=$(call level_abstract,$(1)).spef \
 	  $(PLACE_ROUTE_RUN) flow/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$(2)_check.log 2>&1
 	@tail -n 1 $(BUILD)/$(1)/logs/handoff_$(2)_check.log

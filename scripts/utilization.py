@@ -116,7 +116,7 @@ def partition_regions(core, components, settings):
 
 def measure(level, path, sizes, settings):
     core, components = read_def(path, sizes)
-    regions = (top_regions if level == "wgacc" else partition_regions)(core, components, settings)
+    regions = (top_regions if "partition_master" in settings else partition_regions)(core, components, settings)
     rows = []
     for name, box in [("core", core)] + regions:
         cells = 0.0
@@ -136,11 +136,15 @@ def measure(level, path, sizes, settings):
         rows.append((name, box, area(box), count, cells, macros))
 
     flavors = {"SLVT": 0, "LVT": 0, "RVT": 0}
-    for _, master, _ in components:
+    units = {}
+    for name, master, _ in components:
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
         if match and not PHYSICAL.match(master):
-            flavors[FLAVORS[match.group(1)]] += 1
-    return rows, flavors
+            flavor = FLAVORS[match.group(1)]
+            flavors[flavor] += 1
+            unit = re.sub(r"\[\d+\]", "[N]", name.split(".")[0]) if "." in name else "(repair, clock and port cells)"
+            units.setdefault(unit, {"SLVT": 0, "LVT": 0, "RVT": 0})[flavor] += 1
+    return rows, flavors, units
 
 
 def main():
@@ -162,7 +166,7 @@ def main():
     over = []
     for item in args.defs:
         level, path = item.split("=", 1)
-        rows, flavors = measure(level, path, sizes, settings.get(level, {}))
+        rows, flavors, units = measure(level, path, sizes, settings.get(level, {}))
         lines += ["", f"{level}, {path}"]
         lines.append(f"  {'region':<15} {'x0':>7} {'y0':>7} {'x1':>7} {'y1':>7} {'area':>9} {'cells':>7} "
                      f"{'cell um2':>9} {'macro um2':>9} {'util':>6}")
@@ -174,6 +178,11 @@ def main():
         share = flavors["SLVT"] / counted if counted else 0.0
         lines.append("  threshold voltage of the standard cells (taps and fillers left out): " + ", ".join(
             f"{name} {flavors[name]} ({100 * flavors[name] / max(counted, 1):.1f}%)" for name in flavors))
+        lines.append(f"  {'unit':<32} {'cells':>7} {'SLVT':>6} {'LVT':>6} {'RVT':>6}")
+        for unit, counts in sorted(units.items(), key=lambda item: -sum(item[1].values())):
+            total = sum(counts.values())
+            lines.append(f"  {unit:<32} {total:7d} " + " ".join(
+                f"{100 * counts[name] / total:5.1f}%" for name in ("SLVT", "LVT", "RVT")))
         verdict = "over the limit" if share > SLVT_LIMIT else "within the limit"
         lines.append(f"  SLVT share {100 * share:.1f}% of {counted} cells, {verdict} of {100 * SLVT_LIMIT:.0f}%")
         if share > SLVT_LIMIT:

@@ -47,6 +47,8 @@ set store_rows [expr {($west_pin_start + [llength $west_ports] * $west_pin_step 
 set rows [expr {2 * int(ceil(max($partition_rows, $store_rows) / 2))}]
 set core_height [expr {$rows * $row_height}]
 set logic_strip [expr {max($logic_strip_least, $cell_area / $utilization / $core_height)}]
+# A level that must keep another's outline gives its logic strip.
+if {[info exists fixed_logic_strip]} { set logic_strip $fixed_logic_strip }
 set west_end [expr {2 * $store_width + $store_channel + $logic_strip}]
 
 # Partition places in die coordinates, each channel at least its width. The grids keep the

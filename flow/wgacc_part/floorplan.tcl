@@ -40,6 +40,8 @@ set site_width [microns [$site getWidth]]
 set rows [expr {2 * int(ceil(($macro_height + $macro_halo + $bus_band) / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+# A level that must keep another's outline gives its width in sites.
+if {[info exists core_sites]} { set sites $core_sites }
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
