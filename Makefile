@@ -270,3 +270,4 @@ ci:
 include mk/views.mk
 include mk/analysis.mk
 include mk/eco1.mk
+include mk/hold.mk
