@@ -21,17 +21,24 @@ between open. When ``rst_n`` falls, the tiles accepted less than 7 cycles before
 and a word handed over after the fall never ends a tile. When ``hresetn`` rises, the tiles
 accepted 7 or more cycles before are dropped, and those up to the first edge that sees it high
 become open. Besides the reads, every rise of the flag must come 4 to 7 ``hclk`` edges after
-some tile's time 0, or the bench reports a set with no tile.
+some tile's time 0, or the bench reports a set with no tile, and the edge that set it must lie 4
+``hclk`` cycles or more after that time 0 (the set check). No read can see a set on edge 4
+that comes early, so only this check finds it. It has 10 ps of slack, because at the default
+periods ``hclk`` runs 1.1 ps a cycle slower than two ``clk`` cycles, which puts a set on edge 4
+up to 2.2 ps short of 4 of its cycles.
 
-Both clocks run at their nominal periods (1.111 ns and 2.2231 ns). Before each trial, while
-nothing is in flight, one low phase of ``hclk`` is stretched by a random amount to move it to a
-new phase against ``clk``.
+The clock periods are parameters, 1.111 ns and 2.2231 ns by default, and every bound and
+random phase of the bench follows them. Before each trial, while nothing is in flight, one low
+phase of ``hclk`` is stretched by a random amount of up to one ``clk`` period to move it to a new
+phase against ``clk``.
 
 Running
 -------
 
 ``eco/tests/crossing/run.sh [RTL_DIR]`` runs the bench on the RTL in ``RTL_DIR`` (or ``$RTL``,
-by default the patched copy that ``make eco1-sources`` writes, ``build/wgacc_eco1/src/rtl``) for seeds 1 to 3 (``$SEEDS``). The simulator (see
+by default the patched copy that ``make eco1-sources`` writes, ``build/wgacc_eco1/src/rtl``) for
+seeds 1 to 3 (``$SEEDS``). ``CLK_PERIOD_NS`` and ``HCLK_PERIOD_NS`` set the periods, which reach
+the bench as ``+clk_period_ns`` and ``+hclk_period_ns``. The simulator (see
 ``tools/``) and Verilator each run it with the two-flop synchronizer of the RTL and with the
 late model of ``tests/control``, which takes some changes one cycle late as a metastable first
 stage would. The twelve runs go side by side, took 15 to 26 s, and leave their logs in
@@ -136,6 +143,56 @@ With the limit of 20 errors lifted, the faulty copy failed these check 1 trials 
 The aimed pulses catch nothing in the simulator because of the draws described above. The busy
 flag changes one ``clk`` cycle before the toggle, and in the simulator it is held only when the
 core reset came late too, which puts the two changes in different ``hclk`` cycles.
+
+1 GHz speed grade
+-----------------
+
+The grade runs ``clk`` at 1.000 ns and ``hclk`` at 2.222 ns, and is checked with::
+
+    CLK_PERIOD_NS=1.000 HCLK_PERIOD_NS=2.222 eco/tests/crossing/run.sh build/wgacc_1g/src/rtl
+
+On the ECO 1 RTL the toggle flips 4.0 ns (1.8 ``hclk`` cycles) after the accepting edge. A
+fifth of the sets then come on edge 4 (342 to 781 per run), nearly all of them before 4 cycles,
+and the set check failed in all six simulator runs. The first lines of seed 1 with the RTL
+synchronizer were::
+
+    242.200 ns ERROR: check 1: tile_drained set 3.865 hclk cycles after its tile was accepted, before 4
+    516.453 ns ERROR: check 1: tile_drained set 3.979 hclk cycles after its tile was accepted, before 4
+
+Every read still agreed with the model, because the first read to see such a set ends 4.8
+cycles or more after the tile. The six Verilator runs passed, for the reason given under Known
+weaknesses. With the grade's fifth delay stage (5.0 ns, 2.25 cycles) all twelve runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL at 1.000 / 2.222 ns
+     - Runs passed
+     - Sets at edge 4, 5, 6, 7 (simulator, seed 1, RTL synchronizer / late model)
+     - Set after time 0, in ``hclk`` cycles
+   * - ECO 1
+     - 6 of 12
+     - 768, 2969, 0, 0 / 367, 1872, 1530, 0
+     - 3.80 to 4.80, late model to 5.80
+   * - ECO 1 and the grade's patch
+     - 12 of 12
+     - 0, 2790, 947, 0 / 0, 1398, 1884, 480
+     - 4.25 to 5.25, late model to 6.25
+
+The edge counts of the ECO 1 RTL come from a run without the set check, which stops a run
+after 20 errors. The times in the last column were printed by a copy of the bench that logged
+every set. The latest set, 6.25 cycles, leaves 0.75 cycles (1.67 ns) to the 7-cycle bound, of
+which the crossing's delay (at most one ``clk`` period in the grade) takes up to 1.0 ns.
+
+Known weaknesses
+----------------
+
+Verilator 5.046 takes ``$realtime`` inside an assignment pattern as a whole number of
+nanoseconds. Until the bench took ``last_finish`` into ``finish_tile``'s patterns, the model's
+time 0 of a tile was up to 1 ns early in the Verilator runs, so their reads were judged up to
+1 ns looser at the 4-cycle bound and stricter at the 7-cycle bound, and the set check missed
+most early sets. With the correction about 130 of 33,000 reads of check 3 in the Verilator runs
+at the default periods moved from "read 1" to "read 0", and the runs passed.
 
 Words taken after ``rst_n`` falls
 ---------------------------------

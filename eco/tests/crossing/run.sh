@@ -1,7 +1,8 @@
 #!/bin/sh
 # Tile drained crossing testbench: the simulator and Verilator, each with the synchronizer RTL
 # and with the late model, over several seeds.
-# Usage: eco/tests/crossing/run.sh [RTL_DIR]   (or RTL=DIR; SEEDS="1 2 3", OUT=DIR)
+# Usage: eco/tests/crossing/run.sh [RTL_DIR]   (or RTL=DIR; SEEDS="1 2 3", OUT=DIR,
+#        CLK_PERIOD_NS=1.111, HCLK_PERIOD_NS=2.2231)
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -10,6 +11,11 @@ seeds=${SEEDS:-"1 2 3"}
 out=${OUT:-$root/build/crossing_rtl}
 mkdir -p "$out"
 rm -f "$out"/*.log
+
+clk_period=${CLK_PERIOD_NS:-1.111}
+hclk_period=${HCLK_PERIOD_NS:-2.2231}
+periods="+clk_period_ns=$clk_period +hclk_period_ns=$hclk_period"
+echo "clk $clk_period ns, hclk $hclk_period ns"
 
 design="$rtl/wgacc_reset_sync.sv $rtl/wgacc_reset_control.sv $rtl/wgacc_command_crossing.sv
   $rtl/wgacc_status_crossing.sv $rtl/wgacc_ahb_slave.sv $rtl/wgacc_control.sv $rtl/wgacc_drain_monitor.sv
@@ -31,14 +37,15 @@ sync_file() {
 for sync in wgacc_sync wgacc_sync_late; do
   for seed in $seeds; do
     "$root/tools/simulate.sh" --timescale 1ns/1fs --top wgacc_crossing_tb --seed "$seed" \
-      "$(sync_file $sync)" $design > "$out/simulator_${sync}_$seed.log" 2>&1 &
+      "$(sync_file $sync)" $design $periods > "$out/simulator_${sync}_$seed.log" 2>&1 &
   done
   (
     verilator --binary --timing --assert -j 4 --timescale 1ns/1fs -Wno-fatal -Wno-ZERODLY \
       --top-module wgacc_crossing_tb -Mdir "$out/verilator_$sync" "$(sync_file $sync)" $design \
       > "$out/verilator_build_$sync.log" 2>&1 || exit 1
     for seed in $seeds; do
-      "$out/verilator_$sync/Vwgacc_crossing_tb" +verilator+seed+"$seed" > "$out/verilator_${sync}_$seed.log" 2>&1 &
+      "$out/verilator_$sync/Vwgacc_crossing_tb" +verilator+seed+"$seed" $periods \
+        > "$out/verilator_${sync}_$seed.log" 2>&1 &
     done
     wait
   ) &

@@ -1,12 +1,26 @@
 // Unit testbench of the tile drained crossing
 module wgacc_crossing_tb;
 
-  localparam realtime CLK_PERIOD = 1.111ns;
-  localparam realtime HCLK_PERIOD = 2.2231ns;
+  // clock periods, +clk_period_ns and +hclk_period_ns
+  function automatic realtime period_plusarg(string name, realtime nominal);
+    real period_ns;
+    if ($value$plusargs({name, "=%f"}, period_ns)) begin
+      return period_ns * 1ns;
+    end
+    return nominal;
+  endfunction
 
-  // A tile never shows before HIDDEN after its accepting edge and always after SHOWN.
-  localparam realtime HIDDEN = 4 * HCLK_PERIOD;
-  localparam realtime SHOWN = 7 * HCLK_PERIOD;
+  realtime clk_period = period_plusarg("clk_period_ns", 1.111ns);
+  realtime hclk_period = period_plusarg("hclk_period_ns", 2.2231ns);
+
+  // A tile never shows before 4 hclk cycles after its accepting edge and always after 7.
+  function automatic realtime hidden_age();
+    return 4 * hclk_period;
+  endfunction
+
+  function automatic realtime shown_age();
+    return 7 * hclk_period;
+  endfunction
 
   localparam logic [11:0] STATUS_ADDRESS = 12'h018;
   localparam logic [31:0] DRAINED = 32'h0000_0010;
@@ -170,22 +184,26 @@ module wgacc_crossing_tb;
     return low + (high - low) * ($urandom_range(1000000, 0) / 1.0e6);
   endfunction
 
+  function automatic realtime clk_phase();
+    return $urandom_range(int'(clk_period / 1fs) - 1, 0) * 1fs;
+  endfunction
+
   // clocks
   initial begin
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   // Between trials one hclk low phase is stretched to move hclk to a new phase against clk.
-  // Within a trial both clocks keep their nominal periods, to which the bounds apply.
+  // Within a trial both clocks keep their set periods, to which the bounds apply.
   realtime phase_step;
 
   initial begin
     hclk = 1'b0;
-    #($urandom_range(1110, 0) * 1ps);
+    #($urandom_range(int'(clk_period / 1ps) - 1, 0) * 1ps);
     forever begin
-      #(HCLK_PERIOD / 2) hclk = 1'b1;
-      #(HCLK_PERIOD / 2) hclk = 1'b0;
+      #(hclk_period / 2) hclk = 1'b1;
+      #(hclk_period / 2) hclk = 1'b0;
       if (phase_step > 0) begin
         #(phase_step);
         phase_step = 0;
@@ -210,10 +228,10 @@ module wgacc_crossing_tb;
     end
     foreach (finishes[i]) begin
       realtime age = read_end - finishes[i].time0;
-      if (finishes[i].sure && age >= SHOWN) begin
+      if (finishes[i].sure && age >= shown_age()) begin
         return READS_ONE;
       end
-      if (age >= HIDDEN) begin
+      if (age >= hidden_age()) begin
         outcome = READS_EITHER;
       end
     end
@@ -225,8 +243,8 @@ module wgacc_crossing_tb;
     model_lost = 1'b0;
     foreach (finishes[i]) begin
       realtime age = write_end - finishes[i].time0;
-      if (age < SHOWN) begin
-        if (age >= HIDDEN) begin
+      if (age < shown_age()) begin
+        if (age >= hidden_age()) begin
           finishes[i].sure = 1'b0;
         end
         kept.push_back(finishes[i]);
@@ -242,11 +260,11 @@ module wgacc_crossing_tb;
     last_rise = $realtime;
   end
 
-  // A tile accepted less than SHOWN before rst_n falls may or may not set the bit.
+  // A tile accepted less than 7 hclk cycles before rst_n falls may or may not set the bit.
   always @(negedge rst_n) begin
     last_fall = $realtime;
     foreach (finishes[i]) begin
-      if ($realtime - finishes[i].time0 < SHOWN) begin
+      if ($realtime - finishes[i].time0 < shown_age()) begin
         finishes[i].sure = 1'b0;
       end
     end
@@ -256,7 +274,7 @@ module wgacc_crossing_tb;
   function automatic void model_fabric_release();
     finish_t kept[$];
     foreach (finishes[i]) begin
-      if ($realtime - finishes[i].time0 < SHOWN) begin
+      if ($realtime - finishes[i].time0 < shown_age()) begin
         finishes[i].sure = 1'b0;
         kept.push_back(finishes[i]);
       end
@@ -264,7 +282,7 @@ module wgacc_crossing_tb;
     finishes = kept;
     model_lost = 1'b0;
     fabric_release_time = $realtime;
-    fabric_window_end = $realtime + HCLK_PERIOD;
+    fabric_window_end = $realtime + hclk_period;
   endfunction
 
   int      finished_tiles;
@@ -274,8 +292,9 @@ module wgacc_crossing_tb;
   function automatic void finish_tile();
     finished_tiles++;
     last_finish = $realtime;
-    finishes.push_back('{$realtime, $realtime >= fabric_window_end});
-    recent.push_back('{$realtime, 0, 1'b0});
+    // $realtime inside an assignment pattern comes out as whole nanoseconds in one simulator.
+    finishes.push_back('{last_finish, last_finish >= fabric_window_end});
+    recent.push_back('{last_finish, 0, 1'b0});
   endfunction
 
   // set monitor
@@ -290,13 +309,19 @@ module wgacc_crossing_tb;
     end
   end
 
-  // Every rise of the flag must come from a tile accepted 4 to 7 hclk edges before it.
+  // Every rise of the flag must come from a tile accepted 4 to 7 hclk edges before it, and the
+  // edge that set it must lie 4 hclk cycles or more after that tile's time 0. At the default
+  // periods hclk runs 1.1 ps a cycle slower than two clk cycles, which puts a set on edge 4 up to
+  // 2.2 ps short of 4 of its cycles, so the set is given 10 ps of slack.
+  localparam realtime SET_SLACK = 10ps;
+
   logic drained_previous = 1'b0;
 
   always @(negedge hclk) begin
-    logic  drained;
-    bit    found;
-    string cause;
+    logic    drained;
+    bit      found;
+    string   cause;
+    realtime set_age;
     drained = dut.u_ahb_slave.tile_drained;
     found = 1'b0;
     if (drained === 1'b1 && drained_previous !== 1'b1) begin
@@ -306,6 +331,13 @@ module wgacc_crossing_tb;
           found = 1'b1;
           recent[i].used = 1'b1;
           set_edges[recent[i].edges]++;
+
+          // the rising edge is half a cycle back, as phase steps stretch only the low phase
+          set_age = $realtime - hclk_period / 2 - recent[i].time0;
+          if (set_age < hidden_age() - SET_SLACK) begin
+            fail($sformatf("check %0d: tile_drained set %0.3f hclk cycles after its tile was accepted, before 4", check,
+                           set_age / hclk_period));
+          end
         end
       end
       if (!found) begin
@@ -606,10 +638,10 @@ module wgacc_crossing_tb;
   task automatic start_trial(int number);
     response_t response;
     check = number;
-    while ($realtime < last_finish + 12 * HCLK_PERIOD) begin
+    while ($realtime < last_finish + 12 * hclk_period) begin
       @(posedge hclk);
     end
-    phase_step = $urandom_range(1110999, 0) * 1fs;
+    phase_step = clk_phase();
     hclk_cycles(2);
     write_status(DRAINED, response);
     read_status(response);
@@ -634,15 +666,15 @@ module wgacc_crossing_tb;
       PULSE_AIMED: begin
         forever begin
           @(posedge hclk);
-          next_clk = last_clk_edge + CLK_PERIOD;
+          next_clk = last_clk_edge + clk_period;
           while (next_clk <= $realtime) begin
-            next_clk += CLK_PERIOD;
+            next_clk += clk_period;
           end
           span = next_clk - $realtime;
           if (span >= 0.12ns) begin
             break;
           end
-          phase_step = $urandom_range(1110999, 0) * 1fs;
+          phase_step = clk_phase();
           hclk_cycles(2);
         end
         offset = random_time(1ps, span - 0.06ns);
@@ -650,12 +682,12 @@ module wgacc_crossing_tb;
       end
       PULSE_SHORT: begin
         @(posedge hclk);
-        offset = random_time(0ns, HCLK_PERIOD);
+        offset = random_time(0ns, hclk_period);
         width = random_time(0.05ns, 2ns);
       end
       default: begin
         @(posedge hclk);
-        offset = random_time(0ns, HCLK_PERIOD);
+        offset = random_time(0ns, hclk_period);
         width = random_time(2ns, 100ns);
       end
     endcase
@@ -733,7 +765,7 @@ module wgacc_crossing_tb;
       // accepted at the second edge from here, rst_n falls some time after
       release_edge = clk_cycle + 2;
       wait (finished_tiles != finished);
-      distance = random_time(1ps, 12 * HCLK_PERIOD);
+      distance = random_time(1ps, 12 * hclk_period);
       #(distance);
       rst_n = 1'b0;
       #(width);
@@ -743,8 +775,8 @@ module wgacc_crossing_tb;
       // second or third edge after the fall
       edge_after = int'($urandom_range(3, 1));
       release_edge = clk_cycle + 1 + longint'(edge_after);
-      fall_offset = random_time(1ps, CLK_PERIOD - 1ps);
-      #(CLK_PERIOD / 2 + fall_offset);
+      fall_offset = random_time(1ps, clk_period - 1ps);
+      #(clk_period / 2 + fall_offset);
       rst_n = 1'b0;
       #(width);
       rst_n = 1'b1;
@@ -759,7 +791,7 @@ module wgacc_crossing_tb;
       if (finished_tiles != finished + 1) begin
         fail("check 2: the stalled tile was not accepted before rst_n fell");
       end
-      if (distance >= SHOWN) begin
+      if (distance >= shown_age()) begin
         before_shown++;
         if (response.rdata[4] !== 1'b1) begin
           fail($sformatf("check 2: a tile accepted %0.3f ns before rst_n fell did not set tile_drained",
@@ -835,13 +867,13 @@ module wgacc_crossing_tb;
     read_status(response);
 
     age = write.end_time - last_finish;
-    if (age >= SHOWN) begin
+    if (age >= shown_age()) begin
       clear_outcomes[READS_ZERO]++;
       if (response.rdata[4] !== 1'b0) begin
         fail($sformatf("check 4: a W1C write %0.3f ns after the tile was accepted left tile_drained set",
                        age / 1ns));
       end
-    end else if (age < HIDDEN) begin
+    end else if (age < hidden_age()) begin
       clear_outcomes[READS_ONE]++;
       if (response.rdata[4] !== 1'b1) begin
         fail($sformatf("check 4: a W1C write %0.3f ns after the tile was accepted cleared its event",
@@ -898,12 +930,12 @@ module wgacc_crossing_tb;
       if (response.rdata[4] !== 1'b0) begin
         fail("check 5: tile_drained survived a fabric reset");
       end
-    end else if (last_finish >= fabric_release_time + HCLK_PERIOD) begin
+    end else if (last_finish >= fabric_release_time + hclk_period) begin
       fabric_outcomes[READS_ONE]++;
       if (response.rdata[4] !== 1'b1) begin
         fail($sformatf("check 5: a tile accepted %0.3f ns after hresetn rose did not set tile_drained", -age / 1ns));
       end
-    end else if (age >= SHOWN) begin
+    end else if (age >= shown_age()) begin
       fabric_outcomes[READS_ZERO]++;
       if (response.rdata[4] !== 1'b0) begin
         fail($sformatf("check 5: a tile accepted %0.3f ns before hresetn rose set tile_drained", age / 1ns));
