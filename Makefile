@@ -270,4 +270,5 @@ ci:
 include mk/views.mk
 include mk/analysis.mk
 include mk/eco1.mk
+include mk/grade1g.mk
 include mk/hold.mk

@@ -1,0 +1,20 @@
+# wgacc_1g layout settings: the released top's, with its outline held (um, ps)
+source [file join [file dirname [info script]] .. wgacc settings.tcl]
+
+# floorplan
+# The released west end came from 1,225.9 um2 of the top's own cells at 45% in a 93.96 um core,
+# a logic strip of 28.99 um. The grade keeps that strip, so the partitions and the die stay put.
+set fixed_logic_strip 28.99
+
+# routing
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# clock tree
+# The store macros were clocked after the registers that write them, and hold repair spent 730
+# buffers on their data inputs in release 1.0, so their leaves hang one tree level higher.
+set sram_leaf_rise 1
+
+# scan
+# Shift hops between flops on different clock branches took most of the hold buffers of the scan
+# paths, so each chain runs through one clock net's flops before the next.
+set scan_order_by_clock 1
