@@ -68,7 +68,9 @@ wgacc_GDS := $(BUILD)/wgacc_part/final.gds
 # rebuffers the scan_en tree after placement, which left SE pins over the slew limit after
 # routing (0.347 ns against 0.32 in the partition), and the ECO's design repair mends them.
 ECO_LEVELS ?= wgacc_part wgacc
-routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route)
+# Levels listed here take it from the power recovery after the ECO stage.
+POWER_LEVELS ?=
+routed = $(BUILD)/$(1)/$(if $(filter $(1),$(POWER_LEVELS)),power,$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route))
 
 LEVELS := wgacc_part wgacc
 
@@ -152,6 +154,7 @@ $(call layout_stage,$(1),cts,$(BUILD)/$(1)/detail_place.odb)
 $(call layout_stage,$(1),global_route,$(BUILD)/$(1)/cts.odb)
 $(call layout_stage,$(1),detail_route,$(BUILD)/$(1)/global_route.odb)
 $(call layout_stage,$(1),eco,$(BUILD)/$(1)/detail_route.odb)
+$(call layout_stage,$(1),power,$(BUILD)/$(1)/eco.odb)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/detail_place.odb
 	cp $(BUILD)/$(1)/detail_place.def $$@

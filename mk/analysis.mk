@@ -32,8 +32,8 @@ analysis_source = $(if $(call analysis_routed,$(1)),routed layout from final.v w
   parasitics estimated from placement$(if $(filter detail_place,$(call analysis_stage,$(1))), and no clock tree))
 
 ANALYSIS_MACRO_LIBERTY := $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LIB_DIR)/$(macro).lib)
-ANALYSIS_LIBERTY_slow := $(call level_ss,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
-ANALYSIS_LIBERTY_fast := $(call level_ff,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
+ANALYSIS_LIBERTY_slow = $(call level_ss,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
+ANALYSIS_LIBERTY_fast = $(call level_ff,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
 
 # timing models of the partition that the top view reads, <partition level>_<corner>.lib
 PART_LIBERTY_DIR ?= $(patsubst %/,%,$(dir $(PART_VIEW)))

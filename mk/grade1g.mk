@@ -48,6 +48,7 @@ wgacc_1g_FLOW_INPUTS := $(wildcard flow/wgacc/*.tcl)
 
 GRADE_LEVELS := wgacc_part_1g wgacc_1g
 ECO_LEVELS += $(GRADE_LEVELS)
+POWER_LEVELS += $(GRADE_LEVELS)
 
 $(sort $(wgacc_part_1g_RTL) $(wgacc_1g_RTL)): $(GRADE_SRC)/applied ;
 
@@ -87,7 +88,14 @@ $(TOP_1G_VIEW)_typical.lib: $(TOP_1G_VIEW)_slow.lib
 
 $(foreach level,$(GRADE_LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call handoff,$(level),$(mode)))))
 $(foreach level,$(GRADE_LEVELS),$(eval $(call level_views,$(level))))
-view-files: $(foreach level,$(GRADE_LEVELS),$(VIEWS)/$(level)/files.txt)
+view-files: $(foreach level,$(GRADE_LEVELS),$(VIEWS)/$(level)/files.txt) $(VIEWS)/wgacc_1g/released_lef.txt
+
+# A drop-in part: the grade's top LEF has the released top's outline and pins.
+$(VIEWS)/wgacc_1g/released_lef.txt: $(VIEWS)/wgacc_1g/files.txt $(VIEWS)/wgacc/files.txt scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(VIEWS)/wgacc/wgacc.lef $(VIEWS)/wgacc_1g/wgacc_1g.lef > $@.log 2>&1 || \
+	  { cat $@.log; exit 1; }
+	mv $@.log $@
+	@cat $@
 VIEW_SOURCES += $(foreach level,$(GRADE_LEVELS),--source $(level)=$(call routed,$(level)).odb)
 
 # Sign-off of both levels and the project's own checks, run from the grade's source root, whose

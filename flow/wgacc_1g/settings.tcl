@@ -18,3 +18,7 @@ set sram_leaf_rise 1
 # Shift hops between flops on different clock branches took most of the hold buffers of the scan
 # paths, so each chain runs through one clock net's flops before the next.
 set scan_order_by_clock 1
+
+# power
+# Setup slack above 10 ps goes back to slower threshold voltages on the routed database.
+set power_recovery_margin 10

@@ -24,3 +24,8 @@ set hold_margin 10
 # Shift hops between flops on different clock branches took most of the hold buffers of the scan
 # paths, so each chain runs through one clock net's flops before the next.
 set scan_order_by_clock 1
+
+# power
+# Setup slack above the flat-timing margin goes back to slower threshold voltages on the routed
+# database.
+set power_recovery_margin 15
