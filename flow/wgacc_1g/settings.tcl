@@ -20,5 +20,6 @@ set sram_leaf_rise 1
 set scan_order_by_clock 1
 
 # power
-# Setup slack above 10 ps goes back to slower threshold voltages on the routed database.
-set power_recovery_margin 10
+# Setup slack above 25 ps goes back to slower threshold voltages on the routed database. With 10 ps
+# the egress_ready and ingress cones read 2.1 and 7.5 ps in flat timing.
+set power_recovery_margin 25

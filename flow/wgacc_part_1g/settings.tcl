@@ -26,6 +26,6 @@ set hold_margin 10
 set scan_order_by_clock 1
 
 # power
-# Setup slack above the flat-timing margin goes back to slower threshold voltages on the routed
-# database.
-set power_recovery_margin 15
+# Setup slack above 20 ps, the flat-timing margin with 5 ps to spare, goes back to slower
+# threshold voltages on the routed database.
+set power_recovery_margin 20
