@@ -134,7 +134,7 @@ analysis-1g:
 pictures-1g:
 	@mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/wgacc_part_1g/final.def --width 700 \
-	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_part_1g) $(LEF_DIR)/fakeregfile_128x64.lef,--lef $(lef)) \
+	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_part_1g) $(LEF_DIR)/fakeregfile_128x64.lef $(PART_1G_VIEW).lef,--lef $(lef)) \
 	  --output $(PICTURES)/wgacc_part_1g.png > $(PICTURES)/wgacc_part_1g.log 2>&1
 	$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/wgacc_1g/final.def --width 1600 \
 	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_1g) $(LEF_DIR)/fakeram_256x128.lef $(PART_1G_VIEW).lef,--lef $(lef)) \
