@@ -140,3 +140,11 @@ pictures-1g:
 	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_1g) $(LEF_DIR)/fakeram_256x128.lef $(PART_1G_VIEW).lef,--lef $(lef)) \
 	  --output $(PICTURES)/wgacc_1g.png > $(PICTURES)/wgacc_1g.log 2>&1
 pictures: pictures-1g
+
+# sign-off's early checks of the grade: the partition's placed DEF, and the top's placed DEF or,
+# until the top is placed, its synthesis
+.PHONY: early-1g
+early-1g: $(BUILD)/wgacc_part_1g/placed.def $(BUILD)/wgacc_1g/synth.v
+	signoff run signoff/wgacc_part_1g.toml --early $(BUILD)/wgacc_part_1g/placed.def
+	signoff run signoff/wgacc_1g.toml --early \
+	  $(if $(wildcard $(BUILD)/wgacc_1g/placed.def),$(BUILD)/wgacc_1g/placed.def,$(BUILD)/wgacc_1g/synth.v)

@@ -41,10 +41,18 @@ step eco1-sources make eco1-sources
 step eco1-crossing eco/tests/crossing/run.sh
 step signoff-eco1 signoff run signoff/wgacc_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wgacc_eco1
 
+# the 1 GHz grade on its own sources: the crossing bench at its periods, then sign-off of the
+# function of both levels
+step grade1g-sources make grade1g-sources
+step grade1g-crossing make crossing-1g
+step signoff-part-1g signoff run signoff/wgacc_part_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_1g
+step signoff-top-1g signoff run signoff/wgacc_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g
+
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
 step early make early
 step floorplan make check-floorplan
+step early-1g make early-1g
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
