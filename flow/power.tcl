@@ -28,11 +28,17 @@ proc cell_slack {inst} {
 
 tee -file $build/reports/power_before.txt {report_power}
 
-# clock tree cells and dont-touch cells keep their threshold voltage
+# The clock tree keeps its threshold voltages: the cells that drive a clock net, and the clock
+# gates.
 set clock_cells {}
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] { dict set clock_cells [[$iterm getInst] getName] 1 }
+foreach inst [[block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match ICG* [[$inst getMaster] getName]]} { dict set clock_cells $name 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set clock_cells $name 1
+    }
+  }
 }
 
 set candidates {}
