@@ -4,39 +4,13 @@ import argparse
 import os
 import re
 import sys
-from collections import Counter, defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
 
-# units by instance name, first match wins
-UNITS = {
-    "wgacc": [
-        ("ingress", 0x1f77b4, r"u_ingress\."),
-        ("delta queue", 0xff7f0e, r"u_delta_queue\."),
-        ("activation loader", 0x2ca02c, r"u_activation_loader\."),
-        ("sequencer", 0xd62728, r"u_sequencer\."),
-        ("bus launch", 0x9467bd, r"u_bus_launch\."),
-        ("drain scheduler and egress", 0x8c564b, r"u_(drain_scheduler|egress_buffer|egress_register)\."),
-        ("control, AHB slave and reset", 0xe377c2, r"u_(control|core_control|reset_control)\."),
-    ],
-    "wgacc_part": [
-        ("station", 0x9467bd, r"u_station\."),
-        ("lane multipliers", 0xd62728, r"g_lane\[\d+\]\.u_lane\.u_multiply\."),
-        ("lane adders", 0xff7f0e, r"g_lane\[\d+\]\.u_lane\.u_add\."),
-        ("lane registers", 0xbcbd22, r"g_lane\[\d+\]\.u_lane\."),
-        ("bank ports", 0x2ca02c, r"g_bank\[\d+\]\."),
-        ("bank control", 0xe377c2, r"u_control\."),
-        ("drain port", 0x8c564b, r"u_drain\."),
-    ],
-}
-HOLD = ("hold buffers", 0x17becf, r"hold\d+")
-OTHER = ("clock tree, buffers, ties", 0x8a8a8a)
+from units import HOLD, OTHER, UNITS, trace_units
+
 PHYSICAL = re.compile(r"FILLER|TAPCELL|DECAP")
-# Synthesis and the remapping leave most gates without a hierarchical name. Such a gate takes
-# the unit that most of its small nets lead to, round after round until none is left to trace.
-GLUE = re.compile(r"_\d+_|remap\d+")
-NET_LIMIT = 16
 ORIENTATIONS = {"N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.DTrans.R270,
                 "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M135, "FE": db.DTrans.M45}
 # KLayout's sans serif font, about 0.85 of its height a character
@@ -109,7 +83,7 @@ def main():
     shown = die if not args.window else db.DBox(*map(float, args.window.split(",")))
 
     # cells by name, blocks apart
-    group_of, boxes, blocks = {}, {}, []
+    boxes, blocks = {}, []
     for instance, master, origin, orientation in components:
         if masters.get(master, {}).get("size") is None:
             sys.exit(f"error: no LEF size for {master} ({instance})")
@@ -120,27 +94,12 @@ def main():
             blocks.append((instance, masters[master], placed))
         elif not PHYSICAL.search(master):
             boxes[instance] = outline.moved(origin - outline.p1)
-            group_of[instance] = next(label for label, _, pattern in groups if pattern.match(instance))
-    glue = {instance for instance in boxes if group_of[instance] == OTHER[0] and GLUE.fullmatch(instance)}
-
-    # glue through the nets
-    unit_labels = {label for label, _, _ in units}
-    while True:
-        votes = defaultdict(Counter)
-        for net, members in nets:
-            if len(members) > NET_LIMIT:
-                continue
-            tally = Counter(group_of[member] for member in members if group_of.get(member) in unit_labels)
-            tally.update(next(([label] for label, _, pattern in units if pattern.match(net)), []))
-            for member in members:
-                if tally and member in glue and group_of[member] == OTHER[0]:
-                    votes[member].update(tally)
-        for member, tally in votes.items():
-            group_of[member] = tally.most_common(1)[0][0]
-        if not votes:
-            break
-    traced = sum(1 for member in glue if group_of[member] != OTHER[0])
-    print(f"{name}: {len(boxes)} cells, {len(glue)} without a unit name, {traced} of them traced to a unit")
+    group_of, unnamed, traced = trace_units(name, list(boxes), nets)
+    if args.highlight:
+        for instance in boxes:
+            if groups[0][2].match(instance):
+                group_of[instance] = groups[0][0]
+    print(f"{name}: {len(boxes)} cells, {unnamed} without a unit name, {traced} of them traced to a unit")
 
     # picture layout, one layer a style, drawn in order
     layout = db.Layout()

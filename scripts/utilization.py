@@ -6,6 +6,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from units import UNITS, trace_units
+
 SLVT_LIMIT = 0.35
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 NOT_COUNTED = re.compile(r"^(FILLER|DECAP)")
@@ -135,16 +137,30 @@ def measure(level, path, sizes, settings):
                 count += 1
         rows.append((name, box, area(box), count, cells, macros))
 
+    # threshold voltages of the level and of each unit, with unnamed gates traced as in the pictures
     flavors = {"SLVT": 0, "LVT": 0, "RVT": 0}
+    cells = [(name, FLAVORS[match.group(1)]) for name, master, _ in components
+             if not PHYSICAL.match(master) and (match := re.search(r"_ASAP7_75t_(SL|L|R)$", master))]
+    design, nets = read_nets(path)
+    unit_of = trace_units(design, [name for name, _ in cells], nets)[0] if design in UNITS else {}
     units = {}
-    for name, master, _ in components:
-        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-        if match and not PHYSICAL.match(master):
-            flavor = FLAVORS[match.group(1)]
-            flavors[flavor] += 1
-            unit = re.sub(r"\[\d+\]", "[N]", name.split(".")[0]) if "." in name else "(repair, clock and port cells)"
-            units.setdefault(unit, {"SLVT": 0, "LVT": 0, "RVT": 0})[flavor] += 1
+    for name, flavor in cells:
+        flavors[flavor] += 1
+        unit = unit_of.get(name, "all cells")
+        units.setdefault(unit, {"SLVT": 0, "LVT": 0, "RVT": 0})[flavor] += 1
     return rows, flavors, units
+
+
+def read_nets(path):
+    """Design name and the nets of a DEF, each as (name, instances)."""
+    text = Path(path).read_text().replace("\\", "")
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
+    found = re.search(r"^NETS \d+ ;(.*?)^END NETS$", text, re.S | re.M)
+    if not found:
+        raise SystemExit(f"{path}: no NETS section")
+    nets = [(statement.split()[1], re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement))
+            for statement in (part.split("+")[0] for part in found.group(1).split(";")) if statement.strip()]
+    return design, nets
 
 
 def main():
