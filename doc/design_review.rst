@@ -376,3 +376,80 @@ found them sound. The same-row bench (``tb/same_row/run.sh``) measures that
 spacing at the tile bank macros: same-row updates 3 or more cycles apart issue
 with no stall, and closer ones stall until exactly 3 cycles, at distances 1 to
 6, 8, 10 and 12, with every drained word equal to the reference sums.
+
+Speed grade 1 GHz
+-----------------
+
+The plan of the 1 GHz grade (Design plan of the weight-gradient accumulator,
+section Speed grade 1 GHz), its limits and its work order were reviewed
+before the work started, by reading and by working cases through with
+arithmetic. The review found the five faults below, and the plan was
+corrected for each. Each fix is in that section, in the interface
+specification's section of the same name or in the grade's patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - The block and same-row benches set ``hclk`` to twice the ``clk``
+       period plus 1 ps, and the probe bench to twice it. At 1.000 ns
+       ``hclk`` runs at 2.001 ns instead of 2.222, so the sign-off's check
+       of the clocks and its power check would fail at ``wgacc_1g``.
+     - high
+     - The grade's bench patch takes the ``hclk`` period from
+       ``+hclk_period_ns``, whose default keeps the released clocks, and the
+       grade's design description passes 2.222 ns.
+     - sign-off ``design`` and ``bench`` checks of ``wgacc_1g`` (result in
+       the grade's run record)
+   * - SG-2
+     - Four ``clk`` stages in the drain monitor's delay are 4.0 ns at
+       1.000 ns, 1.8 ``hclk`` cycles. A toggle that reaches the synchronizer
+       just before an ``hclk`` edge sets ``tile_drained`` 3.8 cycles after
+       the tile's time 0, before the specification's lower bound of 4.
+     - high
+     - The grade's RTL patch adds a fifth ``clk`` stage (5.0 ns, 2.25
+       ``hclk`` cycles), so both bounds stay as specified. The crossing
+       bench takes both periods as parameters.
+     - ``eco/tests/crossing`` at 1.000 and 2.222 ns, the block bench's
+       bound checks at the grade's clocks (result in the grade's run record)
+   * - SG-3
+     - The closure baselines came from release 1.0. The top's +188.4 ps
+       promised 77 ps at 1.000 ns, while with ECO 1 the ``egress_ready``
+       cone into the drain monitor reads about -18 ps, since its 450 ps
+       input budget stays. The partition's own +51.7 ps hid the 12 ps more
+       that flat timing loses.
+     - high
+     - Baselines from release 1.1, a target of its own for the
+       ``egress_ready`` cone, and a partition setup target that carries the
+       loss in flat timing.
+     - the top's sign-off and flat timing at 1.000 ns, the placement record
+       of the ``egress_ready`` cone (results in the grade's run record)
+   * - SG-4
+     - Run the way ECO 1's checks run, the grade's scan flush, four-state
+       reset check and latency bench would read the ECO 1 top and the
+       900 MHz partition, and could pass without touching a 1 GHz netlist.
+     - high
+     - ``make`` builds a source root of the grade's own, whose
+       ``build/wgacc`` and ``build/wgacc_part`` are the folders of the 1 GHz
+       levels.
+     - the grade's run record, which quotes the netlist path that each check
+       printed
+   * - SG-5
+     - The input minimum of ``bus_in_*`` and ``drain_in_*`` was raised to
+       30 ps while the outputs kept a minimum of 0 ps. A partition could
+       then close with outputs that change at the clock edge, and its
+       neighbour's hold repair would count on 30 ps that nobody provides.
+       ``u_part0`` behind the top's launch register had the least flat hold
+       in release 1.0.
+     - medium
+     - ``bus_out_*`` and ``drain_out_*`` hold their data until 30 ps after
+       the mean clock arrival, matching the inputs. Hold at ``u_part0`` is
+       shown like that of every other segment.
+     - flat hold at FF across both 1 GHz levels, segment by segment in the
+       grade's bus plan (result in the grade's run record)

@@ -475,3 +475,63 @@ Measured without contention, in ``clk`` cycles.
      - the last of that partition's words of the row on the egress link
        (the cycle in which ``egress_valid`` rises with it)
      - 11
+
+Speed grade 1 GHz
+-----------------
+
+The block is also built in a speed grade with ``clk`` at 1.000 ns (1 GHz).
+This grade has the function of release 1.1, the tile drained flag included,
+and everything in this specification holds for it at its own clock. ``hclk``
+stays at 2.222 ns (450 MHz), and the ports keep their timing budgets in ps.
+A die takes one grade.
+
+Latencies are counted in ``clk`` cycles and keep their limits, and the
+throughput and the same-row spacing are counted per cycle, so none of them
+changes. The 16 multiply-accumulates a cycle are 16 GMAC/s at 1 GHz, against
+14.4 GMAC/s at 900 MHz.
+
+.. list-table:: Timing and implementation of the two grades
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz
+     - 1 GHz
+   * - ``clk`` in ``func``, setup at SS (0.63 V, 100 C), hold at SS and FF
+     - 1.111 ns
+     - 1.000 ns
+   * - ``hclk`` in ``func``
+     - 2.222 ns
+     - 2.222 ns
+   * - both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup and hold
+     - ``clk`` 35 and 8 ps, ``hclk`` 70 and 8 ps
+     - the same
+   * - crossings between the clocks, ``rst_n``
+     - at most 1.111 ns
+     - at most 1.000 ns
+   * - link and AHB budgets
+     - ingress 450 ps in, egress 500 ps out, AHB 1,000 ps
+     - the same
+   * - threshold voltages
+     - LVT and RVT
+     - LVT, RVT and SLVT, at most 35% SLVT at each level
+   * - static IR drop a rail
+     - 3%: 1% in a partition, 2% at the top
+     - the same, with 1.67 mW for each register file and 3.34 mW for each
+       store macro
+
+The grade has the released top's outline, ports, pins and pin order, so a
+core's floorplan takes either one. Its views are named after its levels
+(``wgacc_1g.lef``, ``wgacc_part_1g_slow.lib``), while the cells inside keep
+the module names ``wgacc`` and ``wgacc_part``, and each Liberty library
+carries the level's name.
+
+The tile drained flag keeps its bounds in ``hclk`` cycles at this grade's
+nominal periods, and with them the rules for W1C writes and resets. The bit
+is still never set before 4 ``hclk`` cycles after time 0, because the grade's
+event path has one more ``clk`` stage (Design plan of the weight-gradient
+accumulator, section Speed grade 1 GHz).
+A ``STATUS`` read whose data phase ends 7 or more ``hclk`` cycles after time 0
+reads the bit as 1 in this grade too, unless a clear took the tile.

@@ -1017,6 +1017,211 @@ control unit alone, with random ``hclk`` phases, short and long core resets,
 W1C writes and fabric resets, in both simulators and with the late-resolving
 synchronizer model.
 
+Speed grade 1 GHz
+-----------------
+
+The second speed grade runs ``clk`` at 1.000 ns (1 GHz) with the function of
+release 1.1, ``STATUS.tile_drained`` included. It has two levels of its own,
+``wgacc_part_1g`` (module ``wgacc_part``, four instances) and ``wgacc_1g``
+(module ``wgacc``), built beside ``wgacc_part``, ``wgacc`` and
+``wgacc_eco1``, which keep building bit for bit and stay signed off. The
+partition's RTL is the released one and the top's is that of the ECO 1 patch.
+Unlike ECO 1, both levels are synthesized whole at 1.000 ns. A die takes one
+grade.
+
+The 1 GHz top is a drop-in for the released one. It keeps the outline of
+389.12 x 96.12 um, the ports, the pins and their order, and the partition
+keeps its outline of 69.77 x 66.96 um and its place in the row. The channels,
+the reserved M7 bands, the M8 and M9 grid and the layers (signals on M2 to M6
+in the partition and on M2 to M7 at the top, supply up to M9) are those of
+release 1.0.
+
+Sources and benches
+~~~~~~~~~~~~~~~~~~~
+
+``make`` assembles a source root for the grade from the released RTL and
+benches, applies the ECO 1 patches and then the grade's own,
+``grade1g/bench.patch`` and ``grade1g/rtl.patch``. Inside that root,
+``build/wgacc`` and ``build/wgacc_part`` are the folders of ``wgacc_1g`` and
+``wgacc_part_1g``, so every bench, scan flush, four-state check, latency run
+and flat timing of the grade reads the 1 GHz netlists.
+
+The block and same-row benches derive ``hclk`` from the ``clk`` period (twice
+it plus 1 ps, so that the phase drifts), and the probe bench takes exactly
+twice. At 1.000 ns that gives 2.001 ns instead of 2.222. The bench patch
+therefore takes the ``hclk`` period from the plusarg ``+hclk_period_ns``,
+whose default keeps the released clocks, and the grade's design description
+passes 2.222 ns. The patch changes only how the clocks, and the bounds that
+depend on their ratio, are set.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+     - 35 ps, 8 ps
+   * - ``hclk``
+     - 2.222 ns
+     - 10 ns
+     - 70 ps, 8 ps
+
+Setup is timed at SS (0.63 V, 100 C), and hold at SS and FF. Every crossing
+between the clocks and every asynchronous input (``rst_n``) has a maximum
+delay of 1.000 ns, one core period. The top's port budgets keep their values
+in ps (Top-level port budgets), so the logic behind them loses the full
+111 ps of the shorter period.
+
+A partition's budgets are derived as in Partition boundary and budgets, now
+at 1,000 ps, and one set again serves all four positions.
+
+.. list-table:: Budget of one crossing between partitions, at 1,000 ps
+   :header-rows: 1
+
+   * - Share
+     - Percent
+     - ps
+   * - clock to the output pin of the sending partition
+     - 40
+     - 400
+   * - channel wire, skew between the partitions, uncertainty (35 ps)
+     - 15
+     - 150
+   * - input pin to the capturing register, setup included
+     - 45
+     - 450
+   * - period
+     - 100
+     - 1,000
+
+.. list-table:: External delays of a partition in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Maximum
+     - Minimum
+   * - ``bus_in_*``, ``drain_in_*``
+     - input 515
+     - input 30
+   * - ``bus_out_*``, ``drain_out_*``
+     - output 565
+     - output -30
+   * - ``scan_in``, ``scan_out``
+     - 300 (30% of the period)
+     - 0
+
+As before, a maximum delay is the neighbour's share less the 35 ps setup
+uncertainty (1,000 - 450 - 35 ps on inputs, 1,000 - 400 - 35 ps on outputs).
+After the uncertainty, 115 ps are left for the wire and the skew, against
+132 ps at 900 MHz.
+
+The released budgets had a minimum of 0 ps on both sides, although every bus
+and chain input is launched by a register, the neighbour's station or the
+top's launch register. The partition's hold repair then had to assume data
+that changes at the clock edge, and it put hold buffers on every bus and
+drain input. The grade raises the input minimum of ``bus_in_*`` and
+``drain_in_*`` to 30 ps. In return, ``bus_out_*`` and ``drain_out_*`` must
+hold their data until 30 ps after the mean clock arrival
+(``set_output_delay -min -30``). The two figures must match, because the
+sending partition guarantees 30 ps and the receiving one counts on 30 ps.
+A partition whose outputs were free to change at the edge
+would pass its own run while its neighbour's hold repair counted on time that
+nobody provides.
+
+The skew between neighbours is not part of these figures. The top's trunk
+brings the clock to the four partitions about 35 to 40 ps apart at SS, the
+eastern one later, so the receiver of the eastward bus is clocked after its
+sender. That skew is carried by the real launch (clock to output, the port
+buffer and the channel wire) and must be shown by flat hold at FF across
+both 1 GHz levels at every segment. This includes ``u_part0`` behind the
+top's launch register, which kept the least flat hold in release 1.0
+(+43 ps at FF, against 66 to 70 ps between partitions). The grade's bus plan
+shows it segment by segment.
+
+Tile drained flag
+~~~~~~~~~~~~~~~~~
+
+The bounds of ECO 1 rest on its four ``clk`` stages being two ``hclk``
+cycles (Crossing to hclk). At 1.000 ns four stages are 4.0 ns, 1.8 ``hclk``
+cycles, and the earliest set would come 3.8 cycles after time 0, below the
+specification's 4. The grade's RTL patch adds a fifth ``clk`` stage to the
+drain monitor's delay, 5.0 ns or 2.25 ``hclk`` cycles, so the earliest set
+comes at 4.25 cycles. The latest set comes at 5.25 cycles, or at 6.25 where
+the synchronizer's first stage resolves a cycle late. A read sees it one
+``hclk`` edge later, so the 7-cycle bound holds as specified and leaves
+0.75 cycle (1.67 ns) for the wire delay of the crossing, which its 1.000 ns
+maximum delay bounds.
+
+The new stage has the core's synchronous reset like the other four, so the
+events of a cut tile are still cleared. The toggle's return to 0 comes at
+least 16.0 ns after the core-in-reset flag is set, against at most 7.7 ns for
+the flag to cross (3 ``hclk`` cycles and 1.000 ns), so it stays masked. The
+monitor has 19 ``clk`` flops.
+
+Closure
+~~~~~~~
+
+The grade may use SLVT as well as LVT and RVT (the released levels use LVT
+and RVT only), with at most 35% SLVT cells at each level. Synthesis and
+repair choose the threshold voltage by slack: LVT where RVT can't close a
+path, SLVT only where LVT can't. Power is recovered last, by swapping cells
+back to a higher threshold voltage wherever the routed database has the
+slack.
+
+The baselines come from release 1.1. The partition's worst paths are the
+FP32 adder's alignment in the lanes (``u_add.align_smaller``), mostly RVT,
+with +51.7 ps at sign-off and +40.2 ps in flat timing at 1.111 ns. At
+1.000 ns about 71 ps must therefore be found in flat timing, some 12 ps more
+than the partition's own run suggests, so the partition's own setup target
+is at least +12 ps. The top with ECO 1 had +93.3 ps on ``egress_ready`` into
+the drain monitor's slots. That is an input path whose 450 ps budget stays,
+so it reads about -18 ps at 1.000 ns. Its cone gets a target of its own,
+judged at the first placement.
+
+Release 1.0 has about 5,900 hold buffers, 1,157 in each partition and 1,296
+at the top, 12% of the placed cells. The grade aims at no more than half of
+that at each level (578 and 648) and removes them at their cause:
+
+- the register files' clock arrival, 36 to 41 ps after the mean of the flops
+  at SS,
+- the store macros' clock arrival,
+- the partition's input minimum delays (above),
+- the scan order.
+
+Useful skew is allowed only with a written reason and with a bound that keeps
+every port path within its budget. The RTL is changed for timing only after
+three recorded layout attempts at the path have failed.
+
+Power
+~~~~~
+
+The static drop stays at most 3% a rail, 1% inside the partition and 2% at
+the top. The macros' powers scale with the clock, to 1.67 mW for each
+``fakeregfile_128x64`` and 3.34 mW for each ``fakeram_256x128``
+(*estimate*). Scaled with the clock alone, the drops of release 1.0 become
+about 1.77% at the top (``VDD``) and 0.79% in the partition (``VSS``), and at
+most 2.5% summed on a rail, before the leakage of the SLVT cells.
+
+Views
+~~~~~
+
+``make views`` writes the grade's views into ``build/views/wgacc_part_1g``
+and ``build/views/wgacc_1g``, named after the level (``wgacc_1g.lef``,
+``wgacc_1g_slow.lib``), while the cells inside keep the module names
+``wgacc_part`` and ``wgacc``. An integrator tells the grades apart by the
+file names, by the library name inside each Liberty file, which carries the
+level name (``wgacc_part_1g_slow`` against ``wgacc_part_slow``), and by the
+views manifest, which names the level of each file. The LEF of the 1 GHz top
+equals that of release 1.0 in pins and outline, so the core's floorplan
+takes either grade.
+
 Verification
 ------------
 
