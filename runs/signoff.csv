@@ -17,6 +17,24 @@ wgacc,setup_slack_ns,0.188398
 wgacc,synth_cells,6099
 wgacc,timed_endpoints,12765
 wgacc,wire_length_um,84422
+wgacc_1g,bench_lanes,4
+wgacc_1g,bench_macs_per_cycle,16
+wgacc_1g,bench_zero_drops_per_cycle,1
+wgacc_1g,cell_area_um2,1446.23
+wgacc_1g,core_area_um2,36359.1
+wgacc_1g,die_area_um2,37402.6
+wgacc_1g,excepted_endpoints,622
+wgacc_1g,exceptions,15
+wgacc_1g,hold_slack_ns,0.004203
+wgacc_1g,macs_per_lane_cycle,4
+wgacc_1g,max_delays_ns,1
+wgacc_1g,outline_aspect,4.04831
+wgacc_1g,period_ns,1
+wgacc_1g,power_mw,150.826
+wgacc_1g,setup_slack_ns,0.029535
+wgacc_1g,synth_cells,6205
+wgacc_1g,timed_endpoints,12857
+wgacc_1g,wire_length_um,83842.2
 wgacc_eco1,bench_lanes,4
 wgacc_eco1,bench_macs_per_cycle,16
 wgacc_eco1,bench_zero_drops_per_cycle,1
@@ -50,3 +68,18 @@ wgacc_part,setup_slack_ns,0.051741
 wgacc_part,synth_cells,7835
 wgacc_part,timed_endpoints,7388
 wgacc_part,wire_length_um,84725.8
+wgacc_part_1g,bench_lanes,4
+wgacc_part_1g,bench_macs_per_cycle,16
+wgacc_part_1g,bench_zero_drops_per_cycle,1
+wgacc_part_1g,cell_area_um2,1304.68
+wgacc_part_1g,core_area_um2,4381
+wgacc_part_1g,die_area_um2,4671.67
+wgacc_part_1g,excepted_endpoints,0
+wgacc_part_1g,exceptions,2
+wgacc_part_1g,hold_slack_ns,0.0138
+wgacc_part_1g,period_ns,1
+wgacc_part_1g,power_mw,33.8604
+wgacc_part_1g,setup_slack_ns,0.025586
+wgacc_part_1g,synth_cells,7871
+wgacc_part_1g,timed_endpoints,7388
+wgacc_part_1g,wire_length_um,80465
