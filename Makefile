@@ -208,7 +208,8 @@ signoff: layout
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
-# scan flush, four-state reset check and latency on the final netlists, latency on RTL, analysis
+# scan flush, four-state reset check and latency on the final netlists, latency on RTL, analysis,
+# and the static drop of each rail summed over both levels
 .PHONY: own-checks
 own-checks: layout
 	status=0; \
@@ -218,6 +219,8 @@ own-checks: layout
 	tb/latency/run_netlist.sh > $(BUILD)/latency_netlist.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/latency_netlist.log; \
 	$(MAKE) analysis > $(BUILD)/analysis.log 2>&1 || status=1; tail -n 1 $(BUILD)/analysis.log; \
+	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part/report.json \
+	  --top $(BUILD)/signoff/wgacc/report.json > $(BUILD)/ir_sums.log 2>&1 || status=1; tail -n 1 $(BUILD)/ir_sums.log; \
 	exit $$status
 
 # placement pictures of both levels and the top's supply grid

@@ -101,7 +101,8 @@ VIEW_SOURCES += $(foreach level,$(GRADE_LEVELS),--source $(level)=$(call routed,
 # Sign-off of both levels and the project's own checks, run from the grade's source root, whose
 # build/ folders are the grade's levels: scan flush, four-state reset and latency on the final
 # netlists, latency on the RTL, the tile drained crossing at the grade's periods, hold buffers by
-# class and the analysis across both levels.
+# class, the analysis across both levels and the static drop of each rail summed over both levels
+# from their sign-off reports.
 SIGNOFF_LEVELS += $(GRADE_LEVELS)
 OWN_CHECKS += own-checks-1g
 GRADE_ANALYSIS := $(GRADE)/analysis
@@ -122,6 +123,8 @@ own-checks-1g: layout-1g
 	$(MAKE) hold-buffers HOLD_LEVELS="wgacc_part wgacc $(GRADE_LEVELS)" > $(GRADE)/hold_buffers.log 2>&1 || status=1; \
 	grep -h '^total' $(foreach level,wgacc_part wgacc $(GRADE_LEVELS),$(BUILD)/$(level)/reports/hold_buffers.txt); \
 	$(MAKE) analysis-1g > $(GRADE)/analysis.log 2>&1 || status=1; tail -n 1 $(GRADE)/analysis.log; \
+	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part_1g/report.json \
+	  --top $(BUILD)/signoff/wgacc_1g/report.json > $(GRADE)/ir_sums.log 2>&1 || status=1; tail -n 1 $(GRADE)/ir_sums.log; \
 	exit $$status
 
 crossing-1g: $(GRADE_SRC)/applied
