@@ -137,3 +137,39 @@ compares.
      - none reported (incremental)
      - 0
      - 37,403
+   * - ``09-grade-1g``
+     - partition, 1 GHz
+     - power recovery to GDS, sign-off PASS
+     - +25.6
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,672
+   * - ``09-grade-1g``
+     - top, 1 GHz
+     - power recovery to GDS, sign-off PASS
+     - +29.5
+     - 0
+     - +4.2 (shift), +15.5 (func)
+     - 0
+     - 0
+     - 37,403
+   * - ``10-release-1.2``
+     - partition, 1 GHz
+     - release 1.2, sign-off PASS
+     - +25.6
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,672
+   * - ``10-release-1.2``
+     - top, 1 GHz
+     - release 1.2, sign-off PASS
+     - +29.5
+     - 0
+     - +4.2 (shift), +15.5 (func)
+     - 0
+     - 0
+     - 37,403
