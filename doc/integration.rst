@@ -67,6 +67,158 @@ Release 1.1).
 450 ps holds with +93.3 ps of setup slack left at SS instead of the top's
 +188.4 ps. Nothing else at the ports changed.
 
+Release 1.2 and the 1 GHz grade
+-------------------------------
+
+Release 1.2 adds a second speed grade, ``wgacc_1g`` with four instances of
+``wgacc_part_1g``, for a core whose ``clk`` runs at 1,000 ps (1 GHz) with
+``hclk`` unchanged (interface specification and design plan, sections Speed
+grade 1 GHz). It has release 1.1's function, ECO 1's ``STATUS.tile_drained``
+included, and the released top's outline, ports, pins, pin order and M8/M9
+grid, so the core's floorplan takes either grade. A die takes one grade.
+Everything in these notes holds for the grade except what the table gives.
+Its figures come from the grade's sign-off and analysis in the release 1.2
+run (run records Speed grade 1 GHz and Release 1.2).
+
+.. list-table:: What differs in the 1 GHz grade
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz (releases 1.0 and 1.1)
+     - 1 GHz (release 1.2)
+   * - ``clk`` period in ``func``
+     - 1,111 ps
+     - 1,000 ps
+   * - maximum delay of the crossings and of ``rst_n``
+     - 1,111 ps
+     - 1,000 ps
+   * - top port budgets
+     - ingress 450 ps in, egress 500 ps out, AHB 1,000 ps
+     - the same, with 111 ps less for the logic behind them
+   * - scan ports in ``func``
+     - 333 ps (30% of the period)
+     - 300 ps
+   * - partition budgets, bus and drain ports, ``func``
+     - input 576 ps, output 632 ps, minimum 0 ps
+     - input 515 ps, output 565 ps; inputs hold until 30 ps after the mean
+       clock arrival and outputs hold as long (minimum 30 and -30 ps), in
+       ``shift`` too
+   * - ``STATUS.tile_drained``
+     - set 4 to 7 ``hclk`` cycles after the last word's acceptance
+     - the same bounds, by a fifth ``clk`` stage in the drain monitor
+   * - threshold voltages
+     - LVT and RVT
+     - SLVT too: SLVT and LVT 2.3% and 5.4% of the partition's cells, 0.5%
+       and 2.2% of the top's
+   * - setup at SS, sign-off: partition / top / flat
+     - +51.7 / +93.3 (ECO 1) / +40.2 ps
+     - +25.6 / +29.5 / +20.1 ps
+   * - hold at FF: partition / top ``func`` / top ``shift`` / flat ``func``
+     - +14.2 / +10.1 / +4.3 / +9.4 ps (ECO 1)
+     - +13.8 / +15.5 / +4.2 / +14.1 ps
+   * - top ``clk`` pin to the top's registers, SS / FF (flat)
+     - 209.8 / 122.6 ps
+     - 216.6 / 125.8 ps
+   * - top ``clk`` pin to the registers of ``u_part0`` to ``u_part3``, SS
+     - 249.1, 285.5, 322.0, 350.3 ps
+     - 271.3, 307.7, 344.1, 372.3 ps
+   * - register files' clock pins after the partition's register mean, SS
+     - +36.5 to +41.4 ps
+     - +0.0 to +3.1 ps
+   * - store macros' clock pins against the top's register mean, SS
+     - +3.2 to +3.6 ps
+     - -39.9 and -39.6 ps
+   * - power on the workload at TT (*estimate*)
+     - 30.8 mW a partition, 136.9 mW in all
+     - 33.9 mW a partition, 150.8 mW in all, with 1.67 mW a register file
+       and 3.34 mW a store macro
+   * - static IR drop, partition + top (*estimate*)
+     - VDD 0.65 + 1.59 = 2.24%, VSS 0.71 + 1.41 = 2.12%
+     - VDD 0.72 + 1.75 = 2.47%, VSS 0.64 + 1.56 = 2.20%
+   * - views
+     - ``build/views/wgacc_part``, ``wgacc``, ``wgacc_eco1``
+     - ``build/views/wgacc_part_1g`` and ``wgacc_1g``, files named after the
+       level (``wgacc_1g.lef``, ``wgacc_part_1g_slow.lib``), cells named
+       ``wgacc_part`` and ``wgacc``, Liberty libraries named after the level
+
+The grade's top LEF has the released top's outline and pins, which
+``scripts/compare_lef.py`` checks in ``make views``; only its obstructions
+differ, since they name the SLVT implant layers too. The partition's LEF has
+the released partition's outline and pins as well. The two grades' views
+must not be mixed in one analysis, because both name their cells
+``wgacc_part`` and ``wgacc``.
+
+The raised minimum delays move hold margin from inside each partition to the
+top. The partition's timing model asks 30 ps more hold at ``bus_in_*`` than
+in 1.0, so the top's hold repair put 87 buffers before ``u_part0``'s bus
+inputs, behind the launch register, and none between the partitions. Flat
+hold at FF keeps +22 ps behind the launch register and +35 to +39 ps between
+the partitions (Bus plan of the top level in the 1 GHz grade,
+``doc/bus_plan_1g.rst``). A core that drives a partition of this grade
+directly must hold the bus and drain inputs until 30 ps after the
+partition's mean clock arrival.
+
+The scan chains keep their ports and their number, and every chain still
+ends on a flop with a reset, but each now runs through one clock net's flops
+before the next. The partition's chains have the released lengths,
+polarities and last flops. The top's differ, as the grade's scan trace of
+its final netlists found them in the release 1.2 run:
+
+.. list-table:: Scan chains of ``wgacc_1g``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Shift cycles
+     - Inverted
+     - Last flop
+   * - 0
+     - clk
+     - 1,059
+     - yes
+     - ``u_egress_register.egress_valid``
+   * - 1
+     - clk
+     - 1,055
+     - yes
+     - ``u_drain_monitor.delay[0]``
+   * - 2
+     - clk
+     - 1,055
+     - yes
+     - ``u_ingress.classify_valid``
+   * - 3
+     - clk
+     - 1,055
+     - yes
+     - ``u_core_control.ingress_open``
+   * - 4
+     - clk
+     - 1,055
+     - yes
+     - ``u_bus_launch.bus_acc_valid``
+   * - 5
+     - clk
+     - 1,054
+     - no
+     - ``u_core_control.tile_open``
+   * - 6
+     - clk
+     - 1,054
+     - no
+     - ``u_core_control.configured``
+   * - 7
+     - clk
+     - 1,054
+     - no
+     - ``u_sequencer.issue_valid``
+   * - 8
+     - hclk
+     - 157
+     - yes
+     - ``u_control.u_ahb_slave.status_data[25]``
+
+
 Block and instances
 -------------------
 
