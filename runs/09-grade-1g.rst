@@ -11,6 +11,43 @@ with LVT, RVT and SLVT and laid out by the released flow with the grade's
 settings (``flow/wgacc_part_1g``, ``flow/wgacc_1g``). Every figure here is
 from the working build at 8 threads unless it names the release run.
 
+Patches
+-------
+
+The grade's bench patch changes only how the clocks and the bounds that
+depend on their ratio are set; its RTL patch adds one stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Hunk
+     - Reason
+   * - ``tb/wgacc_tb.sv``: ``+hclk_period_ns`` and the clock start
+     - The block bench ran ``hclk`` at twice the ``clk`` period plus 1 ps,
+       2.001 ns at 1 GHz, which the sign-off's clock and power checks of
+       ``wgacc_1g`` would fail. The plusarg sets the period; without it the
+       released clocks stay.
+   * - ``tb/wgacc_tb.sv``: ``drained_meet_trial``
+     - The trial moved its tiles two ``clk`` cycles per ``hclk`` cycle. It
+       now steps by the fewest whole ``clk`` cycles within 2.5 ps of whole
+       ``hclk`` cycles (2 and 1 as released, 20 and 9 at 1.000/2.222 ns), and
+       fails the run where no step exists. With the old step ``registers``
+       and ``backpressure`` failed at the grade's clocks.
+   * - ``tb/same_row`` and ``tb/probe`` benches: the plusarg
+     - the same ``hclk`` period for the two extra benches
+   * - ``tb/same_row/run.sh``: plusargs given first
+     - its own ``+period_ns=1.111`` came first and won
+   * - ``tb/README.rst``
+     - how the benches set both clocks
+   * - ``rtl/wgacc_drain_monitor.sv``: a fifth delay stage
+     - the tile drained bounds of 4 and 7 ``hclk`` cycles at 1.000/2.222 ns
+       (design review SG-2)
+
+Run at the default periods, the block, same-row and probe benches printed the
+same logs as the released ones, and all 12 block bench runs passed in both
+simulators on the grade's RTL at 1.000/2.222 ns.
+
 Released levels
 ---------------
 
