@@ -70,7 +70,9 @@ wgacc_GDS := $(BUILD)/wgacc_part/final.gds
 ECO_LEVELS ?= wgacc_part wgacc
 # Levels listed here take it from the power recovery after the ECO stage.
 POWER_LEVELS ?=
-routed = $(BUILD)/$(1)/$(if $(filter $(1),$(POWER_LEVELS)),power,$(if $(filter $(1),$(ECO_LEVELS)),eco,detail_route))
+# A level built by a stage of its own names it in <level>_ROUTED_STAGE.
+routed = $(BUILD)/$(1)/$(or $($(1)_ROUTED_STAGE),$(if $(filter $(1),$(POWER_LEVELS)),power,$(if \
+  $(filter $(1),$(ECO_LEVELS)),eco,detail_route)))
 
 LEVELS := wgacc_part wgacc
 
@@ -277,4 +279,6 @@ include mk/views.mk
 include mk/analysis.mk
 include mk/eco1.mk
 include mk/grade1g.mk
+include mk/spare.mk
+include mk/eco2.mk
 include mk/hold.mk

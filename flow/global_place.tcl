@@ -5,6 +5,9 @@ load_design
 read_constraints
 set_dont_use $env(DONT_USE)
 
+# spare cells, where the level has them
+if {[info exists spare_mix]} { source $flow_dir/spares.tcl }
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 

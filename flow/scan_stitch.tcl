@@ -38,11 +38,19 @@ proc stitch_chain {chain elements} {
   }
 }
 
+# A spare flop stays off the chains while its scan enable is on a tie.
+proc spare_idle {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+  string match TIE* [[[$driver getInst] getMaster] getName]
+}
+
 # Flops of the level's own scan chains, each as {instance x y}.
 proc scan_flops {} {
   set found {}
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL"} {
+    if {[[$inst getMaster] isSequential] && [$inst findITerm SI] ne "NULL" && ![spare_idle $inst]} {
       lassign [$inst getLocation] x y
       lappend found [list $inst $x $y]
     }
@@ -132,8 +140,9 @@ proc end_on_reset_flops {chains {patterns ""}} {
 
 source $flow_dir/$level/chains.tcl
 
-# drop ties and buffers left without loads
+# drop ties and buffers left without loads, spares aside
 foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {![string match TIE* $master] && ![string match BUF* $master]} continue
   set loads 0

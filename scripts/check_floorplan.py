@@ -357,7 +357,15 @@ def main():
                 faults.append(f"chain {chain} crosses {crossed or 'no partition'}, not {rules['partitions']}")
             lengths.append(count)
         chained = sum(lengths)
-        flops = sum(1 for master, _ in design["components"].values() if master.startswith("SDF"))
+        # a spare flop is off the chains while its scan enable is on a tie
+        drivers = {net: instance for net, connections in design["nets"].items()
+                   for instance, pin in connections if pin in ("L", "H") and masters.get(instance, "").startswith("TIE")}
+        idle = {name for name, (master, _) in design["components"].items() if master.startswith("SDF")
+                and name.startswith("spare_") and by_pin.get((name, "SE")) in drivers}
+        flops = sum(1 for name, (master, _) in design["components"].items() if master.startswith("SDF")
+                    and name not in idle)
+        if idle:
+            notes.append(f"{len(idle)} spare scan flops off the chains, their scan enable on a tie")
         if flops != chained:
             faults.append(f"{chained} of {flops} scan flops are on the chains")
         balanced = lengths[:rules["balanced_chains"]]

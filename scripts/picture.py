@@ -57,12 +57,16 @@ def read_def(path):
     return header.group(1), die, components, blockages, nets
 
 
+HIGHLIGHT_COLOURS = [0xffc000, 0x000000, 0x00c0ff]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="tech, cell, macro and partition LEFs")
     parser.add_argument("--width", type=int, default=1400, help="image width in pixels")
-    parser.add_argument("--highlight", metavar="LABEL=PATTERN", help="cells drawn apart, ahead of the units")
+    parser.add_argument("--highlight", metavar="LABEL=PATTERN", action="append", default=[],
+                        help="cells drawn apart, ahead of the units; a later one wins")
     parser.add_argument("--window", metavar="X0,Y0,X1,Y1", help="part of the die to draw, in um")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -77,9 +81,11 @@ def main():
         sys.exit(f"error: no units for design {name}")
     units = [(label, colour, re.compile(pattern)) for label, colour, pattern in UNITS[name]]
     groups = units + [(HOLD[0], HOLD[1], re.compile(HOLD[2])), (*OTHER, re.compile(""))]
-    if args.highlight:
-        label, pattern = args.highlight.split("=", 1)
-        groups.insert(0, (label, 0xffc000, re.compile(pattern)))
+    highlights = []
+    for item, colour in zip(args.highlight, HIGHLIGHT_COLOURS):
+        label, pattern = item.split("=", 1)
+        highlights.append((label, colour, re.compile(pattern)))
+    groups = highlights + groups
     shown = die if not args.window else db.DBox(*map(float, args.window.split(",")))
 
     # cells by name, blocks apart
@@ -95,10 +101,10 @@ def main():
         elif not PHYSICAL.search(master):
             boxes[instance] = outline.moved(origin - outline.p1)
     group_of, unnamed, traced = trace_units(name, list(boxes), nets)
-    if args.highlight:
+    for label, _, pattern in highlights:
         for instance in boxes:
-            if groups[0][2].match(instance):
-                group_of[instance] = groups[0][0]
+            if pattern.match(instance):
+                group_of[instance] = label
     print(f"{name}: {len(boxes)} cells, {unnamed} without a unit name, {traced} of them traced to a unit")
 
     # picture layout, one layer a style, drawn in order

@@ -1,0 +1,2 @@
+# wgacc_part_1g_spare clock: the 1 GHz grade's
+source [file join [file dirname [info script]] .. wgacc_part_1g clock.tcl]
