@@ -210,3 +210,254 @@ bench counts it as cut too, so a tile whose last word leaves this way never sets
 the first stage to keep its old value, ``rst_n`` must fall within that flop's sampling window,
 and the pulse must end before the same edge. The late model takes no account of that, so the
 case needs a pulse narrower than the window. The RTL synchronizer never showed it.
+
+The link tests below find the same word on the whole block, and a second one at the fifth
+edge. ECO 2 closes the links for both.
+
+Link tests
+----------
+
+The link tests run the whole block (``wgacc_link_tb`` in the same file) and check that no
+word crosses either wavelet link in the cycles after a short pulse on ``rst_n``. The ingress
+is offered a wavelet at every ``clk`` edge, an activation load, a zero delta or a wavelet of
+no channel in equal shares, because none of these waits for a tile. The receiver on the
+egress link is ready in 70% of the cycles.
+
+Each trial waits until ``STATUS.core_in_reset`` reads 0, then starts a tile of 2 rows and 16
+groups and drains it at once, so that its 512 words leave while the ingress takes wavelets.
+Between 0 and 256 cycles after the first egress word, ``rst_n`` falls at a random phase after
+a ``clk`` edge, placed to the femtosecond. The pulse has a random width below one ``clk``
+period, or the width that ``+pulse_ns`` gives. A run makes 200 pulses (``+pulses``).
+
+From the fall of ``rst_n`` until ``core_busy`` falls, every handshake on either link is
+counted by its ``clk`` edge after the fall, whatever ``core_reset`` does in between.
+``core_busy`` is read from the block's reset control. A word at the first edge is allowed,
+because ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself and the other side
+may have sampled them already. A word at any later edge is an error, which names the edge, the
+link, the width of the pulse and its phase after the last ``clk`` edge::
+
+    2332.500 ns ERROR: ingress word taken at clk edge 3 after the fall of a 0.430 ns rst_n pulse, 0.425 ns after a clk edge
+
+The bench also counts the falls that the release synchronizer took late, seen as
+``reset_n_sync`` still high after the second edge, and those of them that followed a pulse
+with no ``clk`` edge inside. On the released reset control each of the latter opens the links
+for the third edge, because ``reset_n_async`` is high again from the second edge while
+``reset_n_sync`` falls only at the third. They open once more for the fifth edge unless the
+release is held late too, because ``reset_n_sync`` rises again at the fourth edge together
+with ``core_reset``, and the units' own ready and valid flops clear only at the fifth. ECO 2
+adds a third stage to the reset synchronizer, one cycle behind the second, and keeps the
+links closed while ``core_reset`` is high.
+
+At gate level the simulator alone runs, with the kit's cell models and without their timing,
+as the latency bench does. ``core_busy`` and ``reset_n_sync`` are read from their flops, which
+keep their RTL names. No synchronizer resolves late there, so a second run (``netlist_late``,
+``+late_release``) forces the output of the release synchronizer's first stage to its old
+value from the fall of ``rst_n`` until 1 ps after the second edge, at half of the falls. The
+late model of the RTL runs can hold the release as well, which the forced run never does.
+
+Running the link tests
+----------------------
+
+``run.sh`` takes these settings besides those under Running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Effect
+   * - ``TESTS``
+     - ``crossing`` (the default) for the twelve runs above, ``link_pulse`` for the link
+       tests, or both
+   * - ``PULSES``
+     - pulses in each link run, 200 by default
+   * - ``PULSE_NS``
+     - one width in ns for every pulse, instead of random widths below one ``clk`` period
+   * - ``NETLIST``, ``PART_NETLIST``
+     - netlists of the top and of its partitions, for the link tests at gate level
+   * - ``EXPECT=late_words``
+     - a run with late resolution passes only if it reports words at both the third and the
+       fifth edge, and a run without it must pass as usual
+
+On the RTL the link tests run like the twelve runs, in the simulator and in Verilator, with
+both synchronizer models and seeds 1 to 3, and leave ``link_*.log`` in ``$OUT``. At gate level
+the two runs of a seed go side by side with two threads each. ``SRC`` below is a copy of the
+sources made as for the grade, with ``eco2/rtl.patch`` applied after the grade's four patches.
+The runs recorded here were made with these commands, each with an ``OUT`` of its own, and
+with a copy equal to ``build/wgacc_1g/src/rtl`` for the grade's RTL::
+
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 eco/tests/crossing/run.sh SRC/rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse eco/tests/crossing/run.sh SRC/rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse EXPECT=late_words eco/tests/crossing/run.sh SRC/rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse eco/tests/crossing/run.sh build/wgacc_1g/src/rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse EXPECT=late_words eco/tests/crossing/run.sh build/wgacc_1g/src/rtl
+    TESTS=link_pulse eco/tests/crossing/run.sh rtl
+    TESTS=link_pulse PULSE_NS=2.222 eco/tests/crossing/run.sh rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse PULSE_NS=2.0 eco/tests/crossing/run.sh build/wgacc_1g/src/rtl
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse NETLIST=build/wgacc_1g/final.v \
+      PART_NETLIST=build/wgacc_part_1g/final.v eco/tests/crossing/run.sh
+
+The last one was also run with ``EXPECT=late_words`` and with ``PULSE_NS=2.0``. The pulse
+widths below were swept with ``PULSE_NS`` from 0.1 to 2.0 ``clk`` periods in steps of 0.1, on
+the released RTL at 1.111 ns and on the grade's at 1.000 ns. ECO 2's netlists will run with::
+
+    CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse NETLIST=build/wgacc_1g_eco2/final.v \
+      PART_NETLIST=build/wgacc_part_1g_spare/final.v eco/tests/crossing/run.sh
+
+Link test results
+-----------------
+
+Every run made 200 pulses, and in every one of them ``ingress_ready`` and ``egress_valid``
+were high at the last ``clk`` edge before the fall. The links took 34,000 to 42,000 ingress
+words and 16,000 to 21,000 egress words per run. The counts below are summed over seeds 1 to
+3 and given as simulator / Verilator.
+
+.. list-table:: Link tests on the RTL
+   :header-rows: 1
+   :widths: 28 12 12 24 24
+
+   * - RTL, ``clk`` period and pulses
+     - Synchronizer
+     - Runs passed
+     - Falls taken late, of them with no edge inside
+     - Words after the first edge
+   * - ECO 2, 1.000 ns, below one period
+     - RTL
+     - 6 of 6
+     - 0 / 0
+     - 0 / 0
+   * -
+     - late model
+     - 6 of 6
+     - 279, 126 / 308, 156
+     - 0 / 0
+   * - grade, 1.000 ns, below one period
+     - RTL
+     - 6 of 6
+     - 0 / 0
+     - 0 / 0
+   * -
+     - late model
+     - 0 of 6
+     - 279, 126 / 301, 156
+     - 314 / 376
+   * - released, 1.111 ns, below one period
+     - RTL
+     - 6 of 6
+     - 0 / 0
+     - 0 / 0
+   * -
+     - late model
+     - 0 of 6
+     - 279, 126 / 309, 151
+     - 310 / 392
+   * - released, 1.111 ns, 2.222 ns
+     - both
+     - 12 of 12
+     - 279, 0 / 298, 0 (late model)
+     - 0 / 0
+   * - grade, 1.000 ns, 2.000 ns
+     - both
+     - 12 of 12
+     - 279, 0 / 295, 0 (late model)
+     - 0 / 0
+
+On the grade's RTL every late fall after a pulse with no edge inside let words through, at
+the third edge always and at the fifth in about half of the cases. No run took a word at the
+second, fourth or sixth edge or later. The expected-failure mode passed on the grade's RTL
+and failed on ECO 2's, where all six late-model runs printed ``did not show words at both the
+third and the fifth edge``. ECO 2 also left the twelve runs unchanged at 1.000 and 2.222 ns,
+with every count the same as before, except that the line of words taken after ``rst_n``
+fell reads 0 in the late-model runs (6 to 11 per run on the grade's RTL).
+
+.. list-table:: Words after the first edge on the grade's level, seeds 1 to 3
+   :header-rows: 1
+
+   * - Run
+     - Edge 3, ingress
+     - Edge 3, egress
+     - Edge 5, ingress
+     - Edge 5, egress
+     - Pulses with such a word
+   * - simulator, late model
+     - 126
+     - 92
+     - 59
+     - 37
+     - 126
+   * - Verilator, late model
+     - 156
+     - 108
+     - 70
+     - 42
+     - 156
+   * - simulator, ``netlist_late``
+     - 146
+     - 103
+     - 146
+     - 98
+     - 146
+
+At gate level the grade's netlists (``build/wgacc_1g/final.v`` of 2026-12-21 23:57:55) passed
+all three plain runs, with the same word counts as the RTL synchronizer in the simulator. The
+three forced runs failed with the words above, and with 2.0 ns pulses all six runs passed.
+One call of ``run.sh`` for the six gate-level runs took 15 to 17 s on four cores, and one for
+the twelve RTL runs 10 to 15 s. ECO 2's netlists did not exist yet, and that call stopped
+with ``FAIL: no netlist build/wgacc_1g_eco2/final.v``.
+
+At first the gate-level runs compiled the bench after the cell models, whose timescale of
+10 ps carried over to it. Every fall and rise of ``rst_n`` was then rounded to 10 ps, some
+falls landed on a ``clk`` edge, and the forced runs showed words at the fourth and sixth edge.
+The bench now goes first.
+
+Pulse width
+-----------
+
+A late word needs the reset synchronizer's first stage to leave reset before any ``clk`` edge
+samples it, so that ``reset_n_async`` is high again from the second edge. A pulse that holds
+``rst_n`` low over a rising edge keeps that stage at 0 there, ``reset_n_async`` then rises
+only after the third edge, and by then even a late release synchronizer has seen the fall. A
+pulse of one ``clk`` period or longer always contains a rising edge. In silicon the reset
+must also end a removal time after that edge, so one period plus the synchronizer's recovery
+and removal margin avoids both cases. We state two ``clk`` periods as the integrators' rule.
+
+The sweep agrees. With the late model, 12 runs and 2,400 pulses per width, every pulse with
+no edge inside whose fall was taken late let words through, and from one period on there was
+none.
+
+.. list-table:: Pulses of one width at random phases, late model, simulator and Verilator
+   :header-rows: 1
+
+   * - Width in ``clk`` periods
+     - With no edge inside, released / grade
+     - Of them taken late, with words after the first edge
+     - Runs passed
+   * - 0.1
+     - 2199 / 2183
+     - 522 / 516
+     - 6 of 12 each
+   * - 0.5
+     - 1180 / 1168
+     - 287 / 297
+     - 6 of 12 each
+   * - 0.8
+     - 455 / 486
+     - 118 / 125
+     - 6 of 12 each
+   * - 0.9
+     - 243 / 232
+     - 71 / 59
+     - 6 of 12 each
+   * - 1.0 to 2.0
+     - 0 / 0
+     - 0 / 0
+     - 12 of 12 each
+
+The shortest width without a late word was therefore one ``clk`` period on both RTLs. The
+simulation has no removal window, so it shows none of the margin above it.
+
+The late model and the forced netlist run hold a stage for one whole cycle. A flop that
+settles late within the cycle, and the reset synchronizer's own recovery and removal, are not
+modelled. The gate-level runs find ``core_busy`` and both stages of the release synchronizer
+by their instance names, and a netlist that renames them stops at elaboration. The ingress
+sends no nonzero deltas, which would wait for a tile.

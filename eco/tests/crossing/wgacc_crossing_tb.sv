@@ -1036,3 +1036,403 @@ module wgacc_crossing_tb;
   end
 
 endmodule
+
+// Wavelet links of the whole block around short rst_n pulses
+module wgacc_link_tb;
+
+  localparam logic [11:0] TILE_SIZE = 12'h008;
+  localparam logic [11:0] TILE_BASE = 12'h00C;
+  localparam logic [11:0] COMMAND = 12'h014;
+  localparam logic [11:0] STATUS = 12'h018;
+  localparam logic [31:0] START = 32'd1;
+  localparam logic [31:0] DRAIN = 32'd2;
+
+  // two rows of 16 groups, 512 words to drain
+  localparam logic [31:0] TILE_GEOMETRY = 32'h0000_1002;
+  localparam int TILE_WORDS = 512;
+
+  // channel numbers after a reset
+  localparam logic [4:0] ACTIVATION_CHANNEL = 5'd0;
+  localparam logic [4:0] DELTA_CHANNEL = 5'd1;
+
+  // edges after the fall counted one by one, the later ones together
+  localparam int EDGE_BINS = 7;
+
+  typedef enum int {INGRESS, EGRESS} link_t;
+
+  function automatic realtime plusarg_ns(string name, realtime fallback);
+    real value_ns;
+    if ($value$plusargs({name, "=%f"}, value_ns)) begin
+      return value_ns * 1ns;
+    end
+    return fallback;
+  endfunction
+
+  realtime clk_period = plusarg_ns("clk_period_ns", 1.111ns);
+  realtime hclk_period = plusarg_ns("hclk_period_ns", 2.2231ns);
+  realtime pulse_width = plusarg_ns("pulse_ns", 0ns);
+  int      pulse_count = 200;
+  string   test_name = "link_pulse";
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  initial begin
+    #($urandom_range(int'(clk_period / 1ps) - 1, 0) * 1ps);
+    forever #(hclk_period / 2) hclk = ~hclk;
+  end
+
+  // wavelet links
+  logic [31:0] ingress_data = '0;
+  logic [4:0]  ingress_tag = '0;
+  logic        ingress_valid = 1'b0;
+  logic        ingress_ready;
+  logic [31:0] egress_data;
+  logic [4:0]  egress_tag;
+  logic        egress_valid;
+  logic        egress_ready = 1'b0;
+
+  // AHB-Lite
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [8:0]  scan_out;
+
+  wgacc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ingress_data (ingress_data),
+    .ingress_tag  (ingress_tag),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
+    .egress_data  (egress_data),
+    .egress_tag   (egress_tag),
+    .egress_valid (egress_valid),
+    .egress_ready (egress_ready),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (3'd2),
+    .ahb_hburst   (3'd0),
+    .ahb_hprot    (4'b0011),
+    .ahb_hready   (ahb_hreadyout),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hrdata   (ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp    (ahb_hresp),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out)
+  );
+
+  // The netlist keeps the registers' names, and its flops have an inverted output only.
+  logic core_busy;
+  logic release_sync_n;
+`ifdef WGACC_NETLIST
+  assign core_busy = !dut.\u_reset_control.core_busy$_DFFE_PP_ .QN;
+  assign release_sync_n = !dut.\u_reset_control.u_release_sync.stage2$_DFF_P_ .QN;
+`else
+  assign core_busy = dut.core_busy;
+  assign release_sync_n = dut.u_reset_control.reset_n_sync;
+`endif
+
+  // errors
+  int error_count;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("%t ERROR: %s", $realtime, message);
+    end else if (error_count == 21) begin
+      $display("%t further errors are counted only", $realtime);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- links
+
+  // the reset window, from the fall of rst_n until core_busy falls
+  bit      window_open;
+  int      window_edge;
+  realtime fall_phase;
+  realtime fall_width;
+  int      window_words[2][EDGE_BINS + 1];
+  int      late_pulses;
+  bit      late_seen;
+  int      late_falls;
+  int      late_exposed;
+  bit      fall_exposed;
+
+  longint  link_words[2];
+  bit      ready_before;
+  bit      valid_before;
+
+  function automatic string link_name(link_t link);
+    return link == INGRESS ? "ingress" : "egress";
+  endfunction
+
+  function automatic void window_word(link_t link);
+    window_words[link][window_edge > EDGE_BINS ? EDGE_BINS : window_edge]++;
+    if (window_edge > 1) begin
+      late_seen = 1'b1;
+      fail($sformatf("%s word taken at clk edge %0d after the fall of a %0.3f ns rst_n pulse, %0.3f ns after a clk edge",
+                     link_name(link), window_edge, fall_width / 1ns, fall_phase / 1ns));
+    end
+  endfunction
+
+  // Activation loads, zero deltas and wavelets of no channel. None of them waits for a tile,
+  // so the ingress takes a word in most cycles.
+  function automatic void next_wavelet();
+    logic [31:0] data;
+    logic [4:0]  tag;
+    data = $urandom();
+    case ($urandom_range(2, 0))
+      0: tag = ACTIVATION_CHANNEL;
+      1: begin
+        tag = DELTA_CHANNEL;
+        data[14:7] = 8'd0;
+      end
+      default: tag = 5'($urandom_range(31, 3));
+    endcase
+    ingress_tag <= tag;
+    ingress_data <= data;
+  endfunction
+
+  always @(posedge clk) begin
+    bit ingress_taken;
+    bit egress_taken;
+    ingress_taken = ingress_valid && ingress_ready === 1'b1;
+    egress_taken = egress_valid === 1'b1 && egress_ready;
+
+    if (window_open) begin
+      window_edge++;
+      if (window_edge > 1000) begin
+        $fatal(1, "FAIL: core_busy did not fall within 1000 clk edges of the fall of rst_n");
+      end
+      if (ingress_taken) begin
+        window_word(INGRESS);
+      end
+      if (egress_taken) begin
+        window_word(EGRESS);
+      end
+
+      // The release synchronizer still high after the second edge has taken the fall late.
+      if (window_edge == 3 && release_sync_n === 1'b1) begin
+        late_falls++;
+        late_exposed += fall_exposed;
+      end
+    end
+    ready_before = ingress_ready === 1'b1;
+    valid_before = egress_valid === 1'b1;
+
+    if (ingress_taken) begin
+      link_words[INGRESS]++;
+      next_wavelet();
+    end
+    link_words[EGRESS] += egress_taken;
+    egress_ready <= $urandom_range(99, 0) < 70;
+  end
+
+`ifdef WGACC_NETLIST
+  // With +late_release the first stage of the release synchronizer keeps its old value at the
+  // first clk edge after half the falls, as a flop that went metastable and settled late. A
+  // gate-level run cannot show that by itself. The force holds the flop's output from the fall
+  // until just after the second edge, once the second stage has sampled it.
+  bit late_release = $test$plusargs("late_release");
+
+  task automatic hold_release_stage();
+    force dut.\u_reset_control.u_release_sync.stage1$_DFF_P_ .QN = 1'b0;
+    repeat (2) @(posedge clk);
+    #(1ps);
+    release dut.\u_reset_control.u_release_sync.stage1$_DFF_P_ .QN;
+  endtask
+`endif
+
+  // ---------------------------------------------------------------- AHB-Lite master
+
+  task automatic transfer(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waits = 0;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < 100);
+    read_data = ahb_hrdata;
+    if (ahb_hresp !== 1'b0 || waits >= 100) begin
+      $fatal(1, "FAIL: AHB %s of %03h failed", write ? "write" : "read", address);
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    transfer(1'b0, address, '0, data);
+  endtask
+
+  task automatic command(logic [31:0] code);
+    logic [31:0] status;
+    int polls = 0;
+    write_register(COMMAND, code);
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[0] && polls < 100);
+    if (status[0] || status[3:2] != 2'b00) begin
+      $fatal(1, "FAIL: command %0d not taken, STATUS %08h", code, status);
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (status[1] && polls < 500);
+    if (status[1]) begin
+      $fatal(1, "FAIL: core_in_reset stays 1");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- pulses
+
+  int      pulses;
+  int      edge_free;
+  int      ready_at_fall;
+  int      valid_at_fall;
+  realtime shortest = 1s;
+  realtime longest;
+
+  // A tile drains while the ingress takes wavelets, and rst_n falls at a random phase some
+  // time into the drain.
+  task automatic pulse_trial();
+    realtime offset;
+    realtime width;
+    int      polls = 0;
+
+    wait_core_ready();
+    command(START);
+    command(DRAIN);
+    while (egress_valid !== 1'b1 && polls < 4000) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (egress_valid !== 1'b1) begin
+      $fatal(1, "FAIL: no word on the egress link after DRAIN");
+    end
+    repeat ($urandom_range(TILE_WORDS / 2, 0)) @(posedge clk);
+
+    offset = $urandom_range(int'(clk_period / 1fs) - 1, 0) * 1fs;
+    width = pulse_width > 0 ? pulse_width : $urandom_range(int'(clk_period / 1fs) - 1, 1) * 1fs;
+    @(posedge clk);
+    #(offset);
+
+    pulses++;
+    fall_exposed = offset + width < clk_period;
+    edge_free += fall_exposed;
+    ready_at_fall += ready_before;
+    valid_at_fall += valid_before;
+    shortest = width < shortest ? width : shortest;
+    longest = width > longest ? width : longest;
+    fall_phase = offset;
+    fall_width = width;
+    late_seen = 1'b0;
+    window_edge = 0;
+    window_open = 1'b1;
+    rst_n = 1'b0;
+`ifdef WGACC_NETLIST
+    if (late_release && $urandom_range(1, 0) != 0) begin
+      fork
+        hold_release_stage();
+      join_none
+    end
+`endif
+    #(width);
+    rst_n = 1'b1;
+
+    wait (core_busy === 1'b1);
+    wait (core_busy === 1'b0);
+    window_open = 1'b0;
+    late_pulses += late_seen;
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  function automatic string edge_counts(link_t link);
+    string text = $sformatf("%s words taken from the fall of rst_n until core_busy fell", link_name(link));
+    for (int bin = 1; bin < EDGE_BINS; bin++) begin
+      text = {text, $sformatf("%s edge %0d %0d", bin == 1 ? ":" : ",", bin, window_words[link][bin])};
+    end
+    return {text, $sformatf(", later %0d (words in all %0d)", window_words[link][EDGE_BINS], link_words[link])};
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("pulses=%d", pulse_count));
+    if (test_name != "link_pulse") begin
+      $fatal(1, "FAIL: unknown test %s", test_name);
+    end
+    #(pulse_count * 20us + 100us);
+    $fatal(1, "FAIL: time limit");
+  end
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+
+    // power-up, then the tile geometry once, which no core reset changes
+    repeat (8) @(posedge hclk);
+    hresetn = 1'b1;
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    ingress_valid = 1'b1;
+    wait_core_ready();
+    write_register(TILE_SIZE, TILE_GEOMETRY);
+    write_register(TILE_BASE, 32'h0);
+
+    repeat (pulse_count) begin
+      pulse_trial();
+    end
+
+    $display("link pulses %0d of %0.3f to %0.3f ns (no clk edge inside %0d), ingress_ready high at the edge before the fall %0d, egress_valid %0d",
+             pulses, shortest / 1ns, longest / 1ns, edge_free, ready_at_fall, valid_at_fall);
+    $display(edge_counts(INGRESS));
+    $display(edge_counts(EGRESS));
+    $display("release synchronizer late at %0d falls, %0d of them after a pulse with no clk edge inside", late_falls,
+             late_exposed);
+    $display("pulses with a word taken after the first clk edge %0d", late_pulses);
+    if (error_count == 0) begin
+      $display("PASS");
+    end else begin
+      $fatal(1, "FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
