@@ -197,16 +197,21 @@ layout-top: layout-part
 
 layout: layout-top
 
-# Every level from scratch to GDS, then sign-off of the partition, of the top and of its ECOs,
-# whole runs, and the project's own checks on the final netlists and layouts.
+# Every level from scratch to GDS, then sign-off of the partitions, of the tops and of their
+# ECOs, whole runs, and the project's own checks on the final netlists and layouts. A top's
+# sign-off reads its partition's, so the partitions go first. SIGNOFF_JOBS levels run side by
+# side, each with SIGNOFF_THREADS threads.
 SIGNOFF_LEVELS = $(LEVELS)
+SIGNOFF_JOBS ?= 1
+SIGNOFF_THREADS ?= $(THREADS)
 OWN_CHECKS = own-checks
 signoff: layout
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/$$level/logs/signoff.log 2>&1 || status=1; \
-	  tail -n 1 $(BUILD)/$$level/logs/signoff.log; \
+	for wave in "$(filter wgacc_part%,$(SIGNOFF_LEVELS))" "$(filter-out wgacc_part%,$(SIGNOFF_LEVELS))"; do \
+	  printf '%s\n' $$wave | xargs -P $(SIGNOFF_JOBS) -I{} sh -c \
+	    'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) > $(BUILD)/{}/logs/signoff.log 2>&1' || status=1; \
 	done; \
+	for level in $(SIGNOFF_LEVELS); do tail -n 1 $(BUILD)/$$level/logs/signoff.log; done; \
 	for target in $(OWN_CHECKS); do $(MAKE) $$target || status=1; done; \
 	exit $$status
 

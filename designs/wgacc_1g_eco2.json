@@ -92,7 +92,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/wgacc_1g_func.sdc"
+   "constraints/wgacc_1g_eco2_func.sdc"
   ]
  },
  "goal": {

@@ -92,7 +92,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/wgacc_1g_func.sdc"
+   "constraints/wgacc_1g_spare_func.sdc"
   ]
  },
  "goal": {

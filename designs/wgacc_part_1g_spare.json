@@ -79,7 +79,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/wgacc_part_1g_func.sdc"
+   "constraints/wgacc_part_1g_spare_func.sdc"
   ]
  },
  "goal": {
