@@ -453,3 +453,101 @@ specification's section of the same name or in the grade's patches.
        shown like that of every other segment.
      - flat hold at FF across both 1 GHz levels, segment by segment in the
        grade's bus plan (result in the grade's run record)
+
+Spare cells and ECO 2
+---------------------
+
+The plan's section Spare cells and ECO 2 (Design plan of the weight-gradient
+accumulator) was reviewed before the work started by one reviewer, who had the
+requirements, the plan, the released RTL, scripts and records and the
+sign-off's rules, and worked cases through by reading. The review found the
+five faults below, and the plan was corrected for each. Each fix is in that
+section, in the interface specification's sections "Resets of one domain
+alone" and "ECO 2: links closed through a core reset", or in ECO 2's patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - A pulse on ``rst_n`` shorter than a ``clk`` cycle, with the release
+       synchronizer's first stage keeping its old value at edge 1.
+       ``link_enable`` is high after edge 2 (the known word at edge 3), low
+       after edge 3, and high again after edge 4 while ``core_reset`` is
+       already high. ``ingress_open``, ``skid_room`` and the egress
+       register's valid clear only at edge 5, so a second word passes on
+       either link there and is dropped while the router counts it as taken.
+       The crossing bench counted late words only while ``core_reset`` was
+       low and had no ingress link, so a fix aimed at the word at edge 3
+       alone would still have passed it.
+     - high
+     - ECO 2 keeps both links closed from the fall of ``rst_n`` until the
+       units have taken the internal reset and it has ended. Only a word at
+       the first edge, while the port gates fall with ``rst_n``, stays cut.
+       The released levels list the word at edge 5 as a known weakness, with
+       a minimum pulse width that avoids it.
+     - ``eco/tests/crossing`` with an ingress link, counting every handshake
+       on both links from the fall of ``rst_n`` until ``core_busy`` falls:
+       no word after the first edge on ECO 2's RTL and netlist, and the
+       words at edges 3 and 5 on the grade's RTL
+   * - SP-2
+     - The grade's source root links ``build/wgacc`` to ``wgacc_1g`` and
+       ``build/wgacc_part`` to ``wgacc_part_1g``. Run from there, the spare
+       top's scan flush, four-state check and netlist latency run would read
+       the grade's netlists and pass, and the spare top would never be
+       simulated.
+     - high
+     - The spare levels have a source root of their own, whose build folders
+       are theirs, and ECO 2 has another.
+     - the run record, which quotes the netlist path that each check printed
+   * - SP-3
+     - The scan stitcher takes every flop with an SI pin. A spare ``SDFHx1``
+       stitched with SE tied low loads D in shift and breaks the chain. If
+       the stitcher skips it, the chain report and the floorplan check fail
+       on a scan flop on no chain. A used spare flop left out of scan gives
+       up full scan.
+     - high
+     - The stitcher, the chain tracer and the floorplan check skip a flop
+       named ``spare_*`` while its SE is on a tie. An ECO that uses a spare
+       ``SDFHx1`` stitches it into a chain by metal.
+     - the scan flush through every chain on both spare levels and on
+       ECO 2, the floorplan check
+   * - SP-4
+     - ``ingress_ready`` falls with ``rst_n`` through the same gate as
+       ``egress_valid``, so a wavelet taken on the ingress link at the first
+       edge after the fall can't be excluded either. The specification
+       spoke of the egress link alone.
+     - medium
+     - The first-edge exemption covers both links.
+     - ``eco/tests/crossing``
+   * - SP-5
+     - A ``DFFASRHQNx1`` on the raw ``rst_n`` with any D other than the
+       synchronizer's last stage fails the crossings check's reset scheme,
+       in which each stage feeds one flop.
+     - medium
+     - The asynchronous spare may serve only as a further stage of the
+       reset synchronizer.
+     - sign-off ``crossings`` of ECO 2
+
+Two smaller points were taken into the plan. ECO 2's ``[frozen]`` table starts
+from the routed spare top and keeps the V7 to M9 grid, while the spare top's
+own table holds the release 1.0 footprint. The top has 12 groups (2.1% of its
+cells) rather than 14 (2.5%). The review found no fault in the group area
+(about 2.0 um2 a group, so 12 groups add about 24 um2 to a partition), in the
+equivalence checks, where tied inputs count as driven and orphan spare
+registers do not fail, or in the crossings check, which accepts a synchronous
+flop that samples the synchronizer's output. The review did not check the
+following, which the runs answer:
+
+- hold at FF on the rewired path: +82.2 ps at the two link ports and +35.0 ps
+  at the third stage's D, on ECO 2's layout with its extracted parasitics
+  (run record ECO 2)
+- the ``hclk`` spare flops in shift mode: they have no timed path, since D,
+  SI and SE are on ties, and are timed only as sinks of the ``hclk`` tree
+- IR: VDD 1.75% at the spare top and 0.72% in its partition (2.47%), VSS
+  1.55% and 0.64% (2.19%), as in the grade (run record Spare-cell base)

@@ -439,6 +439,43 @@ an ERROR response, and a command in the slot is cancelled and has no effect.
 The other registers stay readable and writable. When it falls, the slot is
 empty and the core is ready.
 
+``ingress_ready`` falls with ``rst_n`` through the same gate as
+``egress_valid``, so what is said above of the egress link holds for the
+ingress link too. The router can still hand over a wavelet at the first
+``clk`` edge, or at the third after the short pulse described above. Such a
+wavelet is treated like those already in the block when ``rst_n`` falls.
+
+At ``wgacc``, ``wgacc_eco1``, ``wgacc_1g`` and ``wgacc_1g_spare`` the same
+short pulse opens both links once more, at the fifth edge. This is a known
+weakness of these levels, found in review (Design review of the
+weight-gradient accumulator plan, SP-1). The reset synchronizer's output
+reaches the core through two more flops. When the first of them resolves the
+fall a cycle late, the links are open for the third edge, closed for the
+fourth and open again for the fifth. The internal core
+reset then begins at the fourth edge, and the units' own ready and valid clear
+only at the fifth, so a word passes on either link while the logic behind it
+is already in reset. An ingress wavelet taken there is dropped, though the
+router counts it as taken. An egress word taken there belongs to a tile that
+the reset has cut, and it does not set ``tile_drained``.
+
+At these levels ``rst_n`` must therefore be held low for at least two ``clk``
+periods (2.222 ns at 900 MHz, 2.000 ns at 1 GHz). Both late words need a pulse
+with no rising ``clk`` edge in it, because only then is ``rst_n`` released
+before any edge has found the reset synchronizer in reset. Its output then
+rises again at the second edge, while the flops behind it may not yet have
+seen the fall. A pulse that holds ``rst_n`` low across a rising edge, with the
+synchronizer's recovery and removal times met at that edge, keeps the output
+low until those flops have seen the fall, and only the word at the first edge
+remains. Two periods contain at least one whole ``clk`` cycle at any phase, so
+one edge lies half a period or more inside both ends of the pulse. The
+crossing bench's link test at that width took no word after the first edge on
+the released RTL at 1.111 ns nor on the grade's at 1.000 ns, in twelve runs of
+200 pulses each (the simulator and Verilator, both synchronizer models, seeds
+1 to 3; release 1.3 run). A sweep of the pulse width in steps of 0.1 periods,
+made while the test was written, found late words up to 0.9 periods and none
+from one period on, which the zero-delay simulation can show since it has no
+recovery or removal window.
+
 **Fabric reset** (``hresetn`` low). The registers ``CHANNELS``,
 ``TILE_SIZE``, ``TILE_BASE`` and the ``STATUS`` error bits return to their
 reset values. A transfer in progress is abandoned. A command already in the
@@ -535,3 +572,76 @@ event path has one more ``clk`` stage (Design plan of the weight-gradient
 accumulator, section Speed grade 1 GHz).
 A ``STATUS`` read whose data phase ends 7 or more ``hclk`` cycles after time 0
 reads the bit as 1 in this grade too, unless a clear took the tile.
+
+ECO 2: links closed through a core reset
+----------------------------------------
+
+The 1 GHz grade is also built with spare cells. ``wgacc_part_1g_spare`` and
+``wgacc_1g_spare`` are ``wgacc_part_1g`` and ``wgacc_1g`` with spare gates and
+flops added in the layout, and they behave exactly as those levels at every
+port and register. The spare top keeps the outline, ports, pins and pin order
+of the release 1.0 top. ``wgacc_1g_eco2`` is the first change made on that
+base. It changes the reset control by rewiring spare cells in metal, keeps the
+spare top's footprint, and has the grade's clocks and timing (Design plan of
+the weight-gradient accumulator, section Spare cells and ECO 2).
+
+At ``wgacc_1g_eco2`` both links stay closed from the fall of ``rst_n`` until
+the units have taken the internal core reset and it has ended, whatever the
+length of the pulse. After that, ``ingress_ready`` and ``egress_valid`` stay
+low until the bank clear and the channel reload have ended, as at every level.
+A word taken on either link at the first ``clk`` edge after the fall, while
+``ingress_ready`` and ``egress_valid`` fall with ``rst_n``, still counts as
+cut. No word is taken on either link after that edge, so the minimum pulse
+width of the other levels does not apply. After a pulse of two ``clk`` periods
+or more the ports behave as at the other levels, because the units' own ready
+and valid are then low while the internal core reset is high. The links now
+also open no earlier than the end of the internal core reset.
+
+The table counts the ``clk`` edges after the fall of a short pulse. At the
+other levels the outcome depends on the edge at which the first flop behind
+the reset synchronizer sees the fall.
+
+.. list-table:: Words that can be taken after a pulse on ``rst_n`` shorter than a ``clk`` cycle
+   :header-rows: 1
+
+   * - ``clk`` edge after the fall
+     - Other levels, fall seen at edge 1
+     - Other levels, fall seen at edge 2
+     - ``wgacc_1g_eco2``, either case
+   * - 1
+     - a word can pass (cut)
+     - a word can pass (cut)
+     - a word can pass (cut)
+   * - 2
+     - none
+     - none
+     - none
+   * - 3
+     - none
+     - a word can pass (cut)
+     - none
+   * - 4
+     - none
+     - none
+     - none
+   * - 5
+     - none
+     - a word can pass while the core is in reset
+     - none
+   * - 6 to the end of the core reset
+     - none
+     - none
+     - none
+
+Each reset alone at ``wgacc_1g_eco2`` does what the section Resets of one
+domain alone describes, apart from the links. A core reset begins internally at the same
+edge, sets and clears ``STATUS.core_in_reset`` at the same times, and empties
+and keeps the same state. For ``tile_drained`` the only word that can still be
+taken after ``rst_n`` falls is the one at the first edge, which counts as cut.
+A fabric reset alone is unchanged. The latencies, the throughput, the
+same-row spacing and the bounds of the tile drained flag are those of the
+grade.
+
+``wgacc``, ``wgacc_eco1``, ``wgacc_1g`` and ``wgacc_1g_spare`` keep the
+released behaviour, with the words at the third and fifth edges and the
+minimum pulse width given in the section Resets of one domain alone.

@@ -1222,6 +1222,277 @@ views manifest, which names the level of each file. The LEF of the 1 GHz top
 equals that of release 1.0 in pins and outline, so the core's floorplan
 takes either grade.
 
+Spare cells and ECO 2
+---------------------
+
+No released level has spare cells, so a change after tape-out has needed new
+base layers, as ECO 1 did. The 1 GHz grade therefore gets a base with spare
+cells, and the first change made on it is ECO 2, a metal-only fix of the reset
+control. The spare levels are ``wgacc_part_1g_spare`` (module ``wgacc_part``,
+four instances) and ``wgacc_1g_spare`` (module ``wgacc``). ECO 2 is
+``wgacc_1g_eco2`` (module ``wgacc``), built on the routed ``wgacc_1g_spare``.
+The five released levels (``wgacc_part``, ``wgacc``, ``wgacc_eco1``,
+``wgacc_part_1g`` and ``wgacc_1g``) keep their behaviour and their layouts bit
+for bit.
+
+The spare levels are the grade with spares added in the layout. They take its
+RTL, constraints and limits under the new names. The spare top keeps the
+release 1.0 top's ports, pins, pin order, outline and M8/M9 grid, so a core's
+floorplan takes it like either grade. The spares are not part of the
+synthesized netlist, and the spare report counts them apart.
+
+Sources
+~~~~~~~
+
+The grade's source root links ``build/wgacc`` to ``wgacc_1g``, so a check run
+from there never reads a spare netlist. The spare levels have a source root of
+their own, a copy of the grade's sources with the grade's patches and
+``spare/bench.patch``, whose ``build/wgacc`` and ``build/wgacc_part`` are the
+folders of ``wgacc_1g_spare`` and ``wgacc_part_1g_spare``. ECO 2 has another,
+which also applies ``eco2/rtl.patch`` and ``eco2/bench.patch``. Its
+``build/wgacc`` is ECO 2's folder and its ``build/wgacc_part`` the spare
+partition's. Every check of the grade (scan flush, four-state check, latency
+runs, crossing bench) runs on both spare levels and on ECO 2 from these roots.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares come in groups of 15 cells, each group with a tie cell of each kind.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use
+   * - ``INVx2``
+     - 2
+     - inversion, a small driver
+   * - ``BUFx4``
+     - 1
+     - driver for a long or loaded rewired net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - one signal gated by another
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - two-way select, two gated terms combined
+   * - ``XOR2x1``
+     - 1
+     - compare, toggle
+   * - ``SDFHx1``
+     - 2
+     - register, stitched into a scan chain when used
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ties of the group's inputs
+   * - ``DFFASRHQNx1``
+     - 1, in two top groups only
+     - further stage of the reset synchronizer
+
+The top group beside the gates that drive ``ingress_ready`` and
+``egress_valid`` and the one beside the reset control add the
+``DFFASRHQNx1``. It may serve only as a further stage of the reset
+synchronizer, with D from the synchronizer's last stage and RESETN from
+``rst_n``. Any other flop with an asynchronous reset on the raw ``rst_n``
+breaks the reset scheme that the sign-off's crossings check accepts, in which
+each stage of the synchronizer feeds one flop.
+
+We aim at about 2% of each level's placed standard cells. Spares serve fixes of
+a few gates, such as the four cells of ECO 2, and a fix needs its gates near the
+logic that it changes. A change of ECO 1's size (22 flops and about 120 gates)
+needs new base layers in any case. Twelve groups give the partition 180 cells,
+1.9% of its about 9,250 placed cells, and the top 182 cells, 2.1% of about
+8,550. Fourteen groups at the top would be 2.5%, while twelve already reach
+the whole west end (Places of the groups). A group covers about 2.0 um2, so the
+partition gains about 24 um2, 0.5% of its 4,380 um2 core, and keeps its
+outline.
+
+In one row a group is 7.34 um long. In the partition it must also fit the
+channels between two register files, where 4 um are left between the macros'
+halos and 3.78 um between their end caps. Two rows (3.73 um) would fill that
+gap to its last site, so a group stands in three rows stacked, 2.54 um wide
+and 0.81 um tall (3.02 um wide with the asynchronous flop).
+
+The spares are RVT. An unused spare only leaks, and an RVT group leaks about
+2 nW at the typical corner, against about 20 nW in LVT and 200 nW in SLVT. The
+power recovery stage swaps LVT and SLVT cells to slower ones by slack and
+leaves RVT cells alone, so a spare keeps the type that an ECO plans with.
+
+Every input of a group's cells is tied to the group's ``TIELOx1``, the flops'
+D, SI and SE included, and the asynchronous flop's SETN and RESETN to the
+group's ``TIEHIx1``. The outputs are left open. The gates, the ties and the
+tie nets are marked do-not-touch, so repair never resizes, buffers or removes
+them, and an ECO finds the tie nets by name. The flops are left free, so that the clock
+tree builder can hang them on its leaves. Instances are named
+``spare_gNN_<cell>`` (for example ``spare_g03_nand1``) and the tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each spare flop's CLK is joined to the net of the ``clk`` port, or of the
+``hclk`` port for three top groups, before the clock tree is built. The flop
+then becomes a sink of the ungated tree like any register, and a metal change
+that uses it leaves the tree as it is.
+
+The scan stitcher, the chain tracer of the scan flush bench and the floorplan
+check skip a spare flop while its SE is on a tie, so the chains carry the
+grade's flops, eight in a partition and nine at the top. The released benches
+are not edited, so the tracer takes this rule from ``spare/bench.patch`` in the
+spare source root. An ECO that uses a spare ``SDFHx1`` stitches it into the
+nearest chain by metal (SE to ``scan_en``, SI and Q into the chain), so the
+design stays full scan and the scan flush covers the flop. The asynchronous
+spare stays out of scan like the reset synchronizer.
+
+Places of the groups
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_plan.py`` reads the grade's placed layout of the same netlist
+and the units of the placement picture, and writes the planned places before
+the spare level's layout starts. Each unit gets one group among its cells that
+lie in the box from the 25th to the 75th percentile of the unit's x and y,
+at the one of them farthest from the groups placed so far. The rest go to the
+cells farthest from any group. A few rounds of moves, each group within its
+own set of places, then shorten the longest distance from a standard cell to a
+group. The top does the same for the cells of the west end, west of the
+partitions. It also puts a group at the gates that drive ``ingress_ready`` and
+``egress_valid``, which the specification asks for within 15 um of them, and
+one at the reset control. Three top groups are on ``hclk``: the unit group
+with the most ``hclk`` registers among its 20 nearest, and two more among the
+``hclk`` registers.
+
+The spare level's own placement differs from the grade's, because the top's
+synthesis sees the spare partition's timing model and the placer spreads the
+cells around the fixed groups. The units move by several microns, and the
+link gates moved by up to 15 um in a first trial. The report therefore takes a
+unit's region as the box from the 10th to the 90th percentile of its cells,
+twice as wide as the box that the plan picks from, and the spare step fixes
+the two link gates beside the link group before the cells are spread. That is
+the only placement of a logic cell by hand in this job.
+
+The specification allows no standard cell farther than 25 um from a group,
+which bounds the wire that a fix adds. With a spare 25 um away, a net goes out
+and back over up to 50 um, about 8.7 fF with the kit's wire figures. An RVT
+``NAND2x1`` at SS takes up to about 55 ps longer into that than into one gate
+input, so a fix at the limit needs that much slack on its path, and the
+group's ``BUFx4`` serves a longer net. The plan puts the farthest cell 18.6 um from a
+group in the partition and 19.6 um at the top's west end, from cell centres to
+group centres on the grade's placement. The spare report measures from each
+cell's centre to the nearest point of a group on the spare levels' own
+layouts: 15.8 um in the partition and 21.1 um at the top's west end in the
+release 1.3 run.
+
+The flow's spare step (``flow/spares.tcl``, turned on only by the spare levels'
+settings) runs in the global placement stage before the cells are spread. Each
+group goes to the free stack of three rows nearest its planned place and is
+fixed there (FIRM). At the top the gates of ``ingress_ready`` and
+``egress_valid`` are then fixed in the free sites nearest the link group's
+east edge. A partial blockage that a group lands in, such as the
+hold-buffer room in front of a macro's pin edge, is split around the group,
+because the placer's checks refuse a fixed cell under a blockage.
+
+The spare report (``make spares``, ``scripts/spares.py``) lists the groups by
+place and unit, the cell types, the tie of every input, the clock net of every
+spare flop traced to its port and the farthest standard cell from a group. For
+ECO 2 it also lists each spare used and what it does. It fails on a floating
+spare input and on an unused spare output that drives a net.
+
+ECO 2
+~~~~~
+
+The released reset control gates both links with ``link_enable =
+reset_n_async && reset_n_sync`` (``ingress_ready = ingress_ready_internal &
+link_enable``, and the same for ``egress_valid``). The reset synchronizer (two
+flops reset asynchronously by ``rst_n``) gives ``reset_n_async``, and the
+release synchronizer behind it (``u_release_sync``, two flops) gives
+``reset_n_sync``. ``core_reset`` is a register that is set while
+``reset_n_sync`` is low and cleared 16 cycles after the release, and the units'
+ready and valid flops (``ingress_open``, ``skid_room``, the egress register's
+valid) clear at the edge after ``core_reset`` rises.
+
+Take a pulse on ``rst_n`` shorter than a ``clk`` cycle whose fall the release
+synchronizer's first stage misses at edge 1. ``link_enable`` is high after
+edge 2, low after edge 3 and high again after edge 4, when ``core_reset`` is
+already high. The units' flops clear only at edge 5, so a word can pass on
+either link at the third and at the fifth edge. The one at the fifth is
+dropped while the router counts it as taken. The released levels keep this as
+a known weakness, and the interface specification gives them a minimum pulse
+width that avoids it (Interface of the weight-gradient accumulator, section
+Resets of one domain alone).
+
+The patch ``eco2/rtl.patch`` adds a third stage to the reset synchronizer
+(``stage3``, reset asynchronously by ``rst_n``, D from ``stage2``, out of scan
+and not bypassed in test mode) and makes ``link_enable = reset_n_async &&
+reset_n_sync && link_rst_n && !core_reset``, where ``link_rst_n`` is
+``stage3``. The third stage covers the edges before a late release
+synchronizer has seen the fall, and ``!core_reset`` covers the edge before the
+units' flops clear and the rest of the reset. From the fall of ``rst_n``,
+whatever the length of the pulse, both links stay closed until the units have
+taken the internal core reset and it has ended. Only a word taken at the first
+edge, while the port gates fall with ``rst_n``, stays cut as specified. The
+latencies, the throughput, the same-row behaviour, the tile drained flag and
+a fabric reset alone are unchanged.
+
+The patch is synthesized as the grade's RTL is, and that netlist is the
+reference for equivalence. ``eco2/eco2.tcl`` then works on a copy of the routed
+``wgacc_1g_spare`` and rewires four spares. Each is taken by query from the
+group nearest the logic that it joins: the asynchronous flop from the group
+nearest the synchronizer's second stage, the gates from the group nearest the
+two link gates. In the built layout both are the link group, ``spare_g00``,
+which stands 3 um from the synchronizer.
+
+.. list-table:: Spares used by ECO 2
+   :header-rows: 1
+
+   * - Spare
+     - Becomes
+     - Inputs
+   * - ``DFFASRHQNx1``
+     - ``stage3``, read at QN
+     - D from ``stage2``, RESETN from ``rst_n``, CLK already on the ``clk``
+       tree
+   * - ``NOR2x1``
+     - ``hold``, high while ``stage3`` is high and ``core_reset`` low
+     - QN of ``stage3``, ``core_reset``
+   * - ``NAND2x1``
+     - the inverse of the new enable
+     - ``hold``, the released ``link_enable``
+   * - ``INVx2``
+     - the new ``link_enable``, to the link pins of both port gates
+     - the ``NAND2x1``
+
+The new enable is ``link_enable & stage3 & !core_reset``. No cell is added,
+removed, moved or resized, and the placement, fill, clock tree and M8/M9 grid
+stay as built. About ten nets change: the four new ones, ``stage2``,
+``rst_n``, ``core_reset`` and the released ``link_enable``, which gain or lose
+pins, and the group's tie nets, which lose them. The router reroutes these
+nets and, where it must make room, their neighbours. No spare scan flop is
+used, so the chains stay as they are. Timing is repaired, if it has to be,
+with spares only.
+
+ECO 2's sign-off configuration has the specification's limits and a
+``[frozen]`` table that starts from the routed ``wgacc_1g_spare``. The table
+keeps ports, pins, pin order, outline, placement, base layers and clock tree,
+with the V7, M8, V8 and M9 layers unchanged. The goals are 0 cells added, removed, moved and resized,
+and at most 30 nets rerouted, set before the first run from the ten nets that
+the patch touches and as many neighbours again that the detailed router may
+move. Equivalence is checked
+against the resynthesized patched RTL, and the crossings check sees the new
+flop as a further stage of the reset synchronizer.
+
+The crossing bench (``eco/tests/crossing``) gains an ingress link and a link
+test (``TESTS=link_pulse``). It applies ``rst_n`` pulses shorter than a ``clk``
+cycle at random phases, under the RTL synchronizer and the late-resolving
+model, and counts every handshake on both links from the fall of ``rst_n``
+until ``core_busy`` falls, whatever ``core_reset`` is. On ECO 2's RTL and final
+netlist no word may pass after the first edge. On the grade's RTL the test must
+show the words at the third and the fifth edge. In the release 1.3 run, with
+the late model and seeds 1 to 3, the simulator counted 126 ingress and 92
+egress words at the third edge and 59 and 37 at the fifth, and Verilator 156
+and 108, and 70 and 42. With the RTL synchronizer, which never resolves late,
+both passed.
+
 Verification
 ------------
 
