@@ -35,6 +35,24 @@ wgacc_1g,setup_slack_ns,0.029535
 wgacc_1g,synth_cells,6205
 wgacc_1g,timed_endpoints,12857
 wgacc_1g,wire_length_um,83842.2
+wgacc_1g_spare,bench_lanes,4
+wgacc_1g_spare,bench_macs_per_cycle,16
+wgacc_1g_spare,bench_zero_drops_per_cycle,1
+wgacc_1g_spare,cell_area_um2,1457.65
+wgacc_1g_spare,core_area_um2,36359.1
+wgacc_1g_spare,die_area_um2,37402.6
+wgacc_1g_spare,excepted_endpoints,622
+wgacc_1g_spare,exceptions,15
+wgacc_1g_spare,hold_slack_ns,0.003146
+wgacc_1g_spare,macs_per_lane_cycle,4
+wgacc_1g_spare,max_delays_ns,1
+wgacc_1g_spare,outline_aspect,4.04831
+wgacc_1g_spare,period_ns,1
+wgacc_1g_spare,power_mw,150.77
+wgacc_1g_spare,setup_slack_ns,0.034105
+wgacc_1g_spare,synth_cells,6194
+wgacc_1g_spare,timed_endpoints,12857
+wgacc_1g_spare,wire_length_um,84233.3
 wgacc_eco1,bench_lanes,4
 wgacc_eco1,bench_macs_per_cycle,16
 wgacc_eco1,bench_zero_drops_per_cycle,1
@@ -83,3 +101,18 @@ wgacc_part_1g,setup_slack_ns,0.025586
 wgacc_part_1g,synth_cells,7871
 wgacc_part_1g,timed_endpoints,7388
 wgacc_part_1g,wire_length_um,80465
+wgacc_part_1g_spare,bench_lanes,4
+wgacc_part_1g_spare,bench_macs_per_cycle,16
+wgacc_part_1g_spare,bench_zero_drops_per_cycle,1
+wgacc_part_1g_spare,cell_area_um2,1322.11
+wgacc_part_1g_spare,core_area_um2,4381
+wgacc_part_1g_spare,die_area_um2,4671.67
+wgacc_part_1g_spare,excepted_endpoints,0
+wgacc_part_1g_spare,exceptions,2
+wgacc_part_1g_spare,hold_slack_ns,0.013902
+wgacc_part_1g_spare,period_ns,1
+wgacc_part_1g_spare,power_mw,33.8304
+wgacc_part_1g_spare,setup_slack_ns,0.026786
+wgacc_part_1g_spare,synth_cells,7871
+wgacc_part_1g_spare,timed_endpoints,7388
+wgacc_part_1g_spare,wire_length_um,79161.1
