@@ -35,6 +35,24 @@ wgacc_1g,setup_slack_ns,0.029535
 wgacc_1g,synth_cells,6205
 wgacc_1g,timed_endpoints,12857
 wgacc_1g,wire_length_um,83842.2
+wgacc_1g_eco2,bench_lanes,4
+wgacc_1g_eco2,bench_macs_per_cycle,16
+wgacc_1g_eco2,bench_zero_drops_per_cycle,1
+wgacc_1g_eco2,cell_area_um2,1457.65
+wgacc_1g_eco2,core_area_um2,36359.1
+wgacc_1g_eco2,die_area_um2,37402.6
+wgacc_1g_eco2,excepted_endpoints,625
+wgacc_1g_eco2,exceptions,15
+wgacc_1g_eco2,hold_slack_ns,0.003146
+wgacc_1g_eco2,macs_per_lane_cycle,4
+wgacc_1g_eco2,max_delays_ns,1
+wgacc_1g_eco2,outline_aspect,4.04831
+wgacc_1g_eco2,period_ns,1
+wgacc_1g_eco2,power_mw,150.77
+wgacc_1g_eco2,setup_slack_ns,0.033991
+wgacc_1g_eco2,synth_cells,6378
+wgacc_1g_eco2,timed_endpoints,12861
+wgacc_1g_eco2,wire_length_um,84287.6
 wgacc_1g_spare,bench_lanes,4
 wgacc_1g_spare,bench_macs_per_cycle,16
 wgacc_1g_spare,bench_zero_drops_per_cycle,1
