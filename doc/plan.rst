@@ -1249,9 +1249,11 @@ from there never reads a spare netlist. The spare levels have a source root of
 their own, a copy of the grade's sources with the grade's patches and
 ``spare/bench.patch``, whose ``build/wgacc`` and ``build/wgacc_part`` are the
 folders of ``wgacc_1g_spare`` and ``wgacc_part_1g_spare``. ECO 2 has another,
-which also applies ``eco2/rtl.patch`` and ``eco2/bench.patch``. Its
-``build/wgacc`` is ECO 2's folder and its ``build/wgacc_part`` the spare
-partition's. Every check of the grade (scan flush, four-state check, latency
+which also applies ``eco2/rtl.patch``. Its ``build/wgacc`` is ECO 2's folder
+and its ``build/wgacc_part`` the spare partition's. The benches in the source
+roots needed no change for ECO 2, so there is no ``eco2/bench.patch``; ``make``
+applies one if it is added. The link test is part of the crossing bench,
+which is not copied into the roots and runs on their RTL and netlists. Every check of the grade (scan flush, four-state check, latency
 runs, crossing bench) runs on both spare levels and on ECO 2 from these roots.
 
 Spare groups
