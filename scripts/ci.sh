@@ -48,11 +48,11 @@ step grade1g-crossing make crossing-1g
 step signoff-part-1g signoff run signoff/wgacc_part_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_1g
 step signoff-top-1g signoff run signoff/wgacc_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g
 
-# the spare-cell base and ECO 2: the lock of both spare levels, the link tests of the crossing
-# bench on ECO 2's sources, then sign-off of ECO 2's function
+# the spare-cell base and ECO 2: lock, design and bench of both spare levels, the link tests of
+# the crossing bench on ECO 2's sources, then sign-off of ECO 2's function
 step spare-sources make spare-sources eco2-sources
-step signoff-part-spare signoff run signoff/wgacc_part_1g_spare.toml --only lock --out build/ci/signoff-wgacc_part_1g_spare
-step signoff-top-spare signoff run signoff/wgacc_1g_spare.toml --only lock --out build/ci/signoff-wgacc_1g_spare
+step signoff-part-spare signoff run signoff/wgacc_part_1g_spare.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_1g_spare
+step signoff-top-spare signoff run signoff/wgacc_1g_spare.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g_spare
 step eco2-crossing make crossing-eco2-rtl
 step signoff-eco2 signoff run signoff/wgacc_1g_eco2.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g_eco2
 
