@@ -100,11 +100,13 @@ clock-report: analysis-parasitics
 	    REPORT=$(ANALYSIS)/clock/$(view)_$(corner).txt SUMMARY=$(ANALYSIS)/clock/$(view)_$(corner).json,\
 	    scripts/clock_report.tcl,$(ANALYSIS)/logs/clock_$(view)_$(corner).log);))
 
-# utilization by region and the SLVT share, of the placed and the routed layout of each level
+# utilization by region and the SLVT share, of the placed and the routed layout of each level; a
+# level that is an ECO on another's routed layout names that level's placement in <level>_PLACED_DEF
+placed_def = $(or $($(1)_PLACED_DEF),$(BUILD)/$(1)/detail_place.def)
 utilization:
 	@mkdir -p $(ANALYSIS)
 	python3 scripts/utilization.py $(foreach level,$(ANALYSIS_LEVELS),\
-	  --def $(level)=$(BUILD)/$(level)/detail_place.def \
+	  --def $(level)=$(call placed_def,$(level)) \
 	  $(if $(wildcard $(BUILD)/$(level)/final.def),--def $(level)=$(BUILD)/$(level)/final.def)) \
 	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,$(ANALYSIS_PART)) $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LEF_DIR)/$(macro).lef) \
 	    $(PART_LIBERTY_DIR)/$(ANALYSIS_PART).lef,--lef $(lef)) \

@@ -104,6 +104,7 @@ spares: $(ECO2)/reports/spares.txt
 SIGNOFF_LEVELS += wgacc_1g_eco2
 OWN_CHECKS += own-checks-eco2
 ECO2_ANALYSIS := $(ECO2)/analysis
+wgacc_1g_eco2_PLACED_DEF := $(BUILD)/wgacc_1g_spare/detail_place.def
 ECO2_ANALYSIS_SETTINGS := ANALYSIS_TOP=wgacc_1g_eco2 ANALYSIS_PART=wgacc_part_1g_spare \
   ANALYSIS_LEVELS="wgacc_part_1g_spare wgacc_1g_eco2" ANALYSIS_TOP_CONSTRAINTS=wgacc_1g_eco2 \
   ANALYSIS_TOP_VIEW=wgacc_1g_eco2 PART_LIBERTY_DIR=$(BUILD)/wgacc_part_1g_spare/abstract ANALYSIS=$(ECO2_ANALYSIS) \
