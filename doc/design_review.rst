@@ -458,9 +458,9 @@ Spare cells and ECO 2
 ---------------------
 
 The plan's section Spare cells and ECO 2 (Design plan of the weight-gradient
-accumulator) was reviewed before the work started by one reviewer, who had the
-requirements, the plan, the released RTL, scripts and records and the
-sign-off's rules, and worked cases through by reading. The review found the
+accumulator) was reviewed before the work started, with the requirements, the
+plan, the released RTL, scripts and records and the sign-off's rules as
+input, by reading and by working cases through. The review found the
 five faults below, and the plan was corrected for each. Each fix is in that
 section, in the interface specification's sections "Resets of one domain
 alone" and "ECO 2: links closed through a core reset", or in ECO 2's patches.

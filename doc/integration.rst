@@ -219,6 +219,189 @@ its final netlists found them in the release 1.2 run:
      - ``u_control.u_ahb_slave.status_data[25]``
 
 
+Release 1.3: spare cells and ECO 2
+-----------------------------------
+
+Release 1.3 adds a base of the 1 GHz grade with spare cells,
+``wgacc_1g_spare`` with four instances of ``wgacc_part_1g_spare``, and
+``wgacc_1g_eco2``, the first change made on that base in metal only
+(interface specification, section ECO 2: links closed through a core reset;
+design plan, section Spare cells and ECO 2). The spare levels behave exactly
+as the grade at every port and register, and ECO 2 differs from them only at
+the links during a core reset. All three keep the released top's outline,
+ports, pins, pin order and M8/M9 grid, so the core's floorplan takes them
+like either grade. Everything said of the grade holds for them except what
+the table gives. Their figures come from the release 1.3 run (run records
+Spare-cell base, ECO 2 and Release 1.3).
+
+.. list-table:: What differs at the spare levels and at ECO 2
+   :header-rows: 1
+
+   * - Item
+     - 1 GHz grade (release 1.2)
+     - spare levels
+     - ECO 2
+   * - spare cells
+     - none
+     - 12 groups a level: 180 in the partition (1.93% of its placed cells),
+       182 at the top (2.14%)
+     - the top's link group gives four cells to the change
+   * - minimum ``rst_n`` pulse
+     - two ``clk`` periods (2.000 ns)
+     - two ``clk`` periods
+     - none: after the first ``clk`` edge no word passes on either link
+   * - reset synchronizer
+     - two stages
+     - two stages
+     - a third stage (the spare ``spare_g00_dffasr0``) for the links only,
+       reset by ``rst_n`` and out of scan like the others
+   * - ``clk`` / ``hclk`` sinks at the top (own registers)
+     - 2,295 / 157
+     - 2,315 / 163, the spare flops on the ungated trees
+     - the same
+   * - scan chains
+     - nine at the top, eight a partition
+     - the grade's chains; no spare flop is in a chain
+     - the same
+   * - setup at SS, sign-off: partition / top
+     - +25.6 / +29.5 ps
+     - +26.8 / +34.1 ps
+     - +26.8 / +34.0 ps
+   * - hold at FF, sign-off: top ``func`` / ``shift``
+     - +15.5 / +4.2 ps
+     - +15.7 / +3.1 ps
+     - +15.7 / +3.1 ps
+   * - views
+     - ``build/views/wgacc_part_1g`` and ``wgacc_1g``
+     - ``build/views/wgacc_part_1g_spare`` and ``wgacc_1g_spare``
+     - ``build/views/wgacc_1g_eco2``, with the spare partition's views
+
+The spare levels' LEF abstracts have the grade's outline and pins, which
+``scripts/compare_lef.py`` checks against the released top's LEF in ``make
+views``. The spares are placed and fixed in the base layers and their inputs
+are tied inside each group, so an integrator sees them only as cells in the
+netlists and the GDS. They are named ``spare_gNN_<cell>`` and their tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``, and they must be kept through any
+netlist processing at the core's level. The spare report of each level
+(``make spares``) lists every group with its place, unit, cells and the
+clock net of its flops.
+
+.. list-table:: Spare groups of ``wgacc_1g_spare``: lower left corner, the unit with the most cells within 10 um, and the clock of the group's flops (spare report, release 1.3 run)
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Unit
+     - Flops on
+   * - ``spare_g00``
+     - 39.096, 9.180
+     - drain scheduler and egress; beside both link gates and 0.13 um from the reset control, with a ``DFFASRHQNx1``
+     - ``clk``
+   * - ``spare_g01``
+     - 50.058, 64.260
+     - delta queue, with a ``DFFASRHQNx1``
+     - ``clk``
+   * - ``spare_g02``
+     - 19.170, 44.010
+     - ingress
+     - ``clk``
+   * - ``spare_g03``
+     - 62.532, 53.190
+     - delta queue
+     - ``clk``
+   * - ``spare_g04``
+     - 19.062, 78.570
+     - activation loader
+     - ``clk``
+   * - ``spare_g05``
+     - 65.664, 70.200
+     - delta queue
+     - ``clk``
+   * - ``spare_g06``
+     - 46.170, 34.020
+     - drain scheduler and egress
+     - ``clk``
+   * - ``spare_g07``
+     - 63.018, 15.930
+     - drain scheduler and egress
+     - ``clk``
+   * - ``spare_g08``
+     - 48.870, 89.100
+     - control, AHB slave and reset
+     - ``hclk``
+   * - ``spare_g09``
+     - 44.010, 68.040
+     - control, AHB slave and reset
+     - ``hclk``
+   * - ``spare_g10``
+     - 57.564, 78.570
+     - control, AHB slave and reset
+     - ``hclk``
+   * - ``spare_g11``
+     - 1.188, 6.210
+     - clock tree and port buffers at the west edge
+     - ``clk``
+
+.. list-table:: Spare groups of ``wgacc_part_1g_spare``, every one with its flops on ``clk`` (spare report, release 1.3 run)
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Unit
+   * - ``spare_g00``
+     - 10.800, 49.410
+     - lane multipliers
+   * - ``spare_g01``
+     - 30.078, 54.810
+     - lane adders
+   * - ``spare_g02``
+     - 55.134, 32.940
+     - lane registers
+   * - ``spare_g03``
+     - 26.622, 32.130
+     - lane registers
+   * - ``spare_g04``
+     - 27.702, 23.760
+     - bank ports
+   * - ``spare_g05``
+     - 41.796, 40.770
+     - lane registers
+   * - ``spare_g06``
+     - 31.374, 40.500
+     - lane adders
+   * - ``spare_g07``
+     - 9.126, 2.700
+     - lane adders
+   * - ``spare_g08``
+     - 66.042, 61.290
+     - clock tree and port buffers
+   * - ``spare_g09``
+     - 56.646, 6.750
+     - lane registers
+   * - ``spare_g10``
+     - 1.188, 26.190
+     - lane adders
+   * - ``spare_g11``
+     - 47.520, 64.800
+     - lane adders
+
+No logic cell of the partition lies farther than 15.8 um from a group, and
+none of the top's west end farther than 21.1 um.
+
+At ``wgacc_1g_eco2`` ``ingress_ready`` and ``egress_valid`` are driven through
+two more gates, the spares ``spare_g00_nand0`` and ``spare_g00_inv0``. Their
+output path from the synchronizer at SS keeps +72.7 ps of setup slack
+against the 500 ps budget (+116.6 ps at the spare top). The port gates and
+port buffers are the spare top's, and the shortest path through the new
+gates to the ports keeps +82.2 ps of hold at FF in the ECO stage's own
+report (run record ECO 2). A core that drives ``rst_n`` still needs its
+recovery and removal times met at the synchronizer, as at every level, and
+the minimum pulse width of the other levels does not apply to ECO 2. After
+a core reset both links open no earlier than the end of the internal core
+reset. The units' own ready and valid rise only after the bank clear and the
+channel reload that follow it, at every level, so by construction the first
+word after a reset is taken in the same cycle as at the spare top.
+
 Block and instances
 -------------------
 
@@ -799,6 +982,13 @@ Resets
      - the AHB slave's registers and flags as their synchronous reset, with no
        synchronizer. The channel reload state and the synchronizers have no
        reset.
+
+The core must hold ``rst_n`` low for at least two ``clk`` periods (2.222 ns
+at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2``. A
+shorter pulse still resets the core, but it can let a word pass on either
+link at the third and at the fifth ``clk`` edge, the second while the core
+is already in reset (interface specification, section Resets of one domain
+alone).
 
 No order between the two resets is required, and either can be asserted
 alone. After a core reset, though, the wavelet links open only once the

@@ -42,6 +42,15 @@ spare step put every group within 1.2 um of its planned place::
       _07713_, the gate of ingress_ready, beside it at 42.12 9.45 um
       _07716_, the gate of egress_valid, beside it at 42.12 9.18 um
 
+The placement pictures of the release 1.3 run (``make pictures-spare``) show
+the groups in yellow among the units:
+
+.. image:: ../doc/images/wgacc_part_1g_spare.png
+   :width: 400
+
+.. image:: ../doc/images/wgacc_1g_spare.png
+   :width: 800
+
 The spare report (``make spares``) of the final layouts:
 
 .. list-table::
