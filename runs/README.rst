@@ -173,3 +173,48 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``11-spare-base``
+     - partition, spare cells
+     - GDS, sign-off PASS
+     - +26.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,672
+   * - ``11-spare-base``
+     - top, spare cells
+     - GDS, sign-off PASS
+     - +34.1
+     - 0
+     - +3.1 (shift), +15.7 (func)
+     - 0
+     - 0
+     - 37,403
+   * - ``12-eco2``
+     - top, ECO 2 on the spare top
+     - metal-only ECO, GDS, sign-off PASS
+     - +34.0
+     - 0
+     - +3.1 (shift), +15.7 (func)
+     - 0
+     - 0
+     - 37,403
+   * - ``13-release-1.3``
+     - three spare-base levels
+     - release 1.3, sign-off PASS
+     - +26.8, +34.1, +34.0
+     - 0
+     - +13.9; +3.1 (shift) at both tops
+     - 0
+     - 0
+     - 4,672 and 37,403
+   * - ``13-release-1.3``
+     - five released levels
+     - release 1.3, rebuilt bit for bit, sign-off PASS
+     - as in release 1.2
+     - 0
+     - as in release 1.2
+     - 0
+     - 0
+     - as in release 1.2
