@@ -105,8 +105,28 @@ each::
   SIGNOFF PASS wgacc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
   SIGNOFF PASS wgacc_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-At ``wgacc_1g``, ``wgacc_1g_spare`` and ``wgacc_1g_eco2`` it started at
-14:16 at 4 threads each and had not ended when this record was written.
+At ``wgacc_1g``, ``wgacc_1g_spare`` and ``wgacc_1g_eco2`` it then ran side
+by side at 4 threads each (14:16 to 14:48, beside the CI run below) and
+passed at each::
+
+  SIGNOFF PASS wgacc_1g: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS wgacc_1g_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS wgacc_1g_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The release bars count mutants caught by the design's own bench alone. The
+new levels left the grade's survivors: at both new tops the one of every top
+(``u_bus_launch.bus_drain_valid`` stuck at 1), and in the spare partition
+the grade's four (``u_station.station_reset``, ``drain_read``,
+``drain_bank`` and ``u_lane.reset`` in ``clear_write``), which only the
+probe bench catches (listed in ``tb/README.rst``). None lies in ECO 2's
+changed logic.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``84302c5`` (this record before its last
+paragraphs; only documents changed since ``6e8fcac``), with ``env -i`` and an
+empty ``HOME``, ended with ``26 passed, 0 failed``.
 
 Not checked
 -----------
