@@ -544,9 +544,10 @@ registers do not fail, or in the crossings check, which accepts a synchronous
 flop that samples the synchronizer's output. The review did not check the
 following, which the runs answer:
 
-- hold at FF on the rewired path: +82.2 ps at the two link ports and +35.0 ps
-  at the third stage's D, on ECO 2's layout with its extracted parasitics
-  (run record ECO 2)
+- hold at FF on the rewired path: +82.2 ps at the worse of the two link
+  ports and +35.0 ps at the third stage's D, from ``make link-path-eco2`` on
+  ECO 2's routed layout with its extracted parasitics, in the rebuild at
+  commit ``d19872a`` (run record ECO 2)
 - the ``hclk`` spare flops in shift mode: they have no timed path, since D,
   SI and SE are on ties, and are timed only as sinks of the ``hclk`` tree
 - IR: VDD 1.75% at the spare top and 0.72% in its partition (2.47%), VSS

@@ -393,8 +393,9 @@ two more gates, the spares ``spare_g00_nand0`` and ``spare_g00_inv0``. Their
 output path from the synchronizer at SS keeps +72.7 ps of setup slack
 against the 500 ps budget (+116.6 ps at the spare top). The port gates and
 port buffers are the spare top's, and the shortest path through the new
-gates to the ports keeps +82.2 ps of hold at FF in the ECO stage's own
-report (run record ECO 2). A core that drives ``rst_n`` still needs its
+gates to the ports keeps +82.2 ps of hold at FF. That figure is from
+``make link-path-eco2`` on ECO 2's routed layout, in the rebuild at commit
+``d19872a`` (run record ECO 2). A core that drives ``rst_n`` still needs its
 recovery and removal times met at the synchronizer, as at every level, and
 the minimum pulse width of the other levels does not apply to ECO 2. After
 a core reset both links open no earlier than the end of the internal core

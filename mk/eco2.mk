@@ -98,9 +98,26 @@ SPARE_CHECK_wgacc_1g_eco2 := $(SPARE_CHECK_wgacc_1g_spare)
 $(eval $(call spare_report,wgacc_1g_eco2,$(ECO2)/final.def,--base $(BUILD)/wgacc_1g_spare/final.def))
 spares: $(ECO2)/reports/spares.txt
 
+# Timing of the link gate on ECO 2's routed database with the ECO stage's parasitics: setup at the
+# slow corner and hold at the fast corner through the spares that it uses. The report is written
+# only when every path was found.
+ECO2_LINK_FLOP := spare_g00_dffasr0
+ECO2_LINK_GATES := spare_g00_nand0 spare_g00_inv0
+.PHONY: link-path-eco2
+link-path-eco2: $(ECO2)/reports/link_path.txt
+$(ECO2)/reports/link_path.txt: scripts/link_path_report.tcl FORCE
+	@mkdir -p $(@D) $(ECO2)/logs
+	rm -f $@
+	$(call stage_env,wgacc_1g_eco2,eco,$(ECO2_ROUTED)) STAGE=link_path REPORT=$@ \
+	  LINK_FLOP=$(ECO2_LINK_FLOP) LINK_GATES="$(ECO2_LINK_GATES)" \
+	  $(PLACE_ROUTE_RUN) scripts/link_path_report.tcl > $(ECO2)/logs/link_path.log 2>&1 || \
+	  { tail -n 5 $(ECO2)/logs/link_path.log; exit 1; }
+	@tail -n 1 $@
+
 # Sign-off and the project's own checks from ECO 2's source root: scan flush, four-state reset and
 # latency on the final netlists, latency on the RTL, the crossing bench with the link tests on the
-# RTL and on the final netlists, the spare report, and the analysis across both levels.
+# RTL and on the final netlists, the spare report, the link gate's timing, and the analysis across
+# both levels.
 SIGNOFF_LEVELS += wgacc_1g_eco2
 OWN_CHECKS += own-checks-eco2
 ECO2_ANALYSIS := $(ECO2)/analysis
@@ -121,6 +138,7 @@ own-checks-eco2: layout-eco2
 	tail -n 1 $(ECO2)/latency_netlist.log; \
 	$(MAKE) crossing-eco2 > $(ECO2)/crossing.log 2>&1 || status=1; tail -n 3 $(ECO2)/crossing.log; \
 	$(MAKE) $(ECO2)/reports/spares.txt > $(ECO2)/spares.log 2>&1 || status=1; tail -n 1 $(ECO2)/spares.log; \
+	$(MAKE) link-path-eco2 > $(ECO2)/link_path.log 2>&1 || status=1; tail -n 1 $(ECO2)/link_path.log; \
 	$(MAKE) hold-buffers HOLD_LEVELS="wgacc_1g_spare wgacc_1g_eco2" > $(ECO2)/hold_buffers.log 2>&1 || status=1; \
 	grep -h '^total' $(BUILD)/wgacc_1g_spare/reports/hold_buffers.txt $(ECO2)/reports/hold_buffers.txt; \
 	$(MAKE) analysis-eco2 > $(ECO2)/analysis.log 2>&1 || status=1; tail -n 1 $(ECO2)/analysis.log; \

@@ -83,15 +83,77 @@ control logic) with the patched benches.
 The new logic sits on the path from the synchronizer to both link ports,
 whose output setup slack fell by 43.9 ps. The worst setup path, which the
 change does not touch, moved by 0.1 ps, and the worst hold paths kept their
-slack. The ECO stage's own report of that path, with the stage's parasitics and one
-corner loaded at a time (``/tmp`` script, not committed, run on the release
-1.3 build's ``eco2.odb``), shows the two spare gates adding 32.5 ps at SS::
+slack.
 
-    stage2/QN -> _07709_ (INV) -> _07710_ (OA222) -> _07711_ (AND2, link_enable)
-      -> spare_g00_nand0 (18.0) -> spare_g00_inv0 (14.5) -> _07713_ (AND2) -> ingress_ready
-    setup at SS       +37.9 ps
-    hold at FF, spare_g00_dffasr0 to egress_valid       +82.2 ps
-    hold at FF, stage2 to spare_g00_dffasr0/D           +35.0 ps
+The link gate's own paths are reported by ``make link-path-eco2``
+(``scripts/link_path_report.tcl``). It reads ECO 2's routed database and the
+parasitics that the ECO stage extracted, with the slow and the fast corner
+loaded together as in that stage. The figures below are from this target on
+the rebuild of ECO 2 at commit ``d19872a`` (``make layout-eco2 THREADS=6``,
+which also rebuilt the 1 GHz grade and both spare levels from synthesis), in
+``build/wgacc_1g_eco2/reports/link_path.txt``::
+
+    setup at slow, through the link gates: +37.9, u_reset_control.u_reset_sync.stage2$_DFF_PN0_/QN to ingress_ready
+      spare_g00_nand0 (NAND2x1_ASAP7_75t_R): 18.0
+      spare_g00_inv0 (INVx2_ASAP7_75t_R): 14.5
+      link gates together: 32.6
+      cells: u_reset_control.u_reset_sync.stage2$_DFF_PN0_ -> _07709_ -> _07710_ -> _07711_ -> spare_g00_nand0 -> spare_g00_inv0 -> _07713_ -> output1935 -> ingress_ready
+    setup at slow, spare_g00_dffasr0 to the link ports: +175.4, spare_g00_dffasr0/QN to ingress_ready
+    setup at slow, into spare_g00_dffasr0/D: +780.6, u_reset_control.u_reset_sync.stage2$_DFF_PN0_/QN to spare_g00_dffasr0/D
+    hold at fast, through the link gates: +82.2, spare_g00_dffasr0/QN to egress_valid
+    hold at fast, spare_g00_dffasr0 to the link ports: +82.2, spare_g00_dffasr0/QN to egress_valid
+    hold at fast, into spare_g00_dffasr0/D: +35.0, u_reset_control.u_reset_sync.stage2$_DFF_PN0_/QN to spare_g00_dffasr0/D
+
+Each gate's delay includes the wire into it, so the two together give the
+time from ``_07711_``, the driver of the released ``link_enable``, to the
+output of the inverter. These figures replace the ones that an uncommitted
+script gave on the release 1.3 build, with one corner loaded at a time.
+
+.. list-table:: Link gate figures, uncommitted script against ``make link-path-eco2`` (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Check
+     - Release 1.3 build
+     - Rebuild at ``d19872a``
+   * - setup at SS, ``stage2`` through the gates to ``ingress_ready``
+     - +37.9
+     - +37.9
+   * - ``spare_g00_nand0`` and ``spare_g00_inv0``
+     - 18.0 and 14.5
+     - 18.0 and 14.5
+   * - the two spare gates together
+     - 32.5
+     - 32.6
+   * - hold at FF, ``spare_g00_dffasr0`` to ``egress_valid``
+     - +82.2
+     - +82.2
+   * - hold at FF, ``stage2`` to ``spare_g00_dffasr0/D``
+     - +35.0
+     - +35.0
+
+Only the sum of the two gates differs, by 0.1 ps. The report adds the
+unrounded arrivals (32.58 ps), and the old figure equals the sum of the two
+rounded delays.
+
+The target writes no report and exits non-zero when the database or its
+SPEF is missing, when a named cell is not found, or when a check finds no
+path. It was run once on each of these bad inputs, and make exited 2 each
+time with no report left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Error
+   * - ``ECO2_ROUTED=build/wgacc_1g_eco2/missing.odb``
+     - ``build/wgacc_1g_eco2/missing.odb is missing``
+   * - ``ECO2_LINK_GATES="spare_g00_nand0 spare_g00_inv9"``
+     - ``0 cells match spare_g00_inv9``
+   * - ``ECO2_ROUTED=build/wgacc_1g_spare/power.odb``, the spare top, whose
+       spares are still on their ties
+     - ``no path for setup at slow, through the link gates``
 
 Crossing bench and own checks
 -----------------------------
@@ -185,3 +247,8 @@ crossing bench and by the block bench's core reset tests. The crossing bench
 runs with the RTL synchronizer and a model that resolves a change a cycle
 late, and with zero-delay cell models at gate level, so recovery and removal
 windows and real metastability are not simulated.
+
+``make own-checks-eco2`` was not run again after the link gate's report was
+added to it. The report ran alone, by the same command line, on the rebuild
+at ``d19872a``, and the rest of this record was not repeated on that
+rebuild.
