@@ -287,3 +287,4 @@ include mk/grade1g.mk
 include mk/spare.mk
 include mk/eco2.mk
 include mk/hold.mk
+include mk/derivative.mk
