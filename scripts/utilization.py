@@ -92,6 +92,9 @@ def top_regions(core, components, settings):
     partition_top = max(box[3] for box in slots)
     west = slots[0][0] - channel
     regions = [("west end", (left, bottom, west, top))]
+    rows = sorted({round(box[1], 3) for box in slots})
+    if len(rows) > 1:
+        return regions + row_regions(slots, rows, west, core)
     for index, slot in enumerate(slots):
         regions.append((f"channel {index}", (west, partition_bottom, slot[0], partition_top)))
         regions.append((f"slot {index}", slot))
@@ -99,6 +102,29 @@ def top_regions(core, components, settings):
     regions.append(("east margin", (west, partition_bottom, right, partition_top)))
     regions.append(("north strip", (slots[0][0] - channel, partition_top, right, top)))
     regions.append(("corridor", (slots[0][0] - channel, bottom, right, partition_bottom)))
+    return regions
+
+
+def row_regions(slots, rows, west, core):
+    """Channels and slots of partitions in several rows, the channels between the rows, the east
+    margin beside every row, the strip above the last row and the corridor below the first."""
+    left, bottom, right, top = core
+    regions = []
+    names = ["south", "north"] if len(rows) == 2 else [f"row {index}" for index in range(len(rows))]
+    for name, row in zip(names, rows):
+        members = sorted((box for box in slots if round(box[1], 3) == row), key=lambda box: box[0])
+        east = west
+        for index, slot in enumerate(members):
+            regions.append((f"{name} channel {index}", (east, slot[1], slot[0], slot[3])))
+            regions.append((f"{name} slot {index}", slot))
+            east = slot[2]
+    tops = {row: max(box[3] for box in slots if round(box[1], 3) == row) for row in rows}
+    for lower, upper in zip(rows, rows[1:]):
+        regions.append(("middle channel", (west, tops[lower], right, upper)))
+    last = max(box[2] for box in slots)
+    regions.append(("east margin", (last, min(rows), right, max(tops.values()))))
+    regions.append(("north strip", (west, max(tops.values()), right, top)))
+    regions.append(("corridor", (west, bottom, right, min(rows))))
     return regions
 
 
