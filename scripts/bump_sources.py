@@ -8,12 +8,13 @@ import argparse
 import re
 import sys
 
-# The core's bumps: one of each net in every 40 um square, VDD and VSS 20 um apart in x, rows at
-# 8, 48 and 88 um. A bump is a 16 um pad that touches every M9 strap of its net under it, so it
-# feeds each such strap at points 4 um apart along the pad.
+# The core's bumps: one of each net in every 40 um square, VDD and VSS 20 um apart in x, rows from
+# 8 um up while the pad fits in the die (8, 48 and 88 um in a die 96.12 um high). A bump is a 16 um
+# pad that touches every M9 strap of its net under it, so it feeds each such strap at points 4 um
+# apart along the pad.
 PITCH = 40.0
 FIRST_X = {"VDD": 12.0, "VSS": 32.0}
-ROWS = [8.0, 48.0, 88.0]
+FIRST_ROW = 8.0
 PAD = 16.0
 ALONG = [-6.0, -2.0, 2.0, 6.0]
 
@@ -33,6 +34,20 @@ def straps(text, net, layer):
     return sorted(found)
 
 
+def bump_rows(text):
+    """Bump row heights over the die, in um."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    bottom, top = int(die.group(2)) / units, int(die.group(4)) / units
+    rows = []
+    row = FIRST_ROW
+    while row + PAD / 2 <= top + 1e-9:
+        if row - PAD / 2 >= bottom - 1e-9:
+            rows.append(row)
+        row += PITCH
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -42,6 +57,9 @@ def main():
     text = open(args.def_file).read()
 
     faults = []
+    rows = bump_rows(text)
+    if not rows:
+        faults.append("no bump row fits in the die")
     output = ["# written by scripts/bump_sources.py from the M9 straps of the layout"]
     everything = straps(text, "VDD", args.layer) + straps(text, "VSS", args.layer)
     left = min((line[0] for line in everything), default=0.0)
@@ -54,7 +72,7 @@ def main():
         points = []
         x = FIRST_X[net]
         while x - PAD / 2 < right:
-            for row in ROWS:
+            for row in rows:
                 covered = [line for line in lines if abs(line[0] - x) <= (PAD - line[3]) / 2]
                 if x - PAD / 2 >= left and x + PAD / 2 <= right and len(covered) != 2:
                     faults.append(f"the {net} pad at ({x:.1f}, {row:.1f}) covers {len(covered)} {net} straps, not 2")

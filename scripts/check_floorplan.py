@@ -40,6 +40,27 @@ RULES = {
         "corridor": 6.0,
         "m7_share": 1 / 3,
     },
+    "wgacc_2x2": {
+        "top_layer": 7,
+        "sides": [
+            (r"ingress_.*|egress_.*|clk|rst_n", "W"),
+            (r"ahb_.*|hclk|hresetn", "N"),
+            (r"scan_.*|test_mode", "S"),
+        ],
+        "west_quarter": r"ahb_.*|hclk|hresetn|scan_.*|test_mode",
+        "partners": [],
+        "macro_edges": {"fakeram_256x128": "E"},
+        "band": None,
+        "balanced_chains": 8,
+        "partitions": ["u_part0", "u_part1", "u_part2", "u_part3"],
+        "utilization_ceiling_only": True,
+        "channels": (8.0, 10.0),
+        "corridor": 6.0,
+        "m7_share": 1 / 3,
+        "partition_rows": True,
+        "orientations": {"u_part0": "N", "u_part1": "N", "u_part2": "FN", "u_part3": "FN"},
+        "pin_tracks": {"M4": "Y", "M5": "X", "M6": "Y"},
+    },
 }
 SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "supply_pin_layers", "scan_chains",
             "reset_flops", "fabric_reset_flops", "sync_first_stages",
@@ -85,6 +106,56 @@ def read_lef_sizes(paths):
     return sizes, edges
 
 
+def read_lef_pins(paths, macro):
+    """Signal pin shapes of one macro as (pin, layer, x0, y0, x1, y1) in um."""
+    shapes = []
+    for path in paths:
+        inside = False
+        pin = layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == macro
+            elif not inside:
+                continue
+            elif words[0] == "PIN":
+                pin, layer = words[1], None
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                shapes.append((pin, layer, *(float(value) for value in words[1:5])))
+            elif words[0] == "END" and pin and words[1:2] == [pin]:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
+            elif words[0] == "END" and words[1:2] == [macro]:
+                inside = False
+    return shapes
+
+
+def read_tracks(text):
+    """Tracks by axis and layer: lists of (start, count, step) in database units."""
+    tracks = defaultdict(list)
+    for axis, start, count, step, layers in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER ([^;]+);", text, re.M):
+        for layer in layers.split():
+            tracks[(axis, layer)].append((int(start), int(count), int(step)))
+    return tracks
+
+
+def on_track(doubled, tracks):
+    """Whether a coordinate, given twice over so that a centre stays whole, lies on one of the tracks."""
+    for start, count, step in tracks:
+        offset = doubled - 2 * start
+        if offset % (2 * step) == 0 and 0 <= offset // (2 * step) < count:
+            return True
+    return False
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": []}
     section = None
@@ -126,6 +197,83 @@ def read_def(path):
 def layer_number(name):
     match = re.match(r"M(\d+)$", name or "")
     return int(match.group(1)) if match else 0
+
+
+def partition_channels(design, rules, sizes, faults, notes, core_y0):
+    """Channels to the nearest partition east and north of each, where their edges face each other."""
+    unit = design["units"]
+    low, high = rules["channels"]
+    boxes = {}
+    for name in rules["partitions"]:
+        master, place = design["components"].get(name, (None, None))
+        if place is None or master not in sizes:
+            faults.append(f"partition {name} is not placed or has no LEF size")
+            continue
+        x, y = int(place[1]) / unit, int(place[2]) / unit
+        boxes[name] = (x, y, x + sizes[master][0], y + sizes[master][1])
+    channels = 0
+    for name, box in boxes.items():
+        for direction, along, across in (("east", 0, 1), ("north", 1, 0)):
+            facing = [(other[along] - box[along + 2], other_name) for other_name, other in boxes.items()
+                      if other_name != name and other[along] > box[along]
+                      and other[across] < box[across + 2] and box[across] < other[across + 2]]
+            if not facing:
+                continue
+            gap, other_name = min(facing)
+            channels += 1
+            if not low - 1e-6 <= gap <= high + 1e-6:
+                faults.append(f"channel of {gap:.2f} um between {name} and {other_name} ({direction}), "
+                              f"not {low} to {high}")
+    notes.append(f"{channels} partition channels")
+    if boxes and core_y0 is not None:
+        bottom = min(box[1] for box in boxes.values())
+        if bottom - core_y0 < rules["corridor"] - 1e-6:
+            faults.append(f"corridor of {bottom - core_y0:.2f} um under the partitions")
+
+
+def partition_pin_tracks(args, design, rules, sizes, faults, notes):
+    """Every partition pin's centre on a track of its layer at the top, in the partition's orientation."""
+    unit = design["units"]
+    tracks = read_tracks(open(args.def_file).read())
+    checked = 0
+    for name in rules["partitions"]:
+        master, place = design["components"].get(name, (None, None))
+        if place is None or master not in sizes:
+            faults.append(f"partition {name} is not placed or has no LEF size")
+            continue
+        shapes = read_lef_pins(args.lef, master)
+        if not shapes:
+            faults.append(f"no pin shapes of {master} in the LEF files")
+            continue
+        x, y, orient = int(place[1]), int(place[2]), place[3]
+        if orient not in ("N", "FN", "S", "FS"):
+            faults.append(f"partition {name} in {orient}, whose pins this check can't place")
+            continue
+        width, height = (round(value * unit) for value in sizes[master])
+        off = defaultdict(list)
+        for pin, layer, *rect in shapes:
+            axis = rules["pin_tracks"].get(layer)
+            if axis is None:
+                faults.append(f"pin {pin} of {master} on {layer}, which has no track rule")
+                continue
+            if not tracks.get((axis, layer)):
+                faults.append(f"no {axis} tracks of {layer} in the DEF")
+                return
+            low_x, low_y, high_x, high_y = (round(value * unit) for value in rect)
+            if axis == "X":
+                centre = low_x + high_x
+                doubled = 2 * x + (2 * width - centre if orient in ("FN", "S") else centre)
+            else:
+                centre = low_y + high_y
+                doubled = 2 * y + (2 * height - centre if orient in ("FS", "S") else centre)
+            checked += 1
+            if not on_track(doubled, tracks[(axis, layer)]):
+                off[layer].append((pin, doubled / 2 / unit))
+        for layer, pins in sorted(off.items()):
+            pin, position = pins[0]
+            faults.append(f"{len(pins)} {layer} pins of {name} ({orient}) off the top's {layer} tracks, such as "
+                          f"{pin} at {'x' if rules['pin_tracks'][layer] == 'X' else 'y'} {position:.4f}")
+    notes.append(f"{checked} partition pin shapes against the top's tracks")
 
 
 def main():
@@ -211,6 +359,9 @@ def main():
         for pattern, wanted in rules["sides"]:
             if re.fullmatch(pattern, name) and side(point) != wanted:
                 faults.append(f"pin {name} on the {side(point)} edge, not {wanted}")
+        quarter = x0 + (x1 - x0) / 4
+        if rules.get("west_quarter") and re.fullmatch(rules["west_quarter"], name) and point[0] / unit > quarter:
+            faults.append(f"pin {name} at x {point[0] / unit:.3f}, east of the west quarter ({quarter:.3f} um)")
     for east, west in rules["partners"]:
         for name, (layer, point, _) in pins.items():
             if name.startswith(east) and point:
@@ -281,12 +432,15 @@ def main():
                         for name, (master, place) in design["components"].items()
                         if name in rules["partitions"] and place)
         low, high = rules["channels"]
-        for (x, y, size), (next_x, _, _) in zip(places, places[1:]):
-            gap = next_x - (x + size[0])
-            if not low - 1e-6 <= gap <= high + 1e-6:
-                faults.append(f"channel of {gap:.2f} um between partitions at x {next_x:.2f}, not {low} to {high}")
-        if places and rows and places[0][1] - core_y0 < rules["corridor"] - 1e-6:
-            faults.append(f"corridor of {places[0][1] - core_y0:.2f} um under the partitions")
+        if rules.get("partition_rows"):
+            partition_channels(design, rules, sizes, faults, notes, core_y0 if rows else None)
+        else:
+            for (x, y, size), (next_x, _, _) in zip(places, places[1:]):
+                gap = next_x - (x + size[0])
+                if not low - 1e-6 <= gap <= high + 1e-6:
+                    faults.append(f"channel of {gap:.2f} um between partitions at x {next_x:.2f}, not {low} to {high}")
+            if places and rows and places[0][1] - core_y0 < rules["corridor"] - 1e-6:
+                faults.append(f"corridor of {places[0][1] - core_y0:.2f} um under the partitions")
         bands = [tuple(int(v) / unit for v in re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                                          text).groups())
                  for text in design["blockages"] if "LAYER M7" in text]
@@ -294,6 +448,16 @@ def main():
         notes.append(f"{len(bands)} M7 bands over {100 * share:.0f}% of the width")
         if abs(share - rules["m7_share"]) > 0.05:
             faults.append(f"M7 bands cover {100 * share:.0f}% of the width, not {100 * rules['m7_share']:.0f}%")
+
+    # partition orientations, and the partitions' pins on the top's tracks
+    for name, wanted in rules.get("orientations", {}).items():
+        master, place = design["components"].get(name, (None, None))
+        if place is None:
+            faults.append(f"partition {name} is missing or not placed")
+        elif place[3] != wanted:
+            faults.append(f"partition {name} in {place[3]}, not {wanted}")
+    if rules.get("pin_tracks"):
+        partition_pin_tracks(args, design, rules, sizes, faults, notes)
 
     # keep-outs in front of the pin edges
     if args.level == "wgacc_part" and len(design["blockages"]) < 2:
