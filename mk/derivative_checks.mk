@@ -1,0 +1,12 @@
+# wgacc_2x2: floorplan, scan and bump checks, and sign-off's early checks
+
+.PHONY: check-floorplan-2x2 early-2x2
+
+check-floorplan-2x2: $(DERIVATIVE)/placed.def
+	$(call check_floorplan,wgacc_2x2,$<,--chains)
+	python3 scripts/bump_sources.py $< --check signoff/wgacc_2x2.toml
+
+# the placed DEF, or the synthesized top until it is placed
+early-2x2: $(DERIVATIVE)/synth.v
+	signoff run signoff/wgacc_2x2.toml --early \
+	  $(if $(wildcard $(DERIVATIVE)/placed.def),$(DERIVATIVE)/placed.def,$(DERIVATIVE)/synth.v)
