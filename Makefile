@@ -288,3 +288,4 @@ include mk/spare.mk
 include mk/eco2.mk
 include mk/hold.mk
 include mk/derivative.mk
+include mk/derivative_checks.mk
