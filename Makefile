@@ -289,3 +289,4 @@ include mk/eco2.mk
 include mk/hold.mk
 include mk/derivative.mk
 include mk/derivative_checks.mk
+include mk/derivative_pictures.mk
