@@ -22,11 +22,37 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def wires_of(wires):
+    """Points of each routed wire of one net, with a flag for virtual points, in DEF units."""
+    found = []
+    for entry in re.split(r"\bNEW\b", wires):
+        points = []
+        for item in re.findall(r"RECT\s*\([^)]*\)|VIRTUAL\s*\([^)]*\)|\([^)]*\)", entry):
+            if item.startswith("RECT"):
+                continue
+            words = item[item.index("(") + 1:-1].split()
+            point = [int(word) if word != "*" else points[-1][axis] for axis, word in enumerate(words[:2])]
+            points.append((point[0], point[1], item.startswith("VIRTUAL")))
+        if points:
+            found.append(points)
+    return found
+
+
+def wire_length(wires):
+    """Length of the routed wires of one net in DEF units, vias and patches left out."""
+    return sum(abs(x - previous[0]) + abs(y - previous[1]) for points in wires_of(wires)
+               for previous, (x, y, virtual) in zip(points, points[1:]) if not virtual)
+
+
 def read_def(path):
-    """Masters of the components, and for each net its pins, its wire layers and whether it is routed."""
+    """Masters and placements of the components, and for each net its pins, its wires and their layers and
+    whether it is routed. Placements are in microns, wires in DEF units."""
     text = Path(path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     masters = {unescape(name): master for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body, re.M)}
+    places = {unescape(name): (int(x) / units, int(y) / units, orient) for name, x, y, orient in re.findall(
+        r"^\s*-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", body, re.M)}
     nets = {}
     pin_net = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
@@ -43,15 +69,16 @@ def read_def(path):
             words = entry.split()
             if words and len(re.findall(r"\(", entry)) >= 2:
                 layers.add(words[0])
-        nets[name] = {"pins": pins, "layers": layers, "routed": bool(wires.strip())}
+        nets[name] = {"pins": pins, "layers": layers, "routed": bool(wires.strip()), "wires": wires}
         for pin in pins:
             pin_net[pin] = name
-    return masters, nets, pin_net
+    return units, masters, places, nets, pin_net
 
 
 class Layout:
     def __init__(self, path):
-        self.masters, self.nets, self.pin_net = read_def(path)
+        self.path = path
+        self.units, self.masters, self.places, self.nets, self.pin_net = read_def(path)
         self.routed = any(net["routed"] for net in self.nets.values())
 
     def is_repeater(self, inst):
@@ -152,6 +179,79 @@ def out_of(layout, sources, sink_test):
     return summarize(layout, paths, bits=bits)
 
 
+def rows_of(layout, partitions):
+    """The partitions by row from south to north, or exits where the layout is not one the plan describes."""
+    missing = [name for name in partitions if name not in layout.places]
+    if missing:
+        raise SystemExit(f"{layout.path}: no placement of {', '.join(missing)}")
+    heights = sorted({layout.places[name][1] for name in partitions})
+    rows = [[name for name in partitions if layout.places[name][1] == height] for height in heights]
+    if len(rows) > 2:
+        raise SystemExit(f"{layout.path}: partitions in {len(rows)} rows, and the plan describes one row or two")
+    if len(rows) == 1:
+        return rows
+
+    # Two rows are read as a U, the bus east along the south row and back west along the mirrored
+    # north row, so that the pins that face east in the released row face west in the north row.
+    south, north = rows
+    order = sorted(south, key=lambda name: layout.places[name][0])
+    order += sorted(north, key=lambda name: -layout.places[name][0])
+    wrong = [name for name in south if layout.places[name][2] != "N"]
+    wrong += [name for name in north if layout.places[name][2] != "FN"]
+    if wrong:
+        raise SystemExit(f"{layout.path}: {', '.join(wrong)} not placed for the U (south row N, north row FN)")
+    if order != partitions:
+        raise SystemExit(f"{layout.path}: bus order {' '.join(partitions)} is not east along the south row "
+                         f"and west along the north row ({' '.join(order)})")
+    return rows
+
+
+def folded_buses(layout, south, north, east, turn, top_def):
+    """Opening of the eastward bus for two rows: the U, the launch register's place, the skew, the U-turn's wire."""
+    first = south[0]
+    launch = set()
+    for pin in layout.pins_of(first, "bus_in_"):
+        driver, _, _ = layout.back((first, pin))
+        if driver and driver[0] != PORT and not layout.is_partition(driver[0]) \
+                and not TIE.match(layout.masters.get(driver[0], "")):
+            launch.add(driver[0])
+    unplaced = sorted(name for name in launch if name not in layout.places)
+    if not launch or unplaced:
+        raise SystemExit(f"{top_def}: launch register of {first} not found or not placed {' '.join(unplaced)}")
+    xs = [layout.places[name][0] for name in launch]
+    ys = [layout.places[name][1] for name in launch]
+    where = " in the west end" if max(xs) < layout.places[first][0] else ""
+
+    text = [f"The partitions stand in two rows, {' and '.join(f'``{name}``' for name in south)} in the south row "
+            f"and {' and '.join(f'``{name}``' for name in reversed(north))} in the north row. The north row is "
+            "mirrored (MY), so its bus inputs and drain outputs face east. The bus runs east along the south "
+            f"row, turns north in the east margin (``{turn}``, the U-turn) and runs west along the north row. "
+            f"The launch register is placed{where} (its {len(launch)} flops lie between x = {min(xs):.1f} "
+            f"and {max(xs):.1f} um and y = {min(ys):.1f} and {max(ys):.1f} um) and drives {east[0][2]['bits']} "
+            f"bits into ``{first}``. Each station takes its own 64 activation bits and forwards 231, so "
+            "``bus_in_act[255:192]`` of the other partitions is tied off in the channel."]
+
+    # longest bit of the U-turn: the routed wire of every net between the two partition pins
+    if layout.routed:
+        bits = []
+        for pin in layout.pins_of(north[0], "bus_in_"):
+            driver, _, nets = layout.back((north[0], pin))
+            if driver and driver[0] == south[-1]:
+                bits.append((sum(wire_length(layout.nets[net]["wires"]) for net in nets) / layout.units, pin))
+        if not bits:
+            raise SystemExit(f"{top_def}: no bit of {turn} traced")
+        length, pin = max(bits)
+        text.append(f"The longest bit of the U-turn (``{pin}`` of ``{north[0]}``) has {length:.1f} um of routed "
+                    f"wire in the top, summed over its nets in ``{Path(top_def).name}``.")
+
+    text.append("The skew of a segment is the clock arrival at its capturing registers less that at its launching "
+                "registers, at the slow (SS) and fast (FF) corners in ps. Each arrival is the mean over the "
+                "registers of a partition in the flat clock report, and for the launch register and the drain "
+                "register the mean over the top's own ``clk`` registers. A positive skew adds to the setup slack "
+                "and takes from the hold slack, and the slacks already include it.")
+    return ["Eastward broadcast bus", "----------------------", ""] + [line for part in text for line in (part, "")]
+
+
 def table(title, header, rows, widths=None):
     lines = [f".. list-table:: {title}", "   :header-rows: 1"]
     if widths:
@@ -206,6 +306,12 @@ def main():
     layout = Layout(args.top_def)
     partitions = args.partitions.split()
     first, last = partitions[0], partitions[-1]
+    layout_rows = rows_of(layout, partitions)
+    folded = len(layout_rows) == 2
+    if folded:
+        south, north = layout_rows
+        turn, drain_turn = f"{south[-1]} -> {north[0]}", f"{north[0]} -> {south[-1]}"
+    turns = {turn, drain_turn} if folded else set()
     not_partition = lambda pin: not layout.is_partition(pin[0])
     from_partition = lambda name: lambda pin: pin[0] == name
     anything = lambda pin: True
@@ -241,6 +347,12 @@ def main():
     drain.append((f"{first} -> drain register", "top drain register",
                   out_of(layout, [(first, pin) for pin in layout.pins_of(first, "drain_out_")], not_partition), "func"))
 
+    east_ends = {f"bus launch -> {first}": ("wgacc", first)}
+    east_ends.update({f"{west} -> {target}": (west, target) for west, target in zip(partitions, partitions[1:])})
+    drain_ends = {f"{source} -> {target}": (source, target)
+                  for source, target in zip(reversed(partitions), list(reversed(partitions))[1:])}
+    drain_ends[f"{first} -> drain register"] = (first, "wgacc")
+
     stores = sorted(inst for inst, master in layout.masters.items() if master in args.store_cells.split())
     if not stores:
         raise SystemExit(f"no {args.store_cells} in {args.top_def}")
@@ -257,6 +369,12 @@ def main():
     ]
 
     returns = [(PORT, pin) for pin in layout.pins_of(last, "scan_out")]
+    if folded and layout.routed:
+        west_edge = layout.places[last][0] * layout.units
+        for pin in layout.pins_of(last, "scan_out"):
+            reach = [x for wire in wires_of(layout.nets[layout.pin_net[(last, pin)]]["wires"]) for x, _, _ in wire]
+            if not reach or max(reach) > west_edge + layout.units:
+                raise SystemExit(f"{args.top_def}: {pin} of {last} does not leave at its west edge")
     scan = [(f"scan_in -> {first}", f"chains of ``{first}``",
              into(layout, first, layout.pins_of(first, "scan_in"), lambda pin: pin[0] == PORT), "shift")]
     for west, target in zip(partitions, partitions[1:]):
@@ -285,13 +403,29 @@ def main():
 
     header = ["Segment", "Bits", "Layers", "Ends at", "Repeaters", "Hold buffers", "Setup", "Hold"]
     widths = [18, 9, 12, 14, 12, 8, 7, 7]
+    skew_header = header + ["Skew, slow", "Skew, fast"]
+    skew_widths = [16, 8, 11, 13, 11, 7, 6, 6, 6, 6]
 
-    def segment_rows(entries):
+    # mean clk arrival at the registers of a partition, or of the top as "wgacc"
+    def register_mean(group, corner):
+        try:
+            return clocks[("flat", corner)]["clocks"]["clk"]["registers"][group]["mean"]
+        except KeyError:
+            raise SystemExit(f"{Path(args.clock) / f'flat_{corner}.json'}: no clk arrival at the registers "
+                             f"of {group}")
+
+    def segment_rows(entries, ends=None):
         rows = []
         for name, station, entry, mode in entries:
-            rows.append([f"``{name}``", bits_text(entry), layers_text(entry), station,
-                         count_text(entry["repeaters"], entry["most"]), count_text(entry["holds"]),
-                         slack(name, mode, "slow", "setup"), slack(name, mode, "fast", "hold")])
+            label = f"``{name}``" + (" (U-turn)" if name in turns else "")
+            row = [label, bits_text(entry), layers_text(entry), station,
+                   count_text(entry["repeaters"], entry["most"]), count_text(entry["holds"]),
+                   slack(name, mode, "slow", "setup"), slack(name, mode, "fast", "hold")]
+            if ends:
+                launch, capture = ends[name]
+                row += [f"{register_mean(capture, corner) - register_mean(launch, corner):+.0f}"
+                        for corner in ("slow", "fast")]
+            rows.append(row)
         return rows
 
     def worst(entries, corner, check):
@@ -385,17 +519,29 @@ def main():
                                                            f"Stations to {last}", "Other cycles", "Limit",
                                                            "Stations allowed"], [write_row, egress_row])
 
-    lines += ["Eastward broadcast bus", "----------------------", "",
-              "The launch register beside the west edge of ``u_part0`` drives 295 bits. Each station takes its "
-              "own 64 activation bits and forwards 231, so ``bus_in_act[255:192]`` of the other partitions is "
-              "tied off in the channel.", ""]
-    lines += table("Eastward bus by segment", header, segment_rows(east), widths)
-    lines += inverter_note(east)
-    lines += ["Westward drain chain", "--------------------", "",
-              "The drain chain is 33 bits wide and has one register in every partition. The chain input of "
-              f"``{last}`` is tied off.", ""]
-    lines += table("Drain chain by segment", header, segment_rows(drain), widths)
-    lines += inverter_note(drain)
+    if not folded:
+        lines += ["Eastward broadcast bus", "----------------------", "",
+                  "The launch register beside the west edge of ``u_part0`` drives 295 bits. Each station takes "
+                  "its own 64 activation bits and forwards 231, so ``bus_in_act[255:192]`` of the other "
+                  "partitions is tied off in the channel.", ""]
+        lines += table("Eastward bus by segment", header, segment_rows(east), widths)
+        lines += inverter_note(east)
+        lines += ["Westward drain chain", "--------------------", "",
+                  "The drain chain is 33 bits wide and has one register in every partition. The chain input of "
+                  f"``{last}`` is tied off.", ""]
+        lines += table("Drain chain by segment", header, segment_rows(drain), widths)
+        lines += inverter_note(drain)
+    else:
+        lines += folded_buses(layout, south, north, east, turn, args.top_def)
+        lines += table("Eastward bus by segment", skew_header, segment_rows(east, east_ends), skew_widths)
+        lines += inverter_note(east)
+        lines += ["Westward drain chain", "--------------------", "",
+                  "The drain chain is 33 bits wide and has one register in every partition. It runs the other "
+                  f"way, east along the north row from ``{last}``, south in the east margin (``{drain_turn}``, "
+                  "the U-turn) and west along the south row to the top drain register. The chain input of "
+                  f"``{last}`` is tied off. The skew is taken as for the bus.", ""]
+        lines += table("Drain chain by segment", skew_header, segment_rows(drain, drain_ends), skew_widths)
+        lines += inverter_note(drain)
 
     lines += ["Store read bus", "--------------", "",
               f"The {len(stores)} ``{args.store_cells}`` macros of the activation store are read at one address "
@@ -411,20 +557,29 @@ def main():
     lines += table("Wavelet ports", header, segment_rows(wavelet), widths)
     lines += inverter_note(wavelet)
 
+    route = (f"from west to east, return west along the corridor from the ``scan_out`` pins of ``{last}``"
+             if not folded else
+             f"in bus order (east along the south row and west along the north row), leave ``{last}`` at its "
+             "west edge beside the west end")
     lines += ["Scan chains", "-----------", "",
               f"Chains 0 to {len(returns) - 1} enter at ``scan_in``, run through the same chain of each partition "
-              f"from west to east, return west along the corridor from the ``scan_out`` pins of ``{last}`` and "
-              "end in a section of the top's own ``clk`` flops, whose last flop drives ``scan_out``. The "
-              "returns end on a flop of the top, not on a port. The chains are timed in the ``shift`` mode.", ""]
+              f"{route} and end in a section of the top's own ``clk`` flops, whose last flop drives "
+              "``scan_out``. The returns end on a flop of the top, not on a port. The chains are timed in the "
+              "``shift`` mode.", ""]
     lines += table("Scan chains by segment", header, segment_rows(scan), widths)
     lines += inverter_note(scan)
 
     # clock trunk
+    trunk = ("The trunk runs east along the south corridor and taps up to the ``clk`` pin of each partition."
+             if not folded else
+             "The trunk follows the bus. It runs east along the south corridor, north in the east margin and "
+             "west along the middle channel between the rows, and taps up to the ``clk`` pin on the south edge "
+             "of each partition.")
+    neighbour = "the west neighbour" if not folded else "the partition before it in bus order"
     lines += ["Clock trunk", "-----------", "",
-              "The trunk runs east along the south corridor and taps up to the ``clk`` pin of each partition. "
-              "The arrival at each tap and the mean arrival at the partition's registers come from the flat "
-              "clock report. The step is the mean register arrival less that of the west neighbour, which "
-              "adds to the skew that a bus or chain segment between the two must absorb.", ""]
+              f"{trunk} The arrival at each tap and the mean arrival at the partition's registers come from the "
+              f"flat clock report. The step is the mean register arrival less that of {neighbour}, which adds "
+              "to the skew that a bus or chain segment between the two must absorb.", ""]
     rows = []
     west_mean = None
     for partition in partitions:
