@@ -552,3 +552,70 @@ following, which the runs answer:
   SI and SE are on ties, and are timed only as sinks of the ``hclk`` tree
 - IR: VDD 1.75% at the spare top and 0.72% in its partition (2.47%), VSS
   1.55% and 0.64% (2.19%), as in the grade (run record Spare-cell base)
+
+Derivative in a 3:2 outline
+---------------------------
+
+The plan's section Derivative in a 3:2 outline (Design plan of the
+weight-gradient accumulator) was worked through by reading and arithmetic
+against the released partition's LEF, the kit's track pitches, the released
+clock and hold figures and the release 1.3 link test. The three faults below
+were found, and the plan was corrected for each. Each fix is in that section,
+in the interface specification's section of the same name, or in the
+derivative's flow files and source root. The last column names the checks
+that cover each row, and their results go into the derivative's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DV-1
+     - The north row turned R180 so that its bus inputs face the east
+       margin. The partition is 66.96 um high, 1,395 M4 pitches but
+       1,046.25 M6 pitches, so its M4 pins come to lie 0.024 um and its M6
+       pins 0.016 um off the top's tracks. A shift of the row puts the M4
+       pins back only by an odd multiple of 0.024 um and the M6 pins only by
+       0.016 um plus a multiple of 0.064 um, which never meet. Wherever
+       the row stands, either the 367 M4 pins or the 243 M6 pins of
+       ``u_part2`` and ``u_part3`` lie off track.
+     - high
+     - The north row is mirrored MY. The pin heights stay on the released
+       0.192 um y grid, which keeps the M4 and M6 pins on track, and the
+       columns stand on the 1.728 um x grid, so the M5 pins (``clk`` at
+       9.084 um, 60.684 um mirrored, and ``scan_en``) land on M5 tracks in
+       both orientations.
+     - floorplan check of ``wgacc_2x2`` (orientation of each partition and
+       every partition pin on the top's tracks in both rows), detailed
+       routing with no pin-access marker, the U-turn segment of the
+       derivative's bus plan
+   * - DV-2
+     - Two clock trunks from one root, one for each row. Balanced, they put
+       ``u_part0``'s tap about 80 ps later at SS, and flat hold on the
+       launch segment into ``u_part0``, +43 ps at FF in release 1.0, drops
+       to about -4 ps.
+     - medium
+     - One trunk in the bus's order, east along the south corridor, north in
+       the east margin and west along the middle channel, so every hop's
+       receiver is clocked after its sender and ``u_part0``'s tap stays
+       first behind the head buffer.
+     - the clock report with each partition pin's arrival, flat hold at FF
+       and setup at SS hop by hop in the derivative's bus plan, the launch
+       segment into ``u_part0`` and the U-turn among them
+   * - DV-3
+     - The top laid out from release 1.1's RTL keeps the word at the fifth
+       edge after a short ``rst_n`` pulse, which the release 1.3 link test
+       found on the 1 GHz grade's RTL, with the released reset control
+       (59 ingress and 37 egress words at the fifth edge). A new layout
+       would carry the known weakness and the minimum pulse width on.
+     - medium
+     - The derivative's source root applies ECO 2's RTL patch after the
+       ECO 1 patch, so the links stay closed from the fall of ``rst_n``
+       until the core reset has ended, and no minimum pulse is needed.
+     - link tests of the crossing bench on the derivative's RTL and final
+       netlist (no word after the first edge), ECO 1's tile drained tests at
+       900 MHz, sign-off ``crossings`` and ``equiv`` of ``wgacc_2x2``

@@ -403,6 +403,124 @@ reset. The units' own ready and valid rise only after the bank clear and the
 channel reload that follow it, at every level, so by construction the first
 word after a reset is taken in the same cycle as at the spare top.
 
+Derivative in a 3:2 outline
+---------------------------
+
+``wgacc_2x2`` is the 900 MHz top laid out again for a core whose slot for the
+block is about 3:2 (interface specification and design plan, sections
+Derivative in a 3:2 outline). It holds four instances of the released
+partition ``wgacc_part``, unchanged, in two rows of two. At its ports and
+registers it behaves as release 1.1 with ECO 2's behaviour at the links, so
+``STATUS.tile_drained`` is there, and after the fall of ``rst_n`` no word
+passes on either link after the first ``clk`` edge. Unlike the released
+levels it needs no minimum ``rst_n`` pulse, though the core must still meet
+the synchronizer's recovery and removal times. Its ports, their names,
+clocks and budgets, and the offsets of its pins along each edge are those of
+the released top, but its outline, its grid and the place of the north pins
+differ, so the core's floorplan must take it as a block of its own.
+
+A die takes one variant. Both ``wgacc_2x2`` and the released tops hand off a
+cell named ``wgacc`` over cells named ``wgacc_part``, so their views must not
+be mixed in one analysis. The partition's views are the released ones in
+``build/views/wgacc_part``.
+
+The positions below come from the derivative's floorplan script and the final
+DEF of its first layout run (commit ``662b923``). Timing, clock, power and IR
+figures of the derivative are not given here, because they belong to its
+sign-off run and are recorded in its run record.
+
+.. list-table:: What differs at ``wgacc_2x2``
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (``wgacc_eco1``)
+     - ``wgacc_2x2``
+   * - die
+     - 389.124 x 96.12 um, 37,403 um2, 4.05 to 1
+     - 227.502 x 151.74 um, 34,521 um2, 1.50 to 1
+   * - partitions
+     - four in a row at x = 77.760 + 79.488k, y = 7.104, all R0
+     - ``u_part0`` (69.120, 7.104) and ``u_part1`` (148.608, 7.104) in R0,
+       ``u_part3`` (69.120, 82.176) and ``u_part2`` (148.608, 82.176) in MY
+       (FN in the DEF)
+   * - store macros, MY
+     - (1.080, 11.040) and (22.842, 11.040)
+     - (1.080, 66.624) and (22.842, 66.624), against the north edge
+   * - west pins (wavelet links, ``clk``, ``rst_n``)
+     - y 2.076 to 9.660, M4
+     - the same
+   * - north pins (AHB-Lite, ``hclk``, ``hresetn``)
+     - x 41.580 to 50.604 at y = 96.12, M5
+     - the same x at y = 151.74
+   * - south pins (scan ports, ``scan_en``, ``test_mode``)
+     - x 5.100 to 6.924, M5
+     - the same
+   * - reserved M7 bands
+     - ten bands of 13.248 um at a pitch of 39.744 um, from x = 6.660
+     - six bands of 13.248 um at the same pitch, from x = -1.980 and cut at
+       0, so the first ends at 11.268, over the full height
+   * - M7 supply straps
+     - 30 straps a net
+     - 17 pairs, three in each window, two in the last
+   * - M8 and M9 supply pins
+     - M9 ``VDD`` at x = 8 + 8k and ``VSS`` at 4 + 8k (48 and 49), M8 every
+       10 um (9 and 10)
+     - the same pitches, M9 28 straps a net (``VDD`` 8 to 224, ``VSS`` 4 to
+       220), M8 15 a net
+   * - assumed bump rows
+     - y = 8, 48 and 88 um
+     - y = 8, 48, 88 and 128 um, 24 ``VDD`` and 20 ``VSS`` pads
+   * - minimum ``rst_n`` pulse
+     - two ``clk`` periods (2.222 ns)
+     - none: after the first ``clk`` edge no word passes on either link
+   * - reset synchronizer
+     - two stages
+     - three, the third (``u_reset_control.u_reset_sync.stage3``) for the
+       links only, reset by ``rst_n`` and out of scan like the others
+   * - clock
+     - trunk east along the south corridor
+     - trunk in the bus's order, east along the south corridor, north in
+       the east margin and west along the middle channel
+   * - views
+     - ``build/views/wgacc_eco1``, files named ``wgacc.*``
+     - ``build/views/wgacc_2x2``, files named after the level
+       (``wgacc_2x2.lef``, ``wgacc_2x2_slow.lib``), cell ``wgacc``, Liberty
+       library ``wgacc_2x2_slow``
+
+The pins stand at the released offsets from the south and west edges, on the
+same layers and in the same order. Only the north edge has moved, with the
+height. The block must be placed in R0 with its origin on the core's 40 um
+bump grid, as released, and integration must confirm the bump map. Over the
+die the map has rows at 8, 48, 88 and 128 um, with ``VDD`` pads at
+x = 12 + 40k (12 to 212 um) and ``VSS`` pads 20 um east of each (32 to
+192 um). A ``VSS`` pad at 232 um would overhang the east edge beyond the last
+``VSS`` strap, so the analysis has none there.
+
+The core keeps one third of M7 over the block, as released. The six bands
+stand at x = 0 to 11.268, 37.764 to 51.012, 77.508 to 90.756, 117.252 to
+130.500, 156.996 to 170.244 and 196.740 to 209.988 um, 34.1% of the width.
+Every partition sees two bands at 8.388 to 21.636 and 48.132 to 61.380 um in
+its own coordinates, the same as in the released top, and symmetric about its
+middle, so the mirrored ones see them on the same tracks. The top's LEF
+leaves the bands open.
+
+The port budgets count from the mean arrival of each clock at the top's own
+registers, as released, and the constraints name a register clock pin as the
+reference. The derivative has its own clock tree, so that arrival is its own.
+It is derived by the same method as in the release and given in the
+derivative's run record, with the hand-off SDCs that name the reference pin.
+The core must add it, not release 1.1's, when it budgets its side of a link.
+
+Inside the block, the bus and the drain chain run as a U, east along the
+south row, north in an 8 um margin along the east edge and west along the
+north row, and each chain of the scan ports runs through the partitions in
+the same order. The RTL is release 1.0's with the ECO 1 patches and ECO 2's
+RTL patch, synthesized whole. ``STATUS.tile_drained`` keeps release 1.1's
+bounds at 900 MHz, and the latencies, the throughput and the scan ports are
+those of the release. The chains' lengths, polarities and last flops are the
+derivative's own, and its run record gives them from the scan trace of its
+final netlists.
+
 Block and instances
 -------------------
 
@@ -985,7 +1103,8 @@ Resets
        reset.
 
 The core must hold ``rst_n`` low for at least two ``clk`` periods (2.222 ns
-at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2``. A
+at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2`` and
+``wgacc_2x2``. A
 shorter pulse still resets the core, but it can let a word pass on either
 link at the third and at the fifth ``clk`` edge, the second while the core
 is already in reset (interface specification, section Resets of one domain

@@ -645,3 +645,68 @@ grade.
 ``wgacc``, ``wgacc_eco1``, ``wgacc_1g`` and ``wgacc_1g_spare`` keep the
 released behaviour, with the words at the third and fifth edges and the
 minimum pulse width given in the section Resets of one domain alone.
+
+Derivative in a 3:2 outline
+---------------------------
+
+``wgacc_2x2`` is the 900 MHz block laid out again in an outline of about 3:2,
+around four copies of the released partition (Design plan of the
+weight-gradient accumulator, section Derivative in a 3:2 outline). Its ports,
+their names, widths, clocks and budgets are those of the released top, and
+its outline and pin places are given in the integration notes. A die takes
+one variant.
+
+At its ports and registers ``wgacc_2x2`` behaves as release 1.1
+(``wgacc_eco1``), with ``STATUS.tile_drained`` and its bounds as given in
+section Tile drained flag, except at the links during a core reset. There it
+behaves as ``wgacc_1g_eco2`` (section ECO 2: links closed through a core
+reset, and the last column of its table): both links stay closed from the fall
+of ``rst_n`` until the units have taken the internal core reset and it has
+ended, and a word taken at the first ``clk`` edge after the fall counts as
+cut. No word is taken on either link after that edge, whatever the length of
+the pulse, so the minimum pulse width of the released levels does not apply.
+
+.. list-table:: ``wgacc_2x2`` against the levels that it draws on
+   :header-rows: 1
+
+   * - Item
+     - ``wgacc_2x2``
+     - Same as
+   * - ``clk``, ``hclk`` in ``func``, both clocks in ``shift``
+     - 1.111 ns, 2.222 ns, 10 ns
+     - ``wgacc``, ``wgacc_eco1``
+   * - crossings between the clocks, ``rst_n``
+     - at most 1.111 ns
+     - ``wgacc``, ``wgacc_eco1``
+   * - link, AHB and scan port budgets
+     - ingress 450 ps in, egress 500 ps out, AHB 1,000 ps, scan 30%
+     - ``wgacc``, ``wgacc_eco1``
+   * - registers, commands, arithmetic, drain order
+     - as specified above
+     - every level
+   * - ``STATUS.tile_drained``
+     - never set before 4 ``hclk`` cycles after time 0, read as 1 from
+       7 cycles, W1C and resets as specified
+     - ``wgacc_eco1``
+   * - words on the links after ``rst_n`` falls
+     - at the first ``clk`` edge only, cut
+     - ``wgacc_1g_eco2``
+   * - minimum ``rst_n`` pulse
+     - none
+     - ``wgacc_1g_eco2``
+   * - latencies, throughput, same-row spacing
+     - 17 and 11 cycles, 14.4 GMAC/s at 900 MHz, three cycles
+     - every level
+   * - scan chains
+     - nine, ``scan_out[7:0]`` known from the fourth ``clk`` edge after
+       ``rst_n`` falls, ``scan_out[8]`` from the first ``hclk`` edge with
+       ``hresetn`` low
+     - every level
+
+The internal core reset begins at the same edge as at the other levels, and
+``STATUS.core_in_reset`` rises and falls at the same times. A fabric reset
+alone behaves as the section Resets of one domain alone describes. The links
+open no earlier than the end of the internal core reset, and the units' own
+ready and valid rise only after the bank clear and the channel reload that
+follow it, so the first word after a reset is taken in the same cycle as at
+``wgacc_eco1``.

@@ -1495,6 +1495,450 @@ egress words at the third edge and 59 and 37 at the fifth, and Verilator 156
 and 108, and 70 and 42. With the RTL synchronizer, which never resolves late,
 both passed.
 
+Derivative in a 3:2 outline
+---------------------------
+
+Some cores have a slot of about 3:2 for the block, no larger than the released
+top. For them we build ``wgacc_2x2`` (module ``wgacc``), a new top level
+around the released partition, which it takes unchanged from the partition's
+views and GDS. The four partitions stand in two rows of two, ``u_part0``
+south-west and ``u_part1`` south-east in R0, ``u_part2`` north-east and
+``u_part3`` north-west mirrored about the y axis (MY). The bus and the drain
+chain run as a U: east along the south row, north in a margin along the east
+edge, and west along the north row. The specification limits the outline to a
+width over height of 1.35 to 1.65 and a die of at most 37,400 um2. The
+released levels keep building bit for bit.
+
+Because the top is laid out again, its RTL takes the changes that the
+released 900 MHz top could only get as ECOs, ECO 1's ``STATUS.tile_drained``
+and ECO 2's reset control at the links. The word at the fifth edge that the
+released levels keep is gone, so no minimum ``rst_n`` pulse is needed
+(section Spare cells and ECO 2). Clocks, modes, ports and budgets are the
+released top's, ``clk`` at 1.111 ns and ``hclk`` at 2.222 ns, both at 10 ns in
+``shift``. No register is added anywhere, so the latencies stay at 15 of 17
+and 9 of 11 cycles.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make derivative-sources`` copies the released RTL and benches into a source
+root of the derivative's own and applies ``eco/rtl.patch``,
+``eco/bench.patch`` and ``eco2/rtl.patch``. Inside that root ``build/wgacc``
+is the derivative's folder and ``build/wgacc_part`` the released partition's,
+so every bench and check run from there reads the derivative's top and the
+released partition. The top is synthesized whole from the patched RTL at
+1.111 ns, and that netlist is the reference for equivalence. Every flop
+except the three of the reset synchronizer is a scan flop.
+
+The constraints are the released top's. The third synchronizer stage
+(``u_reset_control.u_reset_sync.stage3``) takes the exceptions that ECO 2 gave
+it. In ``shift`` its RESETN joins the first two stages, whose release from
+``rst_n`` has no hold check. In ``func`` the 1,111 ps maximum delay from
+``rst_n`` and the missing hold requirement cover it as they cover the others.
+One figure of the constraints comes from the layout: the port budgets count
+from a register whose clock arrives at the mean of the top's own registers.
+The constraints pick that register with the sign-off's mean-arrival procedure
+on this layout, as in the release, so the arrival is this layout's own and is
+given in the derivative's run record.
+
+The layout settings are the released top's with two measures of the 1 GHz
+grade, which change no constraint. The store macros' clock leaves hang one
+tree level higher, because in release 1.0 they were clocked after the
+registers that write them and hold repair spent 730 buffers on their data
+inputs. Each scan chain runs through one clock net's flops before the next,
+because shift hops between clock branches took most of the scan paths' hold
+buffers.
+
+Outline
+~~~~~~~
+
+The partition is 69.768 x 66.96 um, and two rows of it set the height. The
+store macros (84 um) and the 80 west pins below them need only 93.7 um.
+
+.. list-table:: Height of the derivative
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - core margin, south
+     - 1.08
+   * - corridor for the south row's clock trunk and ``scan_en``, 6 um, up to
+       the released 0.192 um y grid (south row at y = 7.104)
+     - 6.024
+   * - south row
+     - 66.96
+   * - middle channel for the north row's clock trunk, 8 um, up to the y grid
+       (north row at y = 82.176)
+     - 8.112
+   * - north row
+     - 66.96
+   * - halo of 1 um above the north row, and the rest of an even number of
+       rows
+     - 1.524
+   * - core margin, north
+     - 1.08
+   * - die (core 149.58 um, 554 rows of 0.27 um)
+     - 151.74
+
+The west end holds the two store macros (16.72 um each) with the 5 um channel
+between them and a logic strip east of them, 58.44 um in all. The top's own
+cells came to 1,243 um2 in the first synthesis, flops counted as their scan
+twins, which at the top's 45% utilization need 2,763 um2. The store macros
+stand against the north edge, so the area below them (38.44 x 64.58 um,
+2,482 um2) takes cells too. With it the strip would need only 1.9 um, so it
+stays at the flow's least of 20 um (2,992 um2 over the full height), and the
+west end has about twice the area that the cells need.
+
+.. list-table:: Width of the derivative
+   :header-rows: 1
+
+   * - Part
+     - um
+   * - core margin, west
+     - 1.08
+   * - west end, two store macros, their channel and the logic strip
+     - 58.44
+   * - channel to the west column, 8 um, up to the 1.728 um x grid
+       (column at x = 69.120)
+     - 9.60
+   * - west column (``u_part0``, ``u_part3``)
+     - 69.768
+   * - channel between the columns, 8 um, up to the x grid (column at
+       x = 148.608)
+     - 9.72
+   * - east column (``u_part1``, ``u_part2``)
+     - 69.768
+   * - east margin for the U-turn, 8 um, up to whole sites
+     - 8.046
+   * - core margin, east
+     - 1.08
+   * - die
+     - 227.502
+
+The snap to the x grid makes each channel 8 to 9.728 um wide, within the
+specification's 10 um. The die is 227.50 x 151.74 um, 34,521 um2 (limit
+37,400 um2, and the released top has 37,403 um2), and its aspect is 1.499
+(limit 1.35 to 1.65).
+
+.. list-table:: Regions and pins of the derivative
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Content
+   * - west end, north
+     - the two ``fakeram_256x128`` against the west edge, MY with their pin
+       edges facing east, from y = 66.624 um to the top of the core
+   * - west end, logic strip and below the store macros
+     - AHB slave and crossings at the north, ingress, queue and egress at the
+       south near the wavelet pins, sequencer, bus launch and the drain's
+       receiving register at the east beside the west pins of ``u_part0``
+   * - west edge
+     - wavelet links, ``clk`` and ``rst_n`` from y = 2.08 um, below the store
+       macros, at the released positions
+   * - north edge, west quarter
+     - AHB-Lite, ``hclk``, ``hresetn`` over the logic strip, at the released
+       x positions
+   * - south edge, west quarter
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` at the released
+       positions
+   * - partitions
+     - ``u_part0`` at (69.120, 7.104) and ``u_part1`` at (148.608, 7.104) in
+       R0, ``u_part3`` at (69.120, 82.176) and ``u_part2`` at (148.608,
+       82.176) in MY
+
+.. figure:: images/wgacc_2x2.png
+   :width: 700
+
+   The derivative's final placement from its first layout run (``make
+   pictures``): cells coloured by unit, the partitions with their
+   orientations, the reserved M7 bands, and the bus's path along the
+   partitions' bus bands with its turn in the east margin.
+
+The mirrored row
+~~~~~~~~~~~~~~~~
+
+Every partition pin must lie on a track of the top, or the router can't reach
+it cleanly. The kit's tracks are M4 in y at a pitch of 0.048 um from 0.012 um,
+M5 in x at 0.048 um from 0.012 um, M6 in y at 0.064 um from 0.016 um and M7 in
+x at 0.064 um from 0.016 um. The partition's bus, drain and scan pins are on
+M4 and M6 at its east and west edges, and ``clk`` and ``scan_en`` on M5 at its
+south edge.
+
+Both rows stand on the released y grid of 0.192 um (4 M4 pitches, 3 M6
+pitches), so the M4 and M6 pins keep their places against the tracks. MY
+leaves every height as it is and maps x to 69.768 - x. ``clk``, 9.084 um from
+the partition's west edge, then lies at 60.684 um, and ``scan_en`` moves from
+11.052 to 58.716 um. Each of these is 0.012 um past a multiple of 0.048 um,
+which is where the M5 tracks lie, because 69.768 - 2 x 0.012 is a whole
+number of M5 pitches (1,453). The columns stand on the released 1.728 um
+x grid (36 M5 pitches, 27 M7 pitches, 32 sites), so these pins meet the top's
+M5 tracks in both orientations. The floorplan check turns the partition's LEF
+pins by each instance's orientation and holds them to the DEF's tracks.
+
+R180 would also bring the north row's bus inputs to the east edge, but it
+can't be used (Design review of the weight-gradient accumulator plan, DV-1).
+Turned, a pin at height y moves to 66.96 - y. The partition is 1,395 M4
+pitches high but 1,046.25 M6 pitches, so the M4 pins come to lie 0.024 um off
+the M4 tracks and the M6 pins 0.016 um off the M6 tracks. Moving the row puts
+the M4 pins back on track only by an odd multiple of 0.024 um, and the M6 pins
+only by 0.016 um plus a multiple of 0.064 um. The first is always an odd
+multiple of 0.008 um and the second an even one, so no place of the row puts
+both on track. R180 would also turn the ``clk`` pins to the north edge, away
+from the middle channel.
+
+The U-turn
+~~~~~~~~~~
+
+In the east margin the bus turns north. ``u_part1`` has its ``bus_out_``
+(231 bits), ``drain_in_`` (33) and ``scan_out`` (8) pins on its east edge, and
+mirrored, ``u_part2`` has the partners of each on its own east edge at the
+same height in the partition, 75.072 um higher (one partition and the middle
+channel). Each of the 272 wires leaves on its pin's own M4 or M6 track into
+the margin, rises 75.072 um on a vertical layer (M3, M5 or M7) and returns on
+the same track height into ``u_part2``. The pins stand in the same order at
+both ends, so no wire needs to change places with another. The wires do cross,
+since every stub passes the vertical runs of the wires above or below it, but
+only between layers. The pin band is 19.5 um high, less than the rise, so
+every vertical run overlaps every other in y and needs a track of its own.
+
+.. list-table:: Vertical tracks in the east margin (8.046 um, from x = 218.376 um to the core's edge)
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+     - Taken
+     - Free
+   * - M3
+     - 0.036
+     - 223
+     - none
+     - 223
+   * - M5
+     - 0.048
+     - 167
+     - one pair of supply straps (x = 222.78, 222.972 um), about 8
+     - about 159
+   * - M7
+     - 0.064
+     - 125
+     - one pair of supply straps (x = 222.148 to 223.78 um), about 27
+     - about 98
+   * - total
+     -
+     - 515
+     -
+     - about 480, for 272 wires
+
+The margin lies in the M7 window east of the last reserved band, so the
+reserved third of M7 costs nothing here. Counted with a third of M7 reserved
+(83 tracks), the free tracks are about 465, and the wires take 58% of them.
+At full use the three layers give about 59 free tracks a micron with the
+reserved third (27.8 on M3, 20.8 on M5, 10.4 on M7), so 272 wires need at
+least 4.6 um. The 8 um margin leaves the rest for the clock trunk's rise, the
+buffers that repair puts on these long wires and the router's detours around
+their pins. In the first layout run, global routing found its tightest spot
+at the margin's corner above the scan pins of ``u_part1``, (218.9, 67.3) to
+(221.2, 69.5) um, at 114% of what detailed routing can fill there, with 0.4%
+of the die above 100% and no overflow left.
+
+The U-turn hop is timed against the partition budgets like every other hop:
+the sender's outputs are valid by 40% of the period, the receiver captures
+within 45%, and 15% (167 ps) pays for the wire, the skew and the 35 ps
+uncertainty. At global route of the first run, the U-turn wire with the buffer
+that repair put on it took about 79 ps at SS from ``u_part1``'s pin to
+``u_part2``'s. ``u_part2`` is clocked about 100 ps after ``u_part1`` (Clock
+trunk), which gives that time back for setup. For hold the step is about
+72 ps at FF, which the partition's own clock-to-output covers (about 150 ps at
+FF from its ``clk`` pin).
+
+The drain chain crosses the U-turn the other way, from ``u_part2`` to
+``u_part1``, where the step counts against setup. The skew (about 100 ps), the
+wire (about 80 ps) and the uncertainty add up to about 215 ps, more than the
+channel's 167 ps. That hop closes only because the released partition's drain
+paths are shorter than their shares. At global route it kept +343 ps with the
+partition's timing models, so flat timing judges it, hop by hop in the
+derivative's bus plan.
+
+Clock trunk
+~~~~~~~~~~~
+
+Each partition builds its own tree from its ``clk`` pin on its south edge, as
+released. MY keeps that pin on the south edge, so the north row's pins face
+the middle channel. The top's trunk follows the bus. A head buffer by the
+``clk`` pin drives a trunk east along the south corridor, with a repeater and
+a tap under ``u_part0`` and ``u_part1``. Two repeaters in the east margin, at
+the corridor's height and at the middle channel's, take it north, and it runs
+west along the middle channel with a repeater and a tap under ``u_part2`` and
+``u_part3``. The top's own register tree hangs on the head buffer's net, as
+released. Every hop of the bus then has its receiver clocked after its
+sender, as in the released row, and the U-turn has the largest step, because
+the trunk rises 75 um between those two partitions. The drain chain sees the
+same steps with the opposite sign.
+
+.. list-table:: Expected clock arrival at each partition's ``clk`` pin, ps from the ``clk`` port (global route of the first run, top with the partition's timing models, capture side with 5% OCV)
+   :header-rows: 1
+
+   * - Partition
+     - SS
+     - Step from the sender, SS
+     - FF
+     - Step from the sender, FF
+   * - ``u_part0``
+     - 103.3
+     -
+     - 68.4
+     -
+   * - ``u_part1``
+     - 139.7
+     - +36.4
+     - 94.6
+     - +26.2
+   * - ``u_part2``
+     - 239.9
+     - +100.2 (U-turn)
+     - 166.4
+     - +71.8 (U-turn)
+   * - ``u_part3``
+     - 273.6
+     - +33.7
+     - 193.7
+     - +27.3
+
+The final arrivals are in the clock report of the derivative's run record.
+At the same global route the bus hops kept these slacks with the partition's
+timing models. They are a first check of the trunk, and the flat figures come
+from the derivative's bus plan.
+
+.. list-table:: Bus and drain hops at global route of the first run (ps, partition timing models)
+   :header-rows: 1
+
+   * - Hop
+     - Setup, SS
+     - Hold, FF
+   * - bus launch register to ``u_part0``
+     - +678.4
+     - +61.2
+   * - ``u_part0`` to ``u_part1``
+     - +671.7
+     - +65.6
+   * - ``u_part1`` to ``u_part2`` (U-turn)
+     - +628.8
+     - +63.1
+   * - ``u_part2`` to ``u_part3``
+     - +668.3
+     - +64.5
+   * - drain, ``u_part2`` to ``u_part1`` (U-turn)
+     - +343.4
+     - +216.4
+   * - drain, ``u_part0`` to the top
+     - +665.9
+     - +67.5
+
+We also weighed two trunks from one root, one for each row (design review
+DV-2). Balancing them would put ``u_part0``'s tap about 80 ps later at SS, and
+flat hold on the launch segment, +43 ps at FF in release 1.0, would drop to
+about -4 ps (*estimate*) in front of 295 bus inputs. A north trunk fed from
+the west would also reach ``u_part3`` before ``u_part2``, against the bus
+order. One trunk in bus order keeps ``u_part0``'s tap first, right behind the
+head buffer as in the release.
+
+M7 bands, grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserved M7 bands follow the released rule. Their pitch is half the
+columns' pitch of 79.488 um, 39.744 um, and each band is a third of it,
+13.248 um (207 tracks), placed so that a window of 26.496 um stands over the
+middle of each column and one over each channel. The bands lie 13.248 um
+either side of a column's middle, at 8.388 to 21.636 um and 48.132 to
+61.380 um in the partition's coordinates, as released. They are symmetric
+about the partition's middle (34.884 um), so a mirrored partition sees the
+same bands on the same tracks.
+
+.. list-table:: Reserved M7 bands of the derivative (um)
+   :header-rows: 1
+
+   * - Band
+     - x from
+     - x to
+     - Over
+   * - 1
+     - 0
+     - 11.268
+     - west end, cut at the die's edge
+   * - 2
+     - 37.764
+     - 51.012
+     - west end
+   * - 3
+     - 77.508
+     - 90.756
+     - west column
+   * - 4
+     - 117.252
+     - 130.500
+     - west column
+   * - 5
+     - 156.996
+     - 170.244
+     - east column
+   * - 6
+     - 196.740
+     - 209.988
+     - east column
+
+The six bands take 77.508 um of the 227.502 um width, 34.1%. Windows stand
+over the store macros, over the west channel, over the middle of each column
+(90.756 to 117.252 um and 170.244 to 196.740 um), over the channel between
+the columns and over the east margin.
+
+The grid is the released top's. Each window holds three pairs of M7 straps,
+except the last, which the die's edge cuts to two, 17 pairs in all. They land on
+the partitions' M6 supply pins, which run the full width of the partition
+(x = 1.08 to 68.688 um, symmetric about its middle), twelve of each net up to
+y = 61.52 um, so the straps meet them in either orientation. The top's IR
+analysis feeds a partition's current into the middle of each supply pin,
+under the window over its column's middle. M8 and M9 keep the released
+pitches over the new die (M9 ``VDD`` at x = 8 um + 8k and ``VSS`` at
+x = 4 um + 8k, 28 straps a net, and M8 every 10 um, 15 straps a net).
+
+The assumed bump map is the released one extended over the new height, in
+rows at y = 8, 48, 88 and 128 um. A fifth row at 168 um would not fit. Each
+row has six ``VDD`` pads (x = 12 to 212 um) and five ``VSS`` pads (x = 32 to
+192 um), 24 and 20 in all. A ``VSS`` pad at 232 um would overhang the east
+edge beyond the last ``VSS`` strap, so the analysis has none there. The block
+must be placed in R0 with its origin on the core's 40 um bump grid, as
+released, and chip integration has to confirm the map. The IR split stays 2%
+at the top and 1% inside a partition, with the macro powers of the release
+(1.5 mW a register file, 3.0 mW a store macro, *estimate*). The partition is
+unchanged, so its share is its own sign-off figure of release 1.0.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain ``i`` (0 to 7) enters at ``scan_in[i]`` on the south edge and runs
+through chain ``i`` of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``
+in bus order, crossing the U-turn between the second and the third. It leaves
+``u_part3`` at that partition's west edge, which the mirror puts beside the
+west end, and runs through a band of the top's own ``clk`` flops from east to
+west to ``scan_out[i]``. The released chains had to return west along the
+corridor, and here the U brings them back by itself. Chain 8 holds the
+``hclk`` flops. Every chain ends on a flop with a reset, as released.
+
+Checks
+~~~~~~
+
+The derivative is signed off with its own configuration and limits. From its
+source root the project's own checks run the scan flush, the four-state reset
+check and the latency bench on its final netlists, the latency bench on its
+RTL, the crossing bench (the tile drained tests and the link tests) on its
+RTL and the link tests on its final netlists, the hold buffer count by class
+against ECO 1's top, the analysis across the released partition and the
+derivative with its bus plan, and the static drop of each rail summed over
+both levels. The link tests also run on release 1.0's RTL, where they must
+still find the words at the third and the fifth edge.
+
 Verification
 ------------
 
