@@ -56,12 +56,22 @@ step signoff-top-spare signoff run signoff/wgacc_1g_spare.toml --only lock,desig
 step eco2-crossing make crossing-eco2-rtl
 step signoff-eco2 signoff run signoff/wgacc_1g_eco2.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g_eco2
 
+# the derivative in two rows on its own sources: the crossing bench with the link tests on its RTL,
+# then sign-off of its function
+step derivative-sources make derivative-sources
+step derivative-crossing make crossing-2x2-rtl
+step signoff-2x2 signoff run signoff/wgacc_2x2.toml --only lock,design,bench --out build/ci/signoff-wgacc_2x2
+
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
 step early make early
 step floorplan make check-floorplan
 step early-1g make early-1g
 step early-spare make early-spare
+
+# the derivative's flow through global placement on the released partition's views, held to its
+# floorplan targets and to the early sign-off
+step flow-2x2 make ci-flow-2x2
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Streams a routed DEF to GDS with KLayout and fills its cells from the cell and block GDS files."""
 import argparse
+import os
 import re
 import sys
 
@@ -54,7 +55,9 @@ def main():
     technology.load(args.layer_map)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = [args.tech_lef] + args.lef
+    # KLayout takes a relative LEF path from the DEF's folder and skips a file that it can't find
+    # there, which left a block's size unknown and put each mirrored block one width off.
+    config.lef_files = [os.path.abspath(path) for path in [args.tech_lef] + args.lef]
     config.macro_resolution_mode = 2
     options.lefdef_config = config
     layout = db.Layout()
