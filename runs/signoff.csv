@@ -71,6 +71,24 @@ wgacc_1g_spare,setup_slack_ns,0.034105
 wgacc_1g_spare,synth_cells,6194
 wgacc_1g_spare,timed_endpoints,12857
 wgacc_1g_spare,wire_length_um,84233.3
+wgacc_2x2,bench_lanes,4
+wgacc_2x2,bench_macs_per_cycle,16
+wgacc_2x2,bench_zero_drops_per_cycle,1
+wgacc_2x2,cell_area_um2,1442.87
+wgacc_2x2,core_area_um2,33706.7
+wgacc_2x2,die_area_um2,34521.2
+wgacc_2x2,excepted_endpoints,625
+wgacc_2x2,exceptions,15
+wgacc_2x2,hold_slack_ns,0.005486
+wgacc_2x2,macs_per_lane_cycle,4
+wgacc_2x2,max_delays_ns,1.111
+wgacc_2x2,outline_aspect,1.49929
+wgacc_2x2,period_ns,1.111
+wgacc_2x2,power_mw,136.989
+wgacc_2x2,setup_slack_ns,0.207112
+wgacc_2x2,synth_cells,6215
+wgacc_2x2,timed_endpoints,12857
+wgacc_2x2,wire_length_um,105116
 wgacc_eco1,bench_lanes,4
 wgacc_eco1,bench_macs_per_cycle,16
 wgacc_eco1,bench_zero_drops_per_cycle,1
