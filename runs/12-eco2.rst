@@ -235,8 +235,10 @@ What failed on the way
        there, because they are bypassed by ``test_mode`` and off the chains.
        The third stage is the same kind of flop and also off the chains, so
        ECO 2's ``shift`` constraints add it to that exception, with the reason
-       in the SDC. ``func`` keeps the removal check (+972.6 ps at FF in the
-       ECO stage's report).
+       in the SDC. In ``func`` the hold from ``rst_n`` is cut at every flop,
+       so no removal check is timed there. The +972.6 ps that an earlier
+       version of this record gave as the removal check in ``func`` is the
+       recovery check at FF in the ECO stage's report.
 
 Not checked
 -----------
