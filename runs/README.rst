@@ -218,3 +218,30 @@ compares.
      - 0
      - 0
      - as in release 1.2
+   * - ``14-derivative``
+     - ``wgacc_2x2``, first placement
+     - detailed placement
+     - +218.2 (ideal)
+     - 0
+     - +42.6 (ideal)
+     - not routed
+     - not routed
+     - 34,521
+   * - ``14-derivative``
+     - ``wgacc_2x2``
+     - GDS, sign-off FAIL (mirrored partitions misplaced in the GDS)
+     - +207.1
+     - 0
+     - +17.1; +5.5 (shift)
+     - 0
+     - 0
+     - 34,521
+   * - ``14-derivative``
+     - ``wgacc_2x2``, GDS merged again
+     - GDS, sign-off PASS
+     - +207.1
+     - 0
+     - +17.1; +5.5 (shift)
+     - 0
+     - 0
+     - 34,521
