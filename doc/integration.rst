@@ -425,9 +425,13 @@ be mixed in one analysis. The partition's views are the released ones in
 ``build/views/wgacc_part``.
 
 The positions below come from the derivative's floorplan script and the final
-DEF of its first layout run (commit ``662b923``). Timing, clock, power and IR
-figures of the derivative are not given here, because they belong to its
-sign-off run and are recorded in its run record.
+DEF of its first layout run (commit ``662b923``), which the release 1.4 run
+rebuilt with the same sign-off figures. Its timing, clock, power and IR
+figures are those of the release 1.4 run (run records Derivative wgacc_2x2
+and Release 1.4): setup +207.1 ps at SS, hold +17.1 ps in ``func`` and
++5.5 ps in ``shift`` at FF, 137.0 mW on the workload at TT and a static drop
+of 1.58% (``VDD``) and 1.66% (``VSS``) at the top, 2.23% and 2.36% with the
+partition's (estimates, as released).
 
 .. list-table:: What differs at ``wgacc_2x2``
    :header-rows: 1
@@ -507,9 +511,13 @@ leaves the bands open.
 The port budgets count from the mean arrival of each clock at the top's own
 registers, as released, and the constraints name a register clock pin as the
 reference. The derivative has its own clock tree, so that arrival is its own.
-It is derived by the same method as in the release and given in the
-derivative's run record, with the hand-off SDCs that name the reference pin.
-The core must add it, not release 1.1's, when it budgets its side of a link.
+It is derived by the same method as in the release. The mean arrival at the
+port registers is 225.0 ps at SS and 134.4 ps at FF for ``clk`` (209.5 and
+122.9 ps at ``wgacc_eco1``) and 84.6 and 47.8 ps for ``hclk`` (78.5 and
+45.2 ps), and the hand-off SDCs name
+``u_egress_buffer.g_entry[4].value[21]$_DFF_P_/CLK`` as the ``clk`` reference.
+The core must add these, not release 1.1's, when it budgets its side of a
+link.
 
 Inside the block, the bus and the drain chain run as a U, east along the
 south row, north in an 8 um margin along the east edge and west along the
