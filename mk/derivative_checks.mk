@@ -13,9 +13,12 @@ early-2x2: $(DERIVATIVE)/synth.v
 
 # CI: the released partition to its views, then the derivative from synthesis to global placement,
 # held to its floorplan targets and to sign-off's early checks
-.PHONY: ci-flow-2x2
+# The derivative's steps run in a second call, which sees the partition's views.
+.PHONY: ci-flow-2x2 ci-flow-2x2-checks
 ci-flow-2x2: abstract
-	$(MAKE) $(DERIVATIVE)/global_place.odb
+	$(MAKE) ci-flow-2x2-checks
+
+ci-flow-2x2-checks: $(DERIVATIVE)/global_place.odb
 	$(call check_floorplan,wgacc_2x2,$(DERIVATIVE)/global_place.def)
 	python3 scripts/bump_sources.py $(DERIVATIVE)/global_place.def --check signoff/wgacc_2x2.toml
 	signoff run signoff/wgacc_2x2.toml --early $(DERIVATIVE)/global_place.def
