@@ -245,3 +245,21 @@ compares.
      - 0
      - 0
      - 34,521
+   * - ``15-release-1.4``
+     - ``wgacc_2x2``
+     - release 1.4, sign-off PASS
+     - +207.1
+     - 0
+     - +17.1; +5.5 (shift)
+     - 0
+     - 0
+     - 34,521
+   * - ``15-release-1.4``
+     - eight released levels
+     - release 1.4, rebuilt bit for bit, sign-off PASS
+     - as in release 1.3
+     - 0
+     - as in release 1.3
+     - 0
+     - 0
+     - as in release 1.3
