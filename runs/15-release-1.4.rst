@@ -97,17 +97,23 @@ left the survivors of release 1.3.
 CI
 --
 
-``.ci/run`` on a clean clone of ``b462f4c`` with ``env -i`` and an empty
-``HOME`` ran every step up to the derivative's flow and failed six steps at
-once: without ``FLOW_HOME`` the Makefile found no platform. ``.ci/run`` now
-gives the machine's platform folder and Python where the environment does not.
-The next run of ``1049391`` ended in ``29 passed, 1 failed``: ``flow-2x2``
-checked the derivative's global placement in the same make call that built
-the partition's views, so the check was given no partition LEF and failed on
-every partition. ``ci-flow-2x2`` now runs its checks in a second call, and
-that target passed alone in the CI clone (``check_floorplan: wgacc_2x2
-passed (0 faults)``, ``bump_sources: passed (0 faults)``, the early sign-off
-4 passed). Neither change touches a file that the release build reads.
+``.ci/run`` ran three times, each on a clean clone with ``env -i`` and an
+empty ``HOME``. On ``f36d727`` it failed six steps at once, the flow and the
+early checks: without ``FLOW_HOME`` the Makefile found no platform.
+``.ci/run`` now gives the machine's platform folder and Python where the
+environment does not. On ``b462f4c`` it ended in ``29 passed, 1 failed``:
+``flow-2x2`` checked the derivative's global placement in the same make call
+that built the partition's views, so the check was given no partition LEF and
+failed on every partition. ``ci-flow-2x2`` now runs its checks in a second
+call. On ``1049391`` it ended in ``30 passed, 0 failed`` in 11 minutes
+(21:05 to 21:16), the derivative's steps among them::
+
+  == derivative-crossing passed in 15 s
+  == signoff-2x2 passed in 17 s
+  == flow-2x2 passed in 51 s
+
+Neither change touches a file that the release build reads, and since
+``1049391`` only documents have changed.
 
 Not checked
 -----------
