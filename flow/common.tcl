@@ -38,13 +38,29 @@ proc read_constraints {{tree_built 0}} {
   global env
   set sdc $env(SDC)
   set ::clock_tree_built $tree_built
+  set shift_scene [expr {[info exists ::shift_hold_repair] && $tree_built && [info exists env(FAST_LIBERTY)] &&
+    $env(FAST_LIBERTY) ne ""}]
+  if {$shift_scene} { set_mode func }
   set log [file join $::build logs $::stage.sdc.log]
   tee -file $log [list read_sdc $sdc]
+  if {$shift_scene} { read_shift_scene [string map {_func.sdc _shift.sdc} $sdc] $log }
   set text [read [set channel [open $log]]]
   close $channel
   set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
   if {[llength $unmatched]} { error "$sdc matches nothing here:\n[join $unmatched \n]" }
   source $env(PLATFORM)/setRC.tcl
+}
+
+# The shift constraints at the fast corner as a second mode, so that repair mends hold in both.
+# scan_en holds every clock gate open in shift, and a gate whose test enable is constant passes
+# no edge in this timer, so the flow's copy of the mode holds the gates' test enables low instead.
+proc read_shift_scene {sdc log} {
+  global env
+  tee -file $log -append [list read_sdc -mode shift $sdc]
+  set_mode shift
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+  set_mode func
+  define_scene shift_fast -mode shift -liberty [concat $env(FAST_LIBERTY) $env(FAST_MACRO_LIBERTY)]
 }
 
 # Setup repair keeps a margin in hand only where the level's settings give one.
