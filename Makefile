@@ -290,3 +290,5 @@ include mk/hold.mk
 include mk/derivative.mk
 include mk/derivative_checks.mk
 include mk/derivative_pictures.mk
+include mk/lowpower.mk
+include mk/lowpower_checks.mk

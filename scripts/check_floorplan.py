@@ -62,6 +62,9 @@ RULES = {
         "pin_tracks": {"M4": "Y", "M5": "X", "M6": "Y"},
     },
 }
+# The low-power revision keeps the released footprints.
+RULES["wgacc_part_lp"] = RULES["wgacc_part"]
+RULES["wgacc_lp"] = RULES["wgacc"]
 SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "supply_pin_layers", "scan_chains",
             "reset_flops", "fabric_reset_flops", "sync_first_stages",
             "macro_channel_least"]
@@ -460,7 +463,7 @@ def main():
         partition_pin_tracks(args, design, rules, sizes, faults, notes)
 
     # keep-outs in front of the pin edges
-    if args.level == "wgacc_part" and len(design["blockages"]) < 2:
+    if RULES[args.level] is RULES["wgacc_part"] and len(design["blockages"]) < 2:
         faults.append(f"{len(design['blockages'])} partial blockages in the macro channels, 2 expected")
 
     # scan chains, traced from scan_in[i] over SI and QN to scan_out[i]

@@ -1,0 +1,2 @@
+# wgacc_lp chains: the released level's
+source [file join [file dirname [info script]] .. wgacc chains.tcl]

@@ -1,0 +1,2 @@
+# wgacc_part_lp chains: the released level's
+source [file join [file dirname [info script]] .. wgacc_part chains.tcl]
