@@ -529,6 +529,22 @@ those of the release. The chains' lengths, polarities and last flops are the
 derivative's own, and its run record gives them from the scan trace of its
 final netlists.
 
+The turn costs clock skew that the partition's budgets do not allow for. The
+mean clock arrival at the registers of ``u_part2`` is 99 ps later than at
+those of ``u_part1`` at SS (62 ps at FF), against 39.4 ps at most between
+neighbours in the released row. On the bus's turn the receiver is the later
+one, and the turn keeps +441 ps of setup and +64 ps of hold in flat timing.
+On the drain's turn the receiver is the earlier one, so the skew and the
+35 ps setup uncertainty take 134 ps of the channel's 167 ps share (Partition
+port budgets below), which leaves 33 ps for the wire and repeaters of the
+turn. The drain's turn keeps +259 ps of setup at SS only because the released
+partition's drain paths use much less than their shares of the period. A
+partition built to the full budgets therefore cannot be dropped into
+``wgacc_2x2`` on the strength of its budgets, and any new build of the
+partition must pass a flat timing run of the derivative before it is used
+there. The derivative's figures here are from its bus plan in the release 1.4
+run.
+
 Block and instances
 -------------------
 

@@ -93,6 +93,8 @@ own-checks-2x2: layout-2x2
 	$(MAKE) hold-buffers HOLD_LEVELS="wgacc_eco1 wgacc_2x2" > $(DERIVATIVE)/hold_buffers.log 2>&1 || status=1; \
 	grep -h '^total' $(BUILD)/wgacc_eco1/reports/hold_buffers.txt $(DERIVATIVE)/reports/hold_buffers.txt; \
 	$(MAKE) analysis-2x2 > $(DERIVATIVE)/analysis.log 2>&1 || status=1; tail -n 1 $(DERIVATIVE)/analysis.log; \
+	$(MAKE) hop-report-2x2 congestion-2x2 > $(DERIVATIVE)/global_route_reports.log 2>&1 || status=1; \
+	tail -n 1 $(DERIVATIVE)/reports/hops.txt $(DERIVATIVE)/reports/congestion_regions.txt; \
 	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part/report.json \
 	  --top $(BUILD)/signoff/wgacc_2x2/report.json > $(DERIVATIVE)/ir_sums.log 2>&1 || status=1; tail -n 1 $(DERIVATIVE)/ir_sums.log; \
 	exit $$status

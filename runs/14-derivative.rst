@@ -50,53 +50,222 @@ count) and +42.6 ps of hold, and ``check_setup`` was clean.
 .. image:: ../doc/images/wgacc_2x2_placed.png
    :width: 600
 
-At global route, with the trunk built, a report of the bus hops (the partition
-by its timing models, a probe script that is not committed) gave:
+At global route, with the trunk built, ``make hop-report-2x2``
+(``scripts/hop_report.tcl``) reports every hop of the bus and the drain
+chain. It reads ``global_route.odb`` with the released partition's timing
+models at both corners, estimates the parasitics from the global routes as
+the stage does, and writes ``reports/hops.txt``. The clocks are the arrivals
+at the launching and the capturing clock pin, a partition's ``clk`` or a top
+register's ``CLK``, as the timer takes them for the check (late launch and
+early capture at SS, early launch and late capture at FF, with the derates and
+without pessimism removal). Skew is the capture less the launch and is given
+between partitions only, because a timing model's clock arcs hold the
+partition's own tree. The target ran on the working build's database::
 
-.. list-table:: Hops at global route (ps)
+                                       launch  capture     skew    setup     launch  capture     skew     hold    data bits  data bits
+    hop                                  slow     slow     slow     slow       fast     fast     fast     fast        setup       hold
+    u_part1 -> u_part2 (U-turn)         158.7    239.9    +81.2   +452.2       83.7    166.4    +82.7    +63.1       +628.8      +63.1
+    drain u_part2 -> u_part1 (U-turn)    271.5    139.7   -131.8   +237.7      147.4     94.6    -52.8   +216.4       +343.4     +216.4
+    ...
+    reported 8 hops: worst setup +237.7 at slow on drain u_part2 -> u_part1 (U-turn), worst hold +56.9 at fast on bus launch -> u_part0
+
+.. list-table:: Hops at global route, ``make hop-report-2x2`` (ps)
    :header-rows: 1
 
    * - Hop
      - Launch clock at its pin, SS
      - Capture clock at its pin, SS
+     - Skew, SS
      - Setup, SS
+     - Skew, FF
      - Hold, FF
    * - bus launch to ``u_part0``
-     - top register
-     - 103.3 (early)
-     - +678.4
-     - +61.2
+     - 255.7 (top register)
+     - 103.3
+     -
+     - +591.4
+     -
+     - +56.9
    * - ``u_part0`` to ``u_part1``
      - 117.7
-     - 139.7 (early)
-     - +671.7
+     - 139.7
+     - +22.0
+     - +489.7
+     - +34.2
      - +65.6
    * - ``u_part1`` to ``u_part2``, the U-turn
      - 158.7
-     - 239.9 (early)
-     - +628.8
+     - 239.9
+     - +81.2
+     - +452.2
+     - +82.7
      - +63.1
    * - ``u_part2`` to ``u_part3``
      - 271.5
-     - 273.6 (early)
+     - 273.6
+     - +2.1
+     - +485.8
+     - +46.3
+     - +64.5
+   * - drain, ``u_part3`` to ``u_part2``
+     - 309.7
+     - 239.9
+     - -69.8
+     - +403.3
+     - -5.1
+     - +138.2
+   * - drain, ``u_part2`` to ``u_part1``, the U-turn
+     - 271.5
+     - 139.7
+     - -131.8
+     - +237.7
+     - -52.8
+     - +216.4
+   * - drain, ``u_part1`` to ``u_part0``
+     - 158.7
+     - 103.3
+     - -55.4
+     - +401.5
+     - -15.2
+     - +137.7
+   * - drain, ``u_part0`` to the drain register
+     - 117.7
+     - 217.0 (top register)
+     -
+     - +665.9
+     -
+     - +67.5
+
+The first version of this record gave five of these hops from a probe script
+that was not committed. Its clock arrivals are the ones above, but its setup
+figures and the launch hop's hold were those of the data bits alone
+(``bus_in_act`` of the bus, ``drain_in_data`` of the drain chain), which the
+report gives in columns of their own and which are the probe's figures to the
+last digit. On these five hops the worst setup over all bits is on the valid
+bits, into ``bus_in_acc_valid`` and ``drain_in_valid`` (the report's worst
+paths), with 87 to 183 ps less slack than the data bits.
+
+.. list-table:: Setup at SS and hold at FF, the probe against ``make hop-report-2x2`` (ps)
+   :header-rows: 1
+
+   * - Hop
+     - Setup, probe
+     - Setup, data bits
+     - Setup, all bits
+     - Hold, probe
+     - Hold, all bits
+   * - bus launch to ``u_part0``
+     - +678.4
+     - +678.4
+     - +591.4
+     - +61.2
+     - +56.9 (``bus_in_drain_row[4]``)
+   * - ``u_part0`` to ``u_part1``
+     - +671.7
+     - +671.7
+     - +489.7
+     - +65.6
+     - +65.6
+   * - ``u_part1`` to ``u_part2``, the U-turn
+     - +628.8
+     - +628.8
+     - +452.2
+     - +63.1
+     - +63.1
+   * - ``u_part2`` to ``u_part3``
      - +668.3
+     - +668.3
+     - +485.8
+     - +64.5
      - +64.5
    * - drain, ``u_part2`` to ``u_part1``
-     - 271.5
-     - 139.7 (early)
      - +343.4
+     - +343.4
+     - +237.7
      - +216.4
+     - +216.4
+
+The drain's turn is the tightest hop at global route, as it is in the flat
+timing of the signed-off layout (+259 ps, bus plan), and the launch hop has
+the least hold of the hops there too.
 
 The turn's wires rise 75.07 um between the east pins of ``u_part1`` and
 ``u_part2``. The global router's first routes overflowed 3,404 tracks on
 1,996 gcell edges (150 at the released top), and its extra iterations cleared
 them all. Its tightest spot was 2.3 x 2.2 um in the east margin at
 (218.9, 67.3) um, just above ``u_part1``'s pin band, at 114% of what the
-detailed router can fill, and 0.4% of the die was above 100%. The router
-gives no figure by region, so the middle channel's congestion was not
-measured apart; it holds the north row's trunk and 238 cells (1.0% of its
-area). Timing was nearly met with no overflow, so the layout went on to the
-detailed route unchanged.
+detailed router can fill, and 0.4% of the die was above 100%. Timing was
+nearly met with no overflow, so the layout went on to the detailed route
+unchanged.
+
+The router reports no figure by region, so ``make congestion-2x2`` measures
+the middle channel and the east margin from the capacity and usage of each
+gcell that ``global_route.odb`` keeps (``scripts/region_congestion.tcl``).
+The stored usage also counts the tracks that rails, straps, macros and
+partitions take, so ``scripts/gcell_blockage.tcl`` first routes a net without
+pins on ``cts.odb``, which has the same grid and obstructions, and the rest of
+the usage is wire. A gcell of 0.57 um counts in a region by its centre. The
+middle channel lies between the rows from x = 69.120 to 218.376 um (3,668
+gcells), and the east margin east of ``u_part1`` and ``u_part2`` over the
+die's height (4,256 gcells). The target ran on the working build's
+databases and ended with::
+
+    wires over free tracks, all layers: middle channel 0.3%, east margin 13.9%, whole die 6.3%
+
+The report (``reports/congestion_regions.txt``) gives, by layer:
+
+.. list-table:: Wires over free tracks at global route, ``make congestion-2x2`` (%)
+   :header-rows: 1
+
+   * - Layer
+     - Middle channel
+     - East margin
+     - Whole die
+   * - M2
+     - 0.0
+     - 1.4
+     - 3.0
+   * - M3
+     - 0.3
+     - 26.1
+     - 9.9
+   * - M4
+     - 1.0
+     - 4.7
+     - 7.8
+   * - M5
+     - 0.1
+     - 24.0
+     - 7.3
+   * - M6
+     - 0.1
+     - 3.4
+     - 6.2
+   * - M7
+     - 0.2
+     - 22.0
+     - 2.8
+   * - all layers
+     - 0.3
+     - 13.9
+     - 6.3
+   * - tracks taken by obstructions, all layers
+     - 13.5
+     - 6.8
+     - 61.2
+
+The middle channel is almost empty. The bus and the drain chain change rows in
+the east margin and cross between the north row's partitions in the column
+channel, so the middle channel carries the north row's clock trunk and its
+taps, and its 238 cells (1.0% of its area). The east margin takes the turn on
+its vertical layers, about a quarter of the free tracks of M3, M5 and M7 and
+twice the die's mean. No gcell is over its capacity. Every free track is taken
+in 15 M3 gcells of the east margin, 2 M5 gcells of the middle channel, and
+4 M2 and 2 M5 gcells elsewhere on the die. The margin's M5 peak, 92% at
+(219.2, 68.1) um, lies in the router's tightest spot, and its M7 peak, 89%,
+beside it. The wires sum to 185,825 tracks, 6.3% of the die's free tracks,
+against 185,629 tracks and 6.29% in the router's report of its first routes,
+before the last repair added 57 hold buffers.
 
 Routed layout and sign-off
 --------------------------
@@ -290,9 +459,13 @@ west end at 46.6% routed, the east margin 5.0%, the SLVT share 0%.
 Not checked
 -----------
 
-The middle channel's congestion was not measured apart from the whole (see
-above). The link tests ran on the RTL and on zero-delay netlists, not with
+The link tests ran on the RTL and on zero-delay netlists, not with
 recovery and removal windows or metastability, as for ECO 2. The third
-synchronizer stage is out of scan like the first two. The hop report at
-global route came from a probe script that is not committed; its figures are
-superseded by the bus plan of the signed-off layout (``doc/bus_plan_2x2.rst``).
+synchronizer stage is out of scan like the first two. The hop report times
+the global route with the partition's timing models and estimated
+parasitics, so the bus plan of the signed-off layout gives the hop figures
+that count. The congestion by region rests on the global router's grid, not
+on the detailed routes. Its obstructions come from ``cts.odb`` because the
+global route stage adds cells but no obstruction, and the check found the same
+capacity in every gcell and layer of both databases and no gcell using fewer
+tracks than its obstructions take.
