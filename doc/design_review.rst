@@ -619,3 +619,93 @@ that cover each row, and their results go into the derivative's run record.
      - link tests of the crossing bench on the derivative's RTL and final
        netlist (no word after the first edge), ECO 1's tile drained tests at
        900 MHz, sign-off ``crossings`` and ``equiv`` of ``wgacc_2x2``
+
+Low-power revision of the 900 MHz block
+---------------------------------------
+
+The plan's section Low-power revision of the 900 MHz block (Design plan of
+the weight-gradient accumulator) and its locked limits were reviewed before
+the work started, with the requirements, the plan, the released sources,
+clock step and records, the locked benches and the kit's Liberty views as
+input, by reading and by working cases through with arithmetic. The two
+faults below were found, and the plan was corrected for each. Each fix is in
+that section or in the revision's flow settings. The last column names the
+checks that cover each row, and their results go into the revision's run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - LP-1
+     - The first plan had each kit gate drive its register file's ``rclk``
+       and ``wclk`` directly, 2 x 25 fF of pin load and the wire, against
+       the 46.08 fF that ``ICGx1_ASAP7_75t_R`` may drive at ``GCLK``. Near
+       that load the gate takes about 320 ps at SS with a rising slew of
+       about 650 ps, longer than the 555 ps high phase at 1.111 ns, and the
+       slew is about 400 ps at TT against the 60 ps that sign-off allows a
+       clock pin of the partition. A store macro's gate, at one 25 fF pin
+       and its wire, would give about 190 ps of delay and 380 ps of slew at
+       SS (240 ps at TT). Sign-off would fail capacitance and slew at all
+       six macros, whose own clock-slew tables end at 227 ps.
+     - high
+     - Each gate drives one strong leaf buffer of its own beside the macro,
+       the released SRAM leaf ``BUFx12_ASAP7_75t_L``, so the macro pins see
+       the clock slew of the registers. The gate stays the kit cell behind
+       ``wgacc_clock_gate``.
+     - sign-off ``electrical`` and ``clocks`` of both new levels, the
+       clock report with each gated macro clock's slew and arrival
+   * - LP-2
+     - The 1 GHz grade hung each SRAM leaf as a sibling of the register
+       leaves' parents, which put the register files' pins 0 to 3 ps after
+       the flops' mean at SS and removed 427 of the 467 hold buffers at
+       their inputs. A gate hung on that same net delays the leaf by its
+       own 30 to 60 ps, as late as release 1.0's 36 to 41 ps or later. Every
+       live register-file input (about 80 a macro, each needing 50 ps of
+       hold, in channels with room for about five buffers a pin) then needs
+       hold buffers again, the read paths into the lanes and the drain lose
+       as much setup, and the store macros, 40 ps early in the grade, would
+       come back near release 1.0's +3 ps, where hold repair spent 730
+       buffers on their data inputs. The released
+       clock step also can't place a gate. It takes each SRAM clock pin off
+       its net and searches the register leaves below that net, which is
+       now the gate's output and has none, so it stops on an empty list.
+     - high
+     - The gate's clock pin hangs one level above the grade's SRAM leaf, on
+       the ungated register tree, so that gate and leaf together reach the
+       leaf depth. This is a step of the clock stage under a setting that
+       the released levels leave unset. Targets: each macro pin within
+       10 ps of its flops' mean at SS, and no more hold buffers at the
+       register-file and store inputs than the grade's (40 and 162).
+     - the clock report with the macro pins' arrivals against the flops'
+       mean, hold buffers by class at both levels, flat setup and hold
+       through the register-file read paths
+
+Smaller points were taken into the plan. The gate's latch is transparent
+while the clock is low and holds while it is high, where the first plan had
+it the other way round. One gated clock runs both pins of a register file on
+every cycle with a read or a write, about 52% of the cycles in bank 0 and
+36.5% in bank 1 on the partition's workload, since the writes trail the
+reads, and that still leaves about 9 mW for the four register files, about
+20 mW a partition and about 93 mW for the block. The kit does have a Verilog
+model of the register file, with single-port pins that are not its LEF's,
+which is why the project models it to its LEF pins.
+
+The review found no fault in the read data, forwarding, the bank swap, the
+drain and clear, or the activation loads under gated clocks, in the core
+reset, its release and a short ``rst_n`` pulse with the reset term in each
+enable, in scan shift with ``scan_en`` as the gates' test enable, in the
+probe, latency, same-row and four-state benches, whose probes sample on each
+macro's own clock pin and require every kit gate to be enabled in reset, in
+setup at the gates' enables, or in the power goals against the estimate. It
+did not check the following, which the runs answer:
+
+- the static IR drop of both levels
+- routing congestion at the macro pins, where each gate and its leaf stand
+  in the channel that the pin edge faces
+- the hold repair in ``shift`` at FF

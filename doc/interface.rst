@@ -710,3 +710,131 @@ open no earlier than the end of the internal core reset, and the units' own
 ready and valid rise only after the bank clear and the channel reload that
 follow it, so the first word after a reset is taken in the same cycle as at
 ``wgacc_eco1``.
+
+Low-power revision of the 900 MHz block
+---------------------------------------
+
+``wgacc_lp`` is the 900 MHz block built again with the clock of every SRAM
+gated by its accesses, around four instances of its own partition,
+``wgacc_part_lp`` (Design plan of the weight-gradient accumulator, section
+Low-power revision of the 900 MHz block). The cells keep the module names
+``wgacc`` and ``wgacc_part``. A die takes one variant.
+
+At its ports and registers ``wgacc_lp`` behaves as ``wgacc_2x2`` (section
+Derivative in a 3:2 outline). That is release 1.1 (``wgacc_eco1``), with
+``STATUS.tile_drained`` and its bounds, except at the links during a core
+reset, where it behaves as ``wgacc_1g_eco2``. After a pulse on ``rst_n`` of
+any length no word passes on either link after the first ``clk`` edge, and
+the minimum pulse width of the released levels does not apply. The gating
+changes nothing that the ports or registers show. A macro's clock runs on
+every edge at which the macro is read or written and while the core is in
+reset, and a register file whose clock is stopped keeps its read data, as
+one that is not read.
+
+Its ports, their names, widths, clocks and budgets, its outline and its pins
+and their order are those of the released top, so it takes the released
+top's slot. The partition keeps the released partition's outline, pins and
+pin order. Its bus and drain ports keep the released maximum delays and
+take the 1 GHz grade's minimum delays, since both new levels are built to
+that set. A ``bus_in_*`` or ``drain_in_*`` input must hold until 30 ps after
+the partition's mean clock arrival, and every ``bus_out_*`` and
+``drain_out_*`` output holds as long.
+
+.. list-table:: ``wgacc_lp`` and ``wgacc_part_lp`` against release 1.1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1 (``wgacc_eco1``, ``wgacc_part``)
+     - Low-power revision
+   * - ``clk``, ``hclk`` in ``func``, both clocks in ``shift``
+     - 1.111 ns, 2.222 ns, 10 ns
+     - the same
+   * - uncertainty, setup and hold
+     - ``clk`` 35 and 8 ps, ``hclk`` 70 and 8 ps
+     - the same
+   * - crossings between the clocks, ``rst_n``
+     - at most 1.111 ns
+     - the same
+   * - link, AHB and scan port budgets
+     - ingress 450 ps in, egress 500 ps out, AHB 1,000 ps, scan 30%
+     - the same
+   * - partition bus and drain ports in ``func``
+     - input 576 ps, output 632 ps, minimum 0 ps
+     - input 576 ps, output 632 ps, minimum 30 ps in and -30 ps out, in
+       ``shift`` too
+   * - registers, commands, arithmetic, drain order, ``STATUS.tile_drained``
+     - as specified above
+     - the same
+   * - words on the links after ``rst_n`` falls
+     - at the first ``clk`` edge, and after a short pulse at the third and
+       the fifth
+     - at the first ``clk`` edge only, cut
+   * - minimum ``rst_n`` pulse
+     - two ``clk`` periods (2.222 ns)
+     - none
+   * - latencies, throughput, same-row spacing
+     - 17 and 11 cycles, 14.4 GMAC/s, three cycles
+     - the same
+   * - scan chains
+     - nine, ``scan_out[7:0]`` known from the fourth ``clk`` edge after
+       ``rst_n`` falls, ``scan_out[8]`` from the first ``hclk`` edge with
+       ``hresetn`` low
+     - the same ports and rules. Each chain runs through one clock net's
+       flops before the next, so the lengths and last flops are the
+       revision's own (figures from the release 1.5 run).
+   * - SRAM clocks
+     - every ``clk`` cycle
+     - on each access and while the core is in reset, and every cycle in
+       ``shift``
+   * - power on the workload at TT
+     - 30.8 mW a partition, 136.9 mW the block
+     - goals at most 22.0 and 100 mW, estimates 20.1 and 93.3 mW,
+       measured (figures from the release 1.5 run)
+   * - static IR drop a rail
+     - 3%: 1% in a partition, 2% at the top. VDD 0.65 + 1.59 = 2.24%, VSS
+       0.71 + 1.41 = 2.12% (release 1.0)
+     - the same split and limits, estimate 1.5 to 1.7% summed on each
+       rail, measured (figures from the release 1.5 run)
+   * - SRAM clock pins against the flops' mean at SS
+     - register files +36.5 to +41.4 ps, store macros +3.2 and +3.6 ps
+     - target within 10 ps, measured (figures from the release 1.5 run)
+
+The power and IR figures rest on SRAM views with a typical corner only, as
+released, and on the average current of the workload.
+
+.. list-table:: Timing views of the revision beside release 1.1's
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - View
+     - Release 1.1
+     - Low-power revision
+   * - folders
+     - ``build/views/wgacc_part`` and ``build/views/wgacc_eco1``
+     - ``build/views/wgacc_part_lp`` and ``build/views/wgacc_lp``
+   * - timing models of ``func``
+     - ``wgacc_part_slow.lib``, ``_typical``, ``_fast``, and the top's
+       ``wgacc_slow.lib``, ``_typical``, ``_fast``
+     - ``wgacc_part_lp_slow.lib`` and ``wgacc_lp_slow.lib``, with
+       ``_typical`` and ``_fast``, each library named after its level and
+       corner (``wgacc_lp_slow``)
+   * - constraints
+     - ``wgacc_part_func.sdc``, ``wgacc_part_shift.sdc``, the top's
+       ``wgacc_func.sdc`` and ``wgacc_shift.sdc``
+     - ``wgacc_part_lp_func.sdc``, ``wgacc_part_lp_shift.sdc``,
+       ``wgacc_lp_func.sdc`` and ``wgacc_lp_shift.sdc``, the partition's
+       with the 30 ps minimum delays
+   * - clocks and budgets in the views
+     - as in the table above
+     - the same, with the partition's minimum delays above
+   * - reference pin of the port budgets
+     - a register at the mean arrival of the top's own registers
+     - the same rule on the revision's own tree (pin and arrival from the
+       release 1.5 run)
+   * - cells inside
+     - ``wgacc``, ``wgacc_part``
+     - ``wgacc``, ``wgacc_part``
+
+The two variants' views must not be mixed in one analysis, because both name
+their cells ``wgacc`` and ``wgacc_part``.

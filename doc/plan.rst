@@ -1939,6 +1939,459 @@ derivative with its bus plan, and the static drop of each rail summed over
 both levels. The link tests also run on release 1.0's RTL, where they must
 still find the words at the third and the fifth edge.
 
+Low-power revision of the 900 MHz block
+---------------------------------------
+
+The released partition draws 30.77 mW on the workload at TT, and 19.98 mW of
+that goes to its four register files (sign-off of ``wgacc_part``, the same in
+every release run). Of these, 19.37 mW are the energy of their clock pins. The
+kit's ``fakeregfile_128x64`` takes 1.345 pJ on each edge of ``rclk`` and of
+``wclk`` whether it is read, written or idle, and the released RTL clocks both
+pins on every cycle. The store macros at the top (``fakeram_256x128``,
+1.345 pJ an edge on ``clk``) are the same case on a smaller scale. The
+low-power revision gates each SRAM's clock by its accesses, on two new
+levels beside the released ones, for release 1.5. The nine released levels
+keep building bit for bit and stay signed off. A die takes one variant.
+
+.. list-table:: The revision against the released 900 MHz block
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Low-power revision
+   * - levels
+     - ``wgacc_part_lp`` (module ``wgacc_part``, four instances, one
+       netlist) and ``wgacc_lp`` (module ``wgacc``), both laid out anew
+   * - function
+     - release 1.0's RTL with the ECO 1 patch, ECO 2's RTL patch and the
+       revision's own ``lp/rtl.patch``, synthesized whole. Function,
+       latencies, throughput and the tile drained bounds are those of release
+       1.1 at 900 MHz, and after a pulse on ``rst_n`` of any length no word
+       passes after the first ``clk`` edge, as at ``wgacc_2x2``.
+   * - change
+     - one kit clock gate (``ICGx1_ASAP7_75t_R`` behind
+       ``wgacc_clock_gate``) in front of each SRAM, enabled by that macro's
+       accesses or the core reset, with ``scan_en`` as its test enable.
+       Nothing else in the RTL changes.
+   * - clocks, modes, ports
+     - as released: ``clk`` 1.111 ns and ``hclk`` 2.222 ns in ``func``, both
+       10 ns in ``shift``, the same uncertainties, port names and prefixes,
+       nine scan chains
+   * - budgets
+     - the top's as released. The partition's bus and drain ports keep the
+       released maxima (576 ps in, 632 ps out) and take the 1 GHz grade's
+       minima (30 ps in, -30 ps out), since both new levels are built to
+       that set.
+   * - outline, floorplan
+     - partition 69.77 x 66.96 um with the released pin places, macro row
+       and bus band. Top 389.1 x 96.1 um with the released floorplan, bus
+       plan, bumps and M7 bands.
+   * - power goals
+     - sign-off power on the workload at TT, with the specification's
+       per-macro figures added as released: at most 22.0 mW a partition and
+       at most 100 mW for the block
+   * - hold
+     - hold buffers removed at their cause with the 1 GHz grade's methods,
+       and hold repaired in ``shift`` at FF as well as in ``func``
+   * - layers, IR split, threshold voltages
+     - as released (LVT and RVT)
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-sources`` copies the released RTL and benches into a source root of
+the revision's own and applies ``eco/rtl.patch``, ``eco/bench.patch``,
+``eco2/rtl.patch`` and ``lp/rtl.patch``. Inside that root ``build/wgacc`` is
+the folder of ``wgacc_lp`` and ``build/wgacc_part`` that of
+``wgacc_part_lp``, so every bench and netlist check run from there reads the
+revision's netlists. Both levels are synthesized whole from the patched RTL
+at 1.111 ns, and those netlists are the references for equivalence.
+
+The partition's constraints are the 1 GHz grade's at the released period,
+and the top's are the derivative's, that is the released top's with the
+exceptions of ECO 2's third synchronizer stage. The layout settings take the
+released levels' and add, by stage:
+
+.. list-table:: Settings of the revision beyond the released levels'
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Stage
+     - Setting
+   * - floorplan
+     - the released outlines held whatever synthesis gives: 1,252 sites
+       (67.61 um) of partition core, and the top's released logic strip of
+       28.99 um
+   * - repair
+     - the partition's setup repair keeps 15 ps in hand, because flat timing
+       read 11.5 ps less than the partition's own run in release 1.1. Hold
+       margin 10 ps in the partition, since the 30 ps minimum delays already
+       cover its inputs.
+   * - clock tree
+     - a gate and a leaf of their own for each SRAM, placed and hung as
+       described under Clock tree around each gate (``sram_gate_rise`` and
+       the settings beside it)
+   * - hold repair
+     - the ``shift`` constraints at FF as a second scene
+       (``shift_hold_repair``)
+   * - scan
+     - each chain through one clock net's flops before the next, as in the
+       grade
+   * - power
+     - recovery on the routed database, keeping 20 ps of setup in the
+       partition and 25 ps at the top, as in the grade
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty views give every SRAM clock pin 1.345 pJ on each rising
+and each falling edge, at any slew, and 128.9 uW of leakage a macro. The data
+pins take 0.013 pJ a transition. A register file clocked on every cycle
+therefore draws 2 pins x 2 edges x 1.345 pJ x 900 MHz = 4.84 mW in its clock
+pins, which is the 4.84 mW of internal power that the released partition's
+sign-off gives each ``fakeregfile_128x64`` (per-instance power report). With
+the leakage and its read data that makes 5.00 mW a macro in bank 0 and
+4.99 mW in bank 1. A store macro clocked on every cycle draws
+2 x 1.345 pJ x 900 MHz = 2.42 mW in its one clock pin.
+
+Bank 0 is ``g_bank[0]`` and ``g_bank[1]``, bank 1 is ``g_bank[2]`` and
+``g_bank[3]`` (the bank control gives macros 0 and 1 to bank 0). Both macros
+of a bank see the same enables. With the gates, a macro's clock runs on every
+cycle with a read or a write, and while the core is in reset. An update reads
+its row at edge 10 and writes it back at edge 15, so a stream of updates to
+one bank writes in the same cycles as it reads, five cycles later, and adds
+only five cycles of its own at its end. The drain reads a row and clears it
+on the next cycle, so each drain read adds a cycle. The bank clear after a
+reset writes 128 rows with no read. It is exactly the difference between the
+two rates below (1.54% of the run's 8,325 cycles), which confirms the count.
+The clocked cycles are then the write cycles, plus one for each drain read,
+plus five for each update stream, plus those of the core reset.
+
+.. list-table:: Activity of each register file on the partition's workload (release 1.4 run, ``u_part0``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Bank 0
+     - Bank 1
+     - Source
+   * - ``ren_in`` high
+     - 48.4%
+     - 33.2%
+     - activity
+   * - ``wen_in`` high
+     - 50.0%
+     - 34.8%
+     - activity
+   * - read pulses on ``ren_in`` (its transitions / 2)
+     - 195
+     - 137
+     - activity
+   * - of these, update streams (one a tile, three tiles a bank)
+     - 3
+     - 3
+     - activity (``bus_in_acc_bank`` changes five times)
+   * - of these, drain reads (326 rows of the six drained tiles)
+     - 192
+     - 134
+     - bench log
+   * - cycles with a read or a write
+     - 52.5%
+     - 36.5%
+     - derived
+   * - cycles of core reset (``bus_in_reset`` high, 38 cycles)
+     - 0.5%
+     - 0.5%
+     - activity
+   * - cycles with the gated clock running (*estimate*)
+     - 52.9%
+     - 37.0%
+     - derived
+
+.. list-table:: Power of one register file on the workload at TT (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Released, every cycle
+     - Gated, bank 0 (*estimate*)
+     - Gated, bank 1 (*estimate*)
+   * - clock pins, 4.84 mW x the clocked share
+     - 4.84
+     - 2.56
+     - 1.79
+   * - data pins and read data, as released
+     - 0.02 to 0.03
+     - 0.03
+     - 0.02
+   * - leakage
+     - 0.13
+     - 0.13
+     - 0.13
+   * - macro
+     - 5.00 (bank 0), 4.99 (bank 1)
+     - 2.72
+     - 1.94
+
+The four register files come to 9.3 mW instead of 19.98 mW, 10.7 mW less a
+partition. What stays is their leakage (0.52 mW for four), the
+specification's 1.5 mW for each register file, which sign-off adds as
+released (6.0 mW), and the partition's other cells (4.79 mW released). The
+grade's hold methods remove most of the partition's hold buffers, which may
+save a little of the last figure, and the four gates draw a few uW each.
+
+The store macros are enabled (``ce_in`` high) on 78.4% of the cycles, from
+the activity of ``wgacc_2x2`` in the release 1.4 run. The per-instance power of
+the released top is not at hand, and the derivative has the same top RTL
+apart from ECO 2's reset control, so its figures stand in for the store
+macros. Gated, each store macro's clock runs on 78.9% of the cycles with the
+core reset, which gives 1.91 mW in its clock pin, 2.12 mW a macro with
+leakage and read data, and 4.25 mW for both (5.27 mW in the derivative's
+sign-off, 5.23 mW in release 1.0's). The specification's 3.0 mW a store macro
+stays.
+
+Expected power and IR
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power on the workload at TT (mW)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part
+     - Released (sign-off)
+     - Revision (*estimate*)
+   * - ``fakeregfile_128x64``, Liberty, four
+     - 19.98
+     - 9.3
+   * - ``fakeregfile_128x64``, the specification's figure
+     - 6.0
+     - 6.0
+   * - the partition's other cells, clock tree included
+     - 4.79
+     - 4.8
+   * - partition
+     - 30.77
+     - 20.1 (goal at most 22.0)
+   * - four partitions
+     - 123.08
+     - 80.4
+   * - ``fakeram_256x128``, Liberty, two
+     - 5.23
+     - 4.25
+   * - ``fakeram_256x128``, the specification's figure
+     - 6.0
+     - 6.0
+   * - the top's own cells, clock tree included
+     - 2.58 (about 2.63 with ECO 1)
+     - 2.6
+   * - block
+     - 136.89 (136.93 with ECO 1)
+     - 93.3 (goal at most 100)
+
+The released column is release 1.0's breakdown and release 1.1's totals. The
+goals leave 1.9 mW (9%) above the partition's estimate and 6.7 mW (7%) above
+the block's. Every SRAM figure is an estimate, because the SRAM views are
+abstracts with a typical corner only, and the activity comes from a
+simulation without cell delays.
+
+The static drop is linear in the currents. The revision's partition draws
+0.65 of the released current (20.1 against 30.77 mW, 29 mA at 0.7 V) and the
+block 0.68 (93.3 against 136.9 mW, 133 mA). Where the drop follows the whole
+current, it scales to these figures. The partition's worst ``VSS`` drop in
+release 1.0 lay at a cell among the lanes, whose own current does not
+change, so there the drop may hardly fall. The top's drop comes mostly from
+the partitions' currents, which all fall by a third.
+
+.. list-table:: Static IR drop on the workload at TT (*estimate*, scaled from release 1.0)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Rail
+     - Partition, limit 1%
+     - Top, limit 2%
+     - Sum, limit 3%
+   * - ``VDD``
+     - 0.65% released, 0.42 to 0.65%
+     - 1.59% released, about 1.08%
+     - 2.24% released, 1.5 to 1.7%
+   * - ``VSS``
+     - 0.71% released, 0.46 to 0.71%
+     - 1.41% released, about 0.96%
+     - 2.12% released, 1.4 to 1.7%
+
+The bump map, the grid and the IR split stay as released, so the revision
+drops into the same power plan.
+
+The gates
+~~~~~~~~~
+
+A gate passes the edge at which its macro takes an access. Its enable is the
+OR of the signals that drive that macro's ``ren_in`` and ``wen_in`` (or
+``ce_in``) for that edge, taken from the same registers. The kit gate's latch
+is transparent while the clock is low and holds while it is high, so the
+enable that it passes is the one that the macro samples at that edge.
+
+.. list-table:: Clock gates of the revision
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Gate
+     - Drives
+     - Enable
+   * - ``g_bank[m].u_clock_gate``, four in each partition
+     - ``rclk`` and ``wclk`` of macro ``m``
+     - ``macro_read_enable[m] || macro_write_enable[m] || station_reset``
+   * - ``u_activation_store.u_low_gate`` and ``u_high_gate``, at the top
+     - ``clk`` of ``u_ram_low`` and of ``u_ram_high``
+     - ``chip_enable || core_reset``
+
+One gate drives both ports of a register file, so ``rclk`` and ``wclk`` stay
+one net with one arrival, as released. The probe bench samples both enables
+on ``rclk``. Every kit gate is enabled while the core is in reset, and the
+probe bench fails a gate that is not. That costs the 38 reset cycles above on
+idle macros. ``scan_en`` is each gate's test enable, as at every released
+gate, so in ``shift`` the SRAM clocks run on every cycle as before.
+
+With its clock stopped, a register file's ``rdata_out`` holds, as the
+project's macro model states, since only a read with ``ren_in`` high changes
+it. The kit's own Verilog model has single-port pins that are not its LEF's,
+which is why the project models the macro to its LEF pins (design review,
+DR-4). To that model a stopped clock and a cycle with ``ren_in`` low look
+the same, so the design reads nothing new on a cycle without a read, and the
+macro models are not changed. A gate stuck enabled changes no function, so
+only the power and a count of each macro's clock edges against its accesses
+can see it. That count is a test of its own (the gate test).
+A mutant of the enable logic that survives gets a sharper test, and the
+design is not changed to kill it.
+
+Timing of the gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enable is two to four gates behind registers: the station and the bank
+control in the partition, the sequencer, the loader and the reset control at
+the top. The gate and its leaf lie between the gate's clock pin and the macro
+pins, which are clocked near the registers' mean, so the gate sees the clock
+about 80 to 100 ps at SS before the registers that launch its enable (Clock
+tree around each gate). The kit gate asks 50 to 70 ps of setup at ``ENA`` at
+SS for slews of 20 to 40 ps (its Liberty view). An enable path thus has
+about 1,111 - 35 - 100 - 70, some 900 ps, for a few gates. The clock-gating
+setup check at SS is timed and reported, and the sign-off's slack check
+includes it. Hold at ``ENA`` is safe, because the launching registers are
+clocked after the gate and the kit's hold requirement is negative.
+
+Clock tree around each gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two clock pins of a register file load their net with about 50 fF, more
+than the kit gate may drive (46.08 fF at ``GCLK``). Near that load the gate
+takes about 320 ps at SS, with a rising slew of about 650 ps, longer than the
+555 ps high phase (design review, LP-1). Each gate therefore drives one
+strong leaf buffer of its own beside the macro, the released SRAM leaf
+``BUFx12_ASAP7_75t_L``, and the macro pins see the clock slew of the
+registers. The store macros get the same pair.
+
+Count the levels of the register tree from the net that feeds the register
+leaves. The released flow hung each SRAM leaf on that net, as a sibling of
+the leaves, and the register files saw the clock 36.5 to 41.4 ps after the
+flops' mean at SS, which cost 467 hold buffers at their inputs. The 1 GHz
+grade hung the leaf one level higher, as a sibling of the leaves' parents,
+and brought the pins to 0.0 to 3.1 ps after the mean, with 40 hold buffers
+left. A level of the partition's tree is therefore worth about 38 ps at SS.
+At the top the same move took the store macros from 3.2 and 3.6 ps after the
+top's mean to 39.9 and 39.6 ps before it, about 43 ps a level. These figures
+are from the clock reports of release 1.0 and of the grade's release 1.2 run,
+and the hold buffers from the grade's run record (Speed grade 1 GHz).
+
+The gate adds its own delay in front of the leaf. Into the leaf buffer's
+1.16 fF and about 2 um of wire, ``ICGx1_ASAP7_75t_R`` takes 29 to 40 ps at SS
+for input slews of 20 to 40 ps, with an output slew of 28 to 41 ps, close to
+the tree's, so the leaf keeps its own delay. A gate on the grade's level
+would make the register files 30 to 40 ps late again (design review, LP-2).
+Its clock pin is hung one level higher still, on the ungated register tree,
+so that the gate takes the place of the tree level that it skips, and gate
+and leaf together reach the leaf depth.
+
+.. list-table:: Expected arrival at the SRAM clock pins against the flops' mean at SS (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Macros
+     - Released, leaf beside the register leaves
+     - 1 GHz grade, leaf one level up
+     - Revision, gate and leaf (*estimate*)
+   * - register files
+     - +36.5 to +41.4
+     - +0.0 to +3.1
+     - -9 to +5, gate two levels up
+   * - store macros
+     - +3.2, +3.6
+     - -39.9, -39.6
+     - -11 to 0, gate one level up
+
+The estimates add the gate's delay to the grade's arrivals and take off one
+level where the gate hangs higher. At the top the grade's store leaves were
+already 40 ps early, so there the gate comes nearest the mean on the grade's
+level. The clock step therefore tries, for each gate, the net that feeds the
+nearest register leaf and the two nets above it, each with and without a
+small buffer in front of the gate's clock pin (``BUFx2``, ``BUFx3`` or
+``BUFx4``) and with three sizes of the leaf (``BUFx12``, ``BUFx10``,
+``BUFx8``). A delay buffer moves the macro pins by about 15 to 30 ps and a
+smaller leaf by 5 to 10 ps, so the choices lie close enough for a 10 ps
+target. The step keeps the choice at which the macro pins see the clock
+nearest a set offset from the mean arrival at the registers that drive the
+macro's inputs or take its outputs, at SS with placement parasitics. The
+offset comes from each level's settings (``sram_gate_offset``). The
+partition's macros aim 6 ps before the mean of their own registers. The
+store macros aim 40 ps before theirs, where the grade had them, because their
+write data needs about 43 ps more hold than its registers give when both see
+the clock together, and within 10 ps of the mean the store took over 600
+hold buffers. That misses the 10 ps target at the store, which the run
+record and ``signoff/pending`` list. An early macro clock gives hold time to
+the macro's inputs, which need 50 ps, and setup time to its read paths.
+The step runs only under the setting ``sram_gate_rise``, which the released
+levels leave unset, and it stops with an error where an SRAM has no kit gate
+of its own.
+
+The target is the grade's: each macro pin within 10 ps of its flops' mean at
+SS, and no more hold buffers at the register-file and store inputs than the
+grade's, 40 and 162. The clock report of the revision's run gives each gated
+macro clock's arrival and slew.
+
+Hold repair in both modes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released flow repairs hold with the ``func`` constraints only. The AHB
+write data inputs, timed in ``shift`` from a minimum delay of 0, kept only
++3.1 to +5.5 ps at FF in every released top. The revision's repair also sees
+the ``shift`` constraints at FF as a second scene, at the clock-tree, global
+route and ECO stages, so those paths get a margin of their own. We expect
+them to end at the repair's margin, 10 ps or more (*estimate*). In that
+scene the flow holds every kit gate's test enable at 0, so that a gate whose
+test enable is held at 1 can't leave the flops behind it untimed, as the timer
+is known to do with a constant test enable. Each scan chain runs through one clock
+net's flops before the next, as in the grade, which took most of the scan
+paths' hold buffers away. The partition's bus and drain inputs have the
+grade's 30 ps minimum, so the top's hold repair puts its buffers before
+``u_part0``'s bus inputs, behind the launch register, as in the grade.
+
+Checks
+~~~~~~
+
+Both new levels are signed off at 1.111 ns with their own configurations and
+limits, the partition's outline and pins and the top's outline, pins and
+M8/M9 grid held to the released ones. From the revision's source root the
+project's own checks run the scan flush, the four-state reset check and the
+latency bench on the final netlists, the latency bench on the RTL, the probe
+bench, ECO 1's tile drained tests and the link tests of the crossing bench on
+the RTL and the final netlists, and the gate test on the RTL and the final
+netlists. The analysis gives flat
+timing with the model check, the clock report with each gated macro clock's
+arrival, hold buffers by class, utilization, the floorplan check and the IR
+sums of each rail over both levels. The power by class (register files,
+store macros, clock tree, the level's other cells, the specification's
+figures) is recorded beside release 1.1's, with the static IR of both
+levels. The hand-off views are made as for the released levels.
+
 Verification
 ------------
 
