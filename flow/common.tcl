@@ -39,7 +39,7 @@ proc read_constraints {{tree_built 0}} {
   set sdc $env(SDC)
   set ::clock_tree_built $tree_built
   set shift_scene [expr {[info exists ::shift_hold_repair] && $tree_built && [info exists env(FAST_LIBERTY)] &&
-    $env(FAST_LIBERTY) ne ""}]
+    $env(FAST_LIBERTY) ne "" && $::stage in {cts global_route detail_route eco}}]
   if {$shift_scene} { set_mode func }
   set log [file join $::build logs $::stage.sdc.log]
   tee -file $log [list read_sdc $sdc]
@@ -51,7 +51,8 @@ proc read_constraints {{tree_built 0}} {
   source $env(PLATFORM)/setRC.tcl
 }
 
-# The shift constraints at the fast corner as a second mode, so that repair mends hold in both.
+# The shift constraints at the fast corner as a second mode of the repairing stages, so that repair
+# mends hold in both.
 # scan_en holds every clock gate open in shift, and a gate whose test enable is constant passes
 # no edge in this timer, so the flow's copy of the mode holds the gates' test enables low instead.
 proc read_shift_scene {sdc log} {
