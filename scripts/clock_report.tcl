@@ -114,9 +114,12 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     if {$view eq "flat" && [regexp {^([^/]+)/} $name -> prefix] && $prefix in $partitions} { set group $prefix }
     if {![dict exists $means $group]} continue
     set offset [expr {$value - [dict get $means $group]}]
-    if {![llength $sram_json]} { puts $channel [format "  %-44s %8s %8s" "SRAM clock pins" arrival "- mean"] }
-    puts $channel [format "    %-42s %8.1f %+8.1f" $name $value $offset]
-    lappend sram_json "[quoted $name]: {\"arrival\": $value, \"offset\": $offset}"
+    set slew [get_property $pin slew_max_rise]
+    if {![llength $sram_json]} {
+      puts $channel [format "  %-44s %8s %8s %8s" "SRAM clock pins" arrival "- mean" slew]
+    }
+    puts $channel [format "    %-42s %8.1f %+8.1f %8.1f" $name $value $offset $slew]
+    lappend sram_json "[quoted $name]: {\"arrival\": $value, \"offset\": $offset, \"slew\": $slew}"
   }
   puts $channel ""
   close $channel
