@@ -144,12 +144,12 @@ crossing-lp: crossing-lp-rtl
 pictures-lp:
 	@mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/wgacc_part_lp/final.def --width 700 \
-	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_part_lp) $(LEF_DIR)/fakeregfile_128x64.lef,--lef $(lef)) \
-	  --highlight 'SRAM clock gates=*g_bank*u_clock_gate*' --highlight 'SRAM leaf buffers=clkbuf_sram_*' \
+	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_part_lp) $(LEF_DIR)/fakeregfile_128x64.lef $(PART_LP_VIEW).lef,--lef $(lef)) \
+	  --highlight 'SRAM clock gates=g_bank.*u_clock_gate' --highlight 'SRAM leaf and delay buffers=clkbuf_sram_' --ring-highlights \
 	  --output $(PICTURES)/wgacc_part_lp.png > $(PICTURES)/wgacc_part_lp.log 2>&1
 	$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/wgacc_lp/final.def --width 1600 \
 	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_lp) $(LEF_DIR)/fakeram_256x128.lef $(PART_LP_VIEW).lef,--lef $(lef)) \
-	  --highlight 'SRAM clock gates=*u_activation_store*_gate*' --highlight 'SRAM leaf buffers=clkbuf_sram_*' \
+	  --highlight 'SRAM clock gates=u_activation_store.u_(low|high)_gate' --highlight 'SRAM leaf and delay buffers=clkbuf_sram_' --ring-highlights \
 	  --output $(PICTURES)/wgacc_lp.png > $(PICTURES)/wgacc_lp.log 2>&1
 pictures: pictures-lp
 

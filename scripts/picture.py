@@ -116,6 +116,8 @@ def main():
                         help="bus and drain band of each partition, and the bus's path through them")
     parser.add_argument("--skip-empty-groups", action="store_true",
                         help="leave out a group that matches no instance, as in a DEF before hold repair")
+    parser.add_argument("--ring-highlights", action="store_true",
+                        help="a ring round each highlighted cell, for cells too small to see")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     for path in [args.def_file] + args.lef:
@@ -192,6 +194,7 @@ def main():
         for box in members:
             legend[-1][0].insert(box)
     macros = layer(0xd0d0d0, 0, 0x303030, 2)
+    rings = [(label, layer(colour, 1, colour, 3)) for label, colour, _ in highlights] if args.ring_highlights else []
     if args.bands_on_top:
         kinds = blockage_layers(0xb0b0b0, 0x909090)
     if args.bus_route:
@@ -208,6 +211,10 @@ def main():
 
     # macros and partitions with their names, the band over the bus pins
     pixel = shown.width() * 1.04 / args.width
+    for label, shapes in rings:
+        for instance, box in boxes.items():
+            if group_of[instance] == label:
+                shapes.insert(db.DBox(box.center(), box.center()).enlarged(7 * pixel, 7 * pixel))
     bus = db.DBox()
     for pin in masters.get(name, {"bus": []})["bus"]:
         bus += pin
