@@ -292,3 +292,4 @@ include mk/derivative_checks.mk
 include mk/derivative_pictures.mk
 include mk/lowpower.mk
 include mk/lowpower_checks.mk
+include mk/lowpower_tests.mk
