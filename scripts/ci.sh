@@ -62,6 +62,14 @@ step derivative-sources make derivative-sources
 step derivative-crossing make crossing-2x2-rtl
 step signoff-2x2 signoff run signoff/wgacc_2x2.toml --only lock,design,bench --out build/ci/signoff-wgacc_2x2
 
+# the low-power revision on its own sources: the gate test on its RTL and on a copy with a gate
+# held open or starved, the link tests on its RTL, then sign-off of the function of both levels
+step lp-sources make lp-sources
+step lp-gates make gate-test-lp-rtl gate-test-lp-bad
+step lp-crossing make crossing-lp-rtl
+step signoff-part-lp signoff run signoff/wgacc_part_lp.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_lp
+step signoff-top-lp signoff run signoff/wgacc_lp.toml --only lock,design,bench --out build/ci/signoff-wgacc_lp
+
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
 step early make early
@@ -72,6 +80,10 @@ step early-spare make early-spare
 # the derivative's flow through global placement on the released partition's views, held to its
 # floorplan targets and to the early sign-off
 step flow-2x2 make ci-flow-2x2
+
+# the revision's partition through global placement and on to its views, and its top through
+# global placement, each held to its floorplan targets and to the early sign-off
+step flow-lp make ci-flow-lp
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
