@@ -107,6 +107,24 @@ wgacc_eco1,setup_slack_ns,0.0933
 wgacc_eco1,synth_cells,6201
 wgacc_eco1,timed_endpoints,12853
 wgacc_eco1,wire_length_um,85582.2
+wgacc_lp,bench_lanes,4
+wgacc_lp,bench_macs_per_cycle,16
+wgacc_lp,bench_zero_drops_per_cycle,1
+wgacc_lp,cell_area_um2,1429.77
+wgacc_lp,core_area_um2,36359.1
+wgacc_lp,die_area_um2,37402.6
+wgacc_lp,excepted_endpoints,625
+wgacc_lp,exceptions,15
+wgacc_lp,hold_slack_ns,0.015243
+wgacc_lp,macs_per_lane_cycle,4
+wgacc_lp,max_delays_ns,1.111
+wgacc_lp,outline_aspect,4.04831
+wgacc_lp,period_ns,1.111
+wgacc_lp,power_mw,91.779
+wgacc_lp,setup_slack_ns,0.036949
+wgacc_lp,synth_cells,6225
+wgacc_lp,timed_endpoints,12861
+wgacc_lp,wire_length_um,83226.1
 wgacc_part,bench_lanes,4
 wgacc_part,bench_macs_per_cycle,16
 wgacc_part,bench_zero_drops_per_cycle,1
@@ -152,3 +170,18 @@ wgacc_part_1g_spare,setup_slack_ns,0.026786
 wgacc_part_1g_spare,synth_cells,7871
 wgacc_part_1g_spare,timed_endpoints,7388
 wgacc_part_1g_spare,wire_length_um,79161.1
+wgacc_part_lp,bench_lanes,4
+wgacc_part_lp,bench_macs_per_cycle,16
+wgacc_part_lp,bench_zero_drops_per_cycle,1
+wgacc_part_lp,cell_area_um2,1294.03
+wgacc_part_lp,core_area_um2,4381
+wgacc_part_lp,die_area_um2,4671.67
+wgacc_part_lp,excepted_endpoints,0
+wgacc_part_lp,exceptions,2
+wgacc_part_lp,hold_slack_ns,0.013484
+wgacc_part_lp,period_ns,1.111
+wgacc_part_lp,power_mw,19.7471
+wgacc_part_lp,setup_slack_ns,0.026184
+wgacc_part_lp,synth_cells,7789
+wgacc_part_lp,timed_endpoints,7396
+wgacc_part_lp,wire_length_um,80564.6
