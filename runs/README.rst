@@ -263,3 +263,39 @@ compares.
      - 0
      - 0
      - as in release 1.3
+   * - ``16-lowpower`` (attempt C)
+     - ``wgacc_part_lp``
+     - power recovery, GDS, not signed off
+     - +20.3 (flow)
+     - 0
+     - +14.3 (flow)
+     - 0
+     - 0
+     - 4,672
+   * - ``16-lowpower`` (attempt C)
+     - ``wgacc_lp``
+     - power recovery, GDS, not signed off
+     - +49.4 (flow)
+     - 0
+     - +16.6 (flow)
+     - 0
+     - 0
+     - 37,403
+   * - ``16-lowpower`` (attempt E)
+     - ``wgacc_part_lp``
+     - GDS, sign-off PASS
+     - +26.2
+     - 0
+     - +15.8; +15.8 (shift)
+     - 0
+     - 0
+     - 4,672
+   * - ``16-lowpower`` (attempt E)
+     - ``wgacc_lp``
+     - GDS, sign-off PASS
+     - +36.9
+     - 0
+     - +15.2; +15.2 (shift)
+     - 0
+     - 0
+     - 37,403
