@@ -545,6 +545,220 @@ partition must pass a flat timing run of the derivative before it is used
 there. The derivative's figures here are from its bus plan in the release 1.4
 run.
 
+Low-power revision of the 900 MHz block
+---------------------------------------
+
+``wgacc_lp`` is the 900 MHz block built again with the clock of every SRAM
+gated by its accesses, for release 1.5 (interface specification and design
+plan, sections Low-power revision of the 900 MHz block). It holds four
+instances of its own partition, ``wgacc_part_lp``, which has the released
+partition's outline, pins and pin order. At its ports and registers it
+behaves as ``wgacc_2x2``, that is release 1.1 with ECO 2's behaviour at the
+links, so ``STATUS.tile_drained`` is there, and after the fall of ``rst_n``
+no word passes on either link after the first ``clk`` edge. It needs no
+minimum ``rst_n`` pulse, though the core must still meet the synchronizer's
+recovery and removal times. Its ports, their names, clocks and budgets, its
+outline, its pins and their order, its M8 and M9 grid and the reserved M7
+bands are those of the released top, so the core's floorplan takes it in the
+released slot. ``make views`` holds its LEF to the released top's with
+``scripts/compare_lef.py``.
+
+A die takes one variant. The revision hands off cells named ``wgacc`` and
+``wgacc_part``, as the released levels do, so their views must not be mixed
+in one analysis. Its views are in ``build/views/wgacc_part_lp`` and
+``build/views/wgacc_lp``, with files named after the level
+(``wgacc_lp.lef``, ``wgacc_part_lp_slow.lib``) and Liberty libraries named
+after the level and corner (``wgacc_lp_slow``).
+
+The measured figures below are from the revision's run record (Low-power
+revision in ``runs/``), whose layouts the release 1.5 run rebuilt byte for
+byte. The figures marked *estimate* are the design plan's.
+
+.. list-table:: What differs at ``wgacc_lp``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1 (``wgacc_eco1``)
+     - ``wgacc_lp``
+   * - partitions
+     - four of ``wgacc_part`` at x = 77.760 + 79.488k, y = 7.104, R0
+     - four of ``wgacc_part_lp`` at the same places, with the same outline,
+       pins and pin order
+   * - partition bus and drain ports in ``func``
+     - input 576 ps, output 632 ps, minimum 0 ps
+     - input 576 ps, output 632 ps, inputs hold until 30 ps after the mean
+       clock arrival and outputs hold as long (minimum 30 and -30 ps), in
+       ``shift`` too
+   * - minimum ``rst_n`` pulse
+     - two ``clk`` periods (2.222 ns)
+     - none: after the first ``clk`` edge no word passes on either link
+   * - reset synchronizer
+     - two stages
+     - three, the third (``u_reset_control.u_reset_sync.stage3``) for the
+       links only, reset by ``rst_n`` and out of scan like the others
+   * - SRAM clocks
+     - every ``clk`` cycle
+     - a kit clock gate and a leaf buffer of its own for each SRAM, four in
+       each partition and two at the top, running on each access, while
+       the core is in reset and in ``shift``
+   * - register files' clock pins against the partition's register mean, SS
+     - +36.5 to +41.4 ps (release 1.0)
+     - -0.9 to -9.2 ps
+   * - store macros' clock pins against the top's register mean, SS
+     - +3.2 to +3.6 ps (release 1.0)
+     - -46.0 and -44.1 ps, 40 ps early on purpose (below)
+   * - setup at SS, sign-off: partition / top / flat
+     - +51.7 / +93.3 / +40.2 ps
+     - +26.2 / +36.9 / +20.0 ps
+   * - hold at FF: partition / top ``func`` / top ``shift`` / flat ``func``
+       / flat ``shift``
+     - +14.2 / +10.1 / +4.3 / +9.4 / +3.9 ps
+     - +15.8 / +15.2 / +15.2 / +16.2 / +15.9 ps
+   * - hold buffers, register-file inputs / store inputs / in all
+     - 192 / 608 / 1,157 a partition and 1,296 at the top
+     - 26 / 113 / 125 a partition and 364 at the top
+   * - power on the workload at TT
+     - 30.77 mW a partition, 136.93 mW in all
+     - 19.75 mW a partition, 91.78 mW in all (goals at most 22.0 and
+       100 mW)
+   * - static IR drop, partition + top
+     - ``VDD`` 0.65 + 1.59 = 2.24%, ``VSS`` 0.71 + 1.41 = 2.12%
+       (release 1.0)
+     - ``VDD`` 0.42 + 1.02 = 1.44%, ``VSS`` 0.41 + 0.91 = 1.32%
+   * - views
+     - ``build/views/wgacc_eco1``, files named ``wgacc.*``, with the
+       partition's in ``build/views/wgacc_part``
+     - ``build/views/wgacc_lp`` and ``build/views/wgacc_part_lp``, files
+       named after the level
+
+The store macros see the clock about 44 ps before the top's registers on
+purpose, as in the 1 GHz grade. Their write data needs 50 ps of hold, and
+within 10 ps of the registers' mean they took over 600 hold buffers. The
+plan's target of 10 ps is therefore missed at the store and listed in
+``signoff/pending``. The store's read data reaches the bus launch that much
+earlier, and nothing outside the block sees the difference.
+
+The raised minimum delays move hold margin from inside each partition to the
+top, as in the 1 GHz grade. The partition's timing model asks 30 ps more hold
+at ``bus_in_*`` than the released one, so the top's hold repair puts buffers
+before ``u_part0``'s bus inputs, behind the launch register. A core that
+drives a partition of this revision directly must hold the bus and drain
+inputs until 30 ps after the partition's mean clock arrival.
+
+The port budgets count from the mean arrival of each clock at the top's own
+registers, as released, and the constraints name a register clock pin as the
+reference. The revision has its own clock tree, so that arrival and the
+reference pin are its own. The top's registers see ``clk`` at 233.0 ps on
+average at SS and 138.9 ps at FF (209.8 ps at SS in release 1.1), and
+``hclk`` at 78.0 and 44.2 ps, by the revision's clock report. The hand-off
+SDCs name ``u_activation_loader.g_slot[5].value[31]$_DFF_P_/CLK`` as the
+``clk`` reference and ``u_control.u_ahb_slave.status_data[3]$_SDFFE_PP0P_/CLK``
+as the ``hclk`` one. The core must add these, not release 1.1's, when it
+budgets its side of a link.
+
+The scan ports and the number of chains are the released ones, and every
+chain still ends on a flop with a reset. Each chain runs through one clock
+net's flops before the next, so the lengths, polarities and last flops are
+the revision's own: chains 0 to 7 hold 1,054 to 1,059 flops at the top
+level and chain 8 holds 157 (scan trace of ``make own-checks-lp``).
+
+Power and IR of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts every macro with its Liberty power on the workload's activity
+and adds the specification's figure for it, 1.5 mW for each register file and
+3.0 mW for each store macro, as released. Only the Liberty part changes: each
+SRAM clock pin takes 1.345 pJ an edge, and the gated clocks run on 52.9% of
+the cycles in bank 0, 37.0% in bank 1 and 78.9% at the store macros, against
+every cycle in the release.
+
+.. list-table:: Power on the workload at TT (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 1.0 (sign-off)
+     - Revision (*estimate*)
+     - Revision (sign-off)
+   * - ``fakeregfile_128x64``, Liberty, four
+     - 19.98
+     - 9.3
+     - 9.30
+   * - ``fakeregfile_128x64``, the specification's figure
+     - 6.0
+     - 6.0
+     - 6.0
+   * - the partition's other cells, clock tree included
+     - 4.79
+     - 4.8
+     - 4.45
+   * - partition, one copy
+     - 30.77
+     - 20.1
+     - 19.75
+   * - ``fakeram_256x128``, Liberty, two
+     - 5.23
+     - 4.25
+     - 4.20
+   * - ``fakeram_256x128``, the specification's figure
+     - 6.0
+     - 6.0
+     - 6.0
+   * - the top's own cells, clock tree included
+     - 2.58
+     - 2.6
+     - 2.59
+   * - block
+     - 136.89 (136.93 with ECO 1)
+     - 93.3
+     - 91.78
+
+At 0.7 V the block draws about 131 mA on the workload by its sign-off power,
+of which about 28 mA go into each partition, against 196 and 44 mA as
+released. The draw now follows the accesses more closely, because the clock
+pins of an idle SRAM draw nothing. The current therefore changes more than at
+the released levels when a tile's accumulation starts or its drain ends, and the
+static analysis covers the workload's average only.
+
+.. list-table:: Static IR drop on the workload at TT
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Rail
+     - Partition, limit 1%
+     - Top, limit 2%
+     - Sum, limit 3%
+     - Release 1.0, sum
+   * - ``VDD``
+     - 0.42% (estimate 0.42 to 0.65%)
+     - 1.02% (estimate 1.08%)
+     - 1.44% (estimate 1.5 to 1.7%)
+     - 2.24%
+   * - ``VSS``
+     - 0.41% (estimate 0.46 to 0.71%)
+     - 0.91% (estimate 0.96%)
+     - 1.32% (estimate 1.4 to 1.7%)
+     - 2.12%
+
+The bump map, its placement rule (R0, origin on the core's 40 um bump grid)
+and the IR split are those of the release, and integration must still
+confirm the map.
+
+Estimates of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything in Estimates and checks not run holds for the revision. Besides:
+
+- The power and IR figures rest on activity from a simulation without cell
+  delays, in which a gate passes exactly the edges of its macro's accesses
+  and of the core reset.
+- A gate stuck enabled would show in no function, only in power. The gate
+  test counts each macro's clock edges against its accesses on the RTL and
+  on the final netlists, with zero-delay cell models.
+- The clock arrival at the SRAM clock pins now includes a kit gate and a
+  leaf buffer, and still rests on the SRAMs' typical-only pin loads.
+
 Block and instances
 -------------------
 
