@@ -782,26 +782,31 @@ the partition's mean clock arrival, and every ``bus_out_*`` and
        ``hresetn`` low
      - the same ports and rules. Each chain runs through one clock net's
        flops before the next, so the lengths and last flops are the
-       revision's own (figures from the release 1.5 run).
+       revision's own: 1,054 to 1,059 flops on chains 0 to 7 and 157 on
+       chain 8 at the top level, partitions included.
    * - SRAM clocks
      - every ``clk`` cycle
      - on each access and while the core is in reset, and every cycle in
        ``shift``
    * - power on the workload at TT
      - 30.8 mW a partition, 136.9 mW the block
-     - goals at most 22.0 and 100 mW, estimates 20.1 and 93.3 mW,
-       measured (figures from the release 1.5 run)
+     - 19.75 mW a partition and 91.78 mW the block (goals at most 22.0
+       and 100 mW, estimates 20.1 and 93.3 mW)
    * - static IR drop a rail
      - 3%: 1% in a partition, 2% at the top. VDD 0.65 + 1.59 = 2.24%, VSS
        0.71 + 1.41 = 2.12% (release 1.0)
-     - the same split and limits, estimate 1.5 to 1.7% summed on each
-       rail, measured (figures from the release 1.5 run)
+     - the same split and limits. VDD 0.42 + 1.02 = 1.44%, VSS 0.41 +
+       0.91 = 1.32%
    * - SRAM clock pins against the flops' mean at SS
      - register files +36.5 to +41.4 ps, store macros +3.2 and +3.6 ps
-     - target within 10 ps, measured (figures from the release 1.5 run)
+     - register files 0.9 to 9.2 ps before the mean, store macros 46.0
+       and 44.1 ps before it, on purpose (integration notes), against a
+       target of 10 ps
 
-The power and IR figures rest on SRAM views with a typical corner only, as
-released, and on the average current of the workload.
+The measured figures are those of the revision's run record (Low-power
+revision in ``runs/``). The power and IR figures rest on SRAM views with a
+typical corner only, as released, and on the average current of the
+workload.
 
 .. list-table:: Timing views of the revision beside release 1.1's
    :header-rows: 1
@@ -830,8 +835,10 @@ released, and on the average current of the workload.
      - the same, with the partition's minimum delays above
    * - reference pin of the port budgets
      - a register at the mean arrival of the top's own registers
-     - the same rule on the revision's own tree (pin and arrival from the
-       release 1.5 run)
+     - the same rule on the revision's own tree:
+       ``u_activation_loader.g_slot[5].value[31]$_DFF_P_/CLK`` for ``clk``
+       (mean 233.0 ps at SS), ``u_control.u_ahb_slave.status_data[3]$_SDFFE_PP0P_/CLK``
+       for ``hclk``
    * - cells inside
      - ``wgacc``, ``wgacc_part``
      - ``wgacc``, ``wgacc_part``
