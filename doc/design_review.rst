@@ -681,7 +681,12 @@ record.
        leaf depth. This is a step of the clock stage under a setting that
        the released levels leave unset. Targets: each macro pin within
        10 ps of its flops' mean at SS, and no more hold buffers at the
-       register-file and store inputs than the grade's (40 and 162).
+       register-file and store inputs than the grade's (40 and 162). In the
+       layout one level alone put the register files 10 to 19 ps early or
+       13 to 17 ps late, so the step chooses the level, a delay buffer and
+       the leaf's size for each gate (run record Low-power revision). The
+       store macros meet only the hold-buffer target, 44 ps early, and
+       their clock target stands in ``signoff/pending``.
      - the clock report with the macro pins' arrivals against the flops'
        mean, hold buffers by class at both levels, flat setup and hold
        through the register-file read paths
