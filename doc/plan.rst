@@ -2326,7 +2326,8 @@ and leaf together reach the leaf depth.
    * - store macros
      - +3.2, +3.6
      - -39.9, -39.6
-     - -11 to 0, gate one level up
+     - -11 to 0 with the gate one level up, or 40 ps early by choice
+       (below)
 
 The estimates add the gate's delay to the grade's arrivals and take off one
 level where the gate hangs higher. At the top the grade's store leaves were
@@ -2335,8 +2336,8 @@ level. The clock step therefore tries, for each gate, the net that feeds the
 nearest register leaf and the two nets above it, each with and without a
 small buffer in front of the gate's clock pin (``BUFx2``, ``BUFx3`` or
 ``BUFx4``) and with three sizes of the leaf (``BUFx12``, ``BUFx10``,
-``BUFx8``). A delay buffer moves the macro pins by about 15 to 30 ps and a
-smaller leaf by 5 to 10 ps, so the choices lie close enough for a 10 ps
+``BUFx8``). A delay buffer moves the macro pins by about 15 ps and a
+smaller leaf by up to 5 ps, so the choices lie close enough for a 10 ps
 target. The step keeps the choice at which the macro pins see the clock
 nearest a set offset from the mean arrival at the registers that drive the
 macro's inputs or take its outputs, at SS with placement parasitics. The
