@@ -282,7 +282,9 @@ gate test as an extra bench, killed 30 of 30 and 20 of 20 in control logic at
 both levels. Two mutants in the changed logic were caught by the gate test
 alone: the partition's ``station_reset`` stuck at 1 in one bank's enable and
 the store's ``clock_enable`` stuck at 1; with them the probe bench and the
-block bench tests that were tried still passed.
+block bench tests that were tried still passed. A release's mutant check
+counts the design's own bench alone, so both survive there (run record
+Release 1.5).
 
 Not checked
 -----------
