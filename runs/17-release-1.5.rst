@@ -132,3 +132,6 @@ revision's sources, the gate test with its two bad cases (40 s), the link
 tests on its RTL, the lock, design and bench checks of both new levels, and
 the revision's partition to its views with both levels through global
 placement, their floorplan checks and early sign-off (``flow-lp``, 111 s).
+After the release records, ``.ci/run`` on a clean clone of ``389b751`` gave
+``36 passed, 0 failed`` again; the commits since ``8d191ff`` changed only
+documents, the committed bus plan of ``wgacc_lp`` and the gate test's notes.
