@@ -293,3 +293,4 @@ include mk/derivative_pictures.mk
 include mk/lowpower.mk
 include mk/lowpower_checks.mk
 include mk/lowpower_tests.mk
+include mk/ram256.mk

@@ -34,6 +34,17 @@ if {[info exists sram_gate_rise]} {
   }
 }
 
+# A level that names its store master must have found exactly its store macros.
+if {[info exists store_macros]} {
+  set found [llength [lmap inst [macro_instances] {
+    expr {[[$inst getMaster] getName] eq $store_master ? $inst : [continue]} }]]
+  set gated [expr {[llength $sram_gates] / 3}]
+  if {$found != $store_macros || [info exists sram_gate_rise] && $gated != $store_macros} {
+    error "$found macros of $store_master and $gated gated SRAMs of $sram_masters, the design has $store_macros"
+  }
+  puts "store: $found $store_master, $gated gated"
+}
+
 # clock wires as on M5
 set_wire_rc -clock -layer $clock_layer
 source $flow_dir/$level/clock.tcl

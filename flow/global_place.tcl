@@ -8,7 +8,12 @@ set_dont_use $env(DONT_USE)
 # spare cells, where the level has them
 if {[info exists spare_mix]} { source $flow_dir/spares.tcl }
 
+# registers placed in bands by the pins they serve, where the level has them, held while the
+# rest is placed around them
+if {[info exists band_pins]} { source $flow_dir/$level/bands.tcl }
+
 global_placement -timing_driven -density $place_density
+if {[info exists band_pins]} { foreach flop $band_flops { $flop setPlacementStatus PLACED } }
 estimate_parasitics -placement
 
 # no endpoint may be left without a constraint
