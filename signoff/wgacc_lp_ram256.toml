@@ -246,8 +246,9 @@ top = "wgacc_same_row_tb"
 files = ["build/wgacc_lp_ram256/src/tb/wgacc_tb_pkg.sv", "build/wgacc_lp_ram256/src/tb/same_row/wgacc_same_row_tb.sv"]
 plusargs = ["+seed=1"]
 
-# Gate test: each SRAM's clock edges against its accesses and the core reset
+# Gate test: each SRAM's clock edges against its accesses and the core reset, the low-power
+# revision's bench for one store macro as make ram256-sources writes it
 [[extra_bench]]
 top = "wgacc_gate_tb"
-files = ["lp/tests/gates/wgacc_gate_tb.sv"]
+files = ["build/wgacc_lp_ram256/gate_bench/wgacc_gate_tb.sv"]
 plusargs = ["+test=workload", "+test=core_reset"]
