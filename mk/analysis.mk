@@ -15,6 +15,10 @@ ANALYSIS_PARTITIONS := $(shell sed -n 's/^set partitions {\(.*\)}/\1/p' flow/wga
 ANALYSIS_MODES := func shift
 ANALYSIS_CORNERS := slow fast
 ANALYSIS_SDC_DIR ?= constraints
+# the top's store master, and the count of store macros that the clock report and the bus plan
+# must find, where a level gives it
+ANALYSIS_STORE ?= $(wgacc_MACROS)
+ANALYSIS_STORES ?=
 
 # A level is read routed once its final netlist exists, else at the latest saved stage below,
 # with parasitics estimated from placement. wgacc_part_ANALYSIS_STAGE or wgacc_ANALYSIS_STAGE
@@ -31,7 +35,7 @@ analysis_source = $(if $(call analysis_routed,$(1)),routed layout from final.v w
   $(notdir $(call analysis_spef,$(1),$(2))),stage $(call analysis_stage,$(1)) from $(call analysis_stage,$(1)).v with \
   parasitics estimated from placement$(if $(filter detail_place,$(call analysis_stage,$(1))), and no clock tree))
 
-ANALYSIS_MACRO_LIBERTY := $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LIB_DIR)/$(macro).lib)
+ANALYSIS_MACRO_LIBERTY := $(foreach macro,$(wgacc_part_MACROS) $(ANALYSIS_STORE),$(LIB_DIR)/$(macro).lib)
 ANALYSIS_LIBERTY_slow = $(call level_ss,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
 ANALYSIS_LIBERTY_fast = $(call level_ff,$(ANALYSIS_PART)) $(ANALYSIS_MACRO_LIBERTY)
 
@@ -44,7 +48,8 @@ analysis_env = VIEW=$(1) CORNER=$(2) SDC=$(3) PARTITIONS="$(ANALYSIS_PARTITIONS)
   PART_NETLIST=$(call analysis_netlist,$(ANALYSIS_PART)) PART_SPEF=$(call analysis_spef,$(ANALYSIS_PART),$(2)) \
   TOP_NETLIST=$(call analysis_netlist,$(ANALYSIS_TOP)) TOP_SPEF=$(call analysis_spef,$(ANALYSIS_TOP),$(2)) \
   PART_SOURCE="$(call analysis_source,$(ANALYSIS_PART),$(2))" TOP_SOURCE="$(call analysis_source,$(ANALYSIS_TOP),$(2))" \
-  TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(wgacc_MACROS)" STORE_CELLS="$(wgacc_MACROS)"
+  TYPICAL_VIEW_CELLS="$(wgacc_part_MACROS)" SRAM_CELLS="$(wgacc_part_MACROS) $(ANALYSIS_STORE)" STORE_CELLS="$(ANALYSIS_STORE)" \
+  $(if $(ANALYSIS_STORES),STORE_MACROS=$(ANALYSIS_STORES))
 
 # runs a session and shows the end of its log if it fails
 analysis_session = $(1) $(PLACE_ROUTE_RUN) $(2) > $(3) 2>&1 || { tail -n 5 $(3); exit 1; }
@@ -108,7 +113,7 @@ utilization:
 	python3 scripts/utilization.py $(foreach level,$(ANALYSIS_LEVELS),\
 	  --def $(level)=$(call placed_def,$(level)) \
 	  $(if $(wildcard $(BUILD)/$(level)/final.def),--def $(level)=$(BUILD)/$(level)/final.def)) \
-	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,$(ANALYSIS_PART)) $(foreach macro,$(wgacc_part_MACROS) $(wgacc_MACROS),$(LEF_DIR)/$(macro).lef) \
+	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,$(ANALYSIS_PART)) $(foreach macro,$(wgacc_part_MACROS) $(ANALYSIS_STORE),$(LEF_DIR)/$(macro).lef) \
 	    $(PART_LIBERTY_DIR)/$(ANALYSIS_PART).lef,--lef $(lef)) \
 	  $(foreach level,$(ANALYSIS_LEVELS),--settings $(level)=flow/$(level)/settings.tcl) \
 	  --output $(ANALYSIS)/utilization.txt
@@ -120,7 +125,8 @@ ANALYSIS_LATENCY ?= $(BUILD)/latency_netlist.log
 
 bus-plan: flat-timing clock-report
 	python3 scripts/bus_plan.py --timing $(ANALYSIS)/timing --clock $(ANALYSIS)/clock \
-	  --top-def $(call analysis_def,$(ANALYSIS_TOP)) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(wgacc_MACROS)" \
+	  --top-def $(call analysis_def,$(ANALYSIS_TOP)) --partitions "$(ANALYSIS_PARTITIONS)" --store-cells "$(ANALYSIS_STORE)" \
+	  $(if $(ANALYSIS_STORES),--stores $(ANALYSIS_STORES)) \
 	  --top-source "$(call analysis_source,$(ANALYSIS_TOP),slow)" --part-source "$(call analysis_source,$(ANALYSIS_PART),slow)" \
 	  --run "$(analysis_run)" --latency $(ANALYSIS_LATENCY) --write-limit 17 --egress-limit 11 \
 	  --output $(BUS_PLAN)

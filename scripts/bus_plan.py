@@ -286,6 +286,7 @@ def main():
     parser.add_argument("--egress-limit", type=int, required=True, help="cycles from a bank read to egress")
     parser.add_argument("--partitions", default="u_part0 u_part1 u_part2 u_part3")
     parser.add_argument("--store-cells", default="fakeram_256x128")
+    parser.add_argument("--stores", type=int, help="fail unless the top has this many store macros")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -356,6 +357,10 @@ def main():
     stores = sorted(inst for inst, master in layout.masters.items() if master in args.store_cells.split())
     if not stores:
         raise SystemExit(f"no {args.store_cells} in {args.top_def}")
+    if args.stores is not None and len(stores) != args.stores:
+        raise SystemExit(f"{len(stores)} store macros of {args.store_cells} in {args.top_def}, "
+                         f"the design has {args.stores}")
+    store_bits = len(layout.pins_of(stores[0], "rd_out"))
     store = [("store read -> bus launch", "launch register",
               out_of(layout, [(inst, pin) for inst in stores for pin in layout.pins_of(inst, "rd_out")],
                      layout.is_register), "func")]
@@ -544,9 +549,12 @@ def main():
         lines += inverter_note(drain)
 
     lines += ["Store read bus", "--------------", "",
-              f"The {len(stores)} ``{args.store_cells}`` macros of the activation store are read at one address "
-              "and give 128 bits each straight to the launch register. The macros have a view for typical "
-              "conditions only, so this slack is an estimate.", ""]
+              (f"The {len(stores)} ``{args.store_cells}`` macros of the activation store are read at one address "
+               f"and give {store_bits} bits each straight to the launch register. The macros have a view for typical "
+               "conditions only, so this slack is an estimate." if len(stores) > 1 else
+               f"The ``{args.store_cells}`` macro of the activation store gives its {store_bits} bits straight to the "
+               "launch register. The macro has a view for typical conditions only, so this slack is an estimate."),
+              ""]
     lines += table("Store read bus", header, segment_rows(store), widths)
 
     lines += ["Wavelet ports", "-------------", "",

@@ -65,9 +65,14 @@ RULES = {
 # The low-power revision keeps the released footprints.
 RULES["wgacc_part_lp"] = RULES["wgacc_part"]
 RULES["wgacc_lp"] = RULES["wgacc"]
+# The 256x256 derivative keeps them too. Its store macros, named in its settings, stand at the
+# north-west corner of the core, turned MY (FN in DEF) so that the pin edge faces east across a
+# cell-free strip.
+RULES["wgacc_lp_ram256"] = dict(RULES["wgacc"], macro_edges={},
+                                store={"edge": "E", "orientation": "FN"})
 SETTINGS = ["utilization", "macro_halo", "signal_layers", "supply_pin_layer", "supply_pin_layers", "scan_chains",
             "reset_flops", "fabric_reset_flops", "sync_first_stages",
-            "macro_channel_least"]
+            "macro_channel_least", "store_master", "store_macros", "pin_edge_strip"]
 LEAST_CHANNEL = 5.0
 
 
@@ -197,6 +202,80 @@ def read_def(path):
     return design
 
 
+def cell_box(design, sizes, place):
+    """Box of a placed component in um, turned as its orientation says."""
+    unit = design["units"]
+    master_width, master_height = sizes
+    if place[3] in ("E", "W", "FE", "FW"):
+        master_width, master_height = master_height, master_width
+    x, y = int(place[1]) / unit, int(place[2]) / unit
+    return (x, y, x + master_width, y + master_height)
+
+
+def store_placement(design, rules, settings, sizes, core, legalized, faults, notes):
+    """The level's own store macros: their count, corner and orientation, and the cell-free strip along
+    their pin edge."""
+    master = settings.get("store_master")
+    if not master or "store_macros" not in settings:
+        faults.append("the settings name no store_master and store_macros")
+        return
+    wanted = int(settings["store_macros"])
+    stores = sorted((name, place) for name, (component, place) in design["components"].items() if component == master)
+    notes.append(f"{len(stores)} store macros of {master}")
+    if len(stores) != wanted:
+        faults.append(f"{len(stores)} store macros of {master}, the design has {wanted}")
+    if master not in sizes:
+        faults.append(f"no LEF size for the store master {master}")
+        return
+    unit = design["units"]
+    rule = rules["store"]
+    strip = float(settings.get("pin_edge_strip", 0))
+    blockages = [tuple(int(value) / unit for value in re.search(
+        r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+        for text in design["blockages"] if "PLACEMENT" in text]
+    for name, place in stores:
+        if place is None:
+            continue
+        box = cell_box(design, sizes[master], place)
+        if place[3] != rule["orientation"]:
+            faults.append(f"store macro {name} in {place[3]}, not {rule['orientation']}")
+        if core is None:
+            continue
+        west = abs(box[0] - core[0]) < 1e-3
+        north = -1e-3 < core[3] - box[3] < core[4]
+        if not (west and north):
+            faults.append(f"store macro {name} at ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
+                          f"not in the north-west corner of the core ({core[0]:.3f}, {core[3]:.3f})")
+        if not strip:
+            continue
+
+        # The strip is snapped to the site grid, so it may be up to a site wider than the setting.
+        edge = box[2] if rule["edge"] == "E" else box[0]
+        found = [block for block in blockages
+                 if (abs(block[0] - edge) < 1e-3 if rule["edge"] == "E" else abs(block[2] - edge) < 1e-3)
+                 and strip - 1e-3 <= block[2] - block[0] <= strip + core[5] + 1e-3
+                 and block[1] <= box[1] + 1e-3 and block[3] >= box[3] - 1e-3]
+        if not found:
+            faults.append(f"no placement blockage of {strip} um along the pin edge of {name} at x {edge:.3f} um")
+            continue
+        block = found[0]
+        notes.append(f"pin edge strip of {name}: x {block[0]:.3f} to {block[2]:.3f} um, "
+                     f"y {block[1]:.3f} to {block[3]:.3f} um")
+        inside = []
+        for other, (component, other_place) in design["components"].items():
+            if other_place is None or component not in sizes or other in rules["partitions"] or component == master:
+                continue
+            other_box = cell_box(design, sizes[component], other_place)
+            if other_box[0] < block[2] - 1e-6 and block[0] < other_box[2] - 1e-6 and \
+               other_box[1] < block[3] - 1e-6 and block[1] < other_box[3] - 1e-6:
+                inside.append(other)
+        # Global placement leaves cells across blockages, which the detailed placement moves out.
+        if inside and legalized:
+            faults.append(f"{len(inside)} cells in the pin edge strip of {name}, such as {sorted(inside)[0]}")
+        elif inside:
+            notes.append(f"{len(inside)} cells in the pin edge strip of {name} before legalization, not checked")
+
+
 def layer_number(name):
     match = re.match(r"M(\d+)$", name or "")
     return int(match.group(1)) if match else 0
@@ -287,10 +366,14 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros and cells")
     parser.add_argument("--chains", action="store_true", help="also trace the stitched scan chains")
     parser.add_argument("--utilization-slack", type=float, default=0.06)
+    parser.add_argument("--before-legalization", action="store_true",
+                        help="the DEF is from global placement, so cells in the pin edge strip are only noted")
     args = parser.parse_args()
 
     rules = RULES[args.level]
     settings = read_settings(args.settings)
+    if rules.get("store") and settings.get("store_master"):
+        rules = dict(rules, macro_edges={settings["store_master"]: rules["store"]["edge"]})
     sizes, edges = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
     unit = design["units"]
@@ -428,6 +511,15 @@ def main():
             floor = 0 if rules["utilization_ceiling_only"] else target - args.utilization_slack
             if target and not (floor <= utilization <= target + args.utilization_slack):
                 faults.append(f"utilization {100 * utilization:.1f}% is off the target {100 * target:.0f}%")
+
+    # store macros of the level's settings, and the strip along their pin edge
+    if rules.get("store"):
+        core = None
+        if rows:
+            core = (core_x0, core_y0, core_x1, core_y1, row_height, min(int(r[4]) for r in rows) / unit)
+        else:
+            faults.append("no rows in the DEF, so the store's corner is unknown")
+        store_placement(design, rules, settings, sizes, core, not args.before_legalization, faults, notes)
 
     # partition channels, the corridor and the reserved M7 bands at the top
     if rules["partitions"]:

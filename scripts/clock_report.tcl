@@ -34,6 +34,7 @@ proc statistics {values} {
 set register_pins {}
 set sram_pins {}
 set tap_pins {}
+set clock_pin_of {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set instance [get_property $pin instance]
   set reference [get_property $instance ref_name]
@@ -46,6 +47,35 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set group [expr {$view eq "part" ? "wgacc_part" : "wgacc"}]
     if {$view eq "flat" && [regexp {^([^/]+)/} $name -> prefix] && $prefix in $partitions} { set group $prefix }
     dict lappend register_pins $group $pin
+    dict set clock_pin_of [get_full_name $instance] $pin
+  }
+}
+
+# A level that gives its count of store macros has each store's clock pin reported against the
+# registers that drive its inputs or take its outputs.
+set store_lines {}
+if {[info exists env(STORE_MACROS)] && $env(STORE_MACROS) ne "" && $view ne "part"} {
+  set stores {}
+  foreach master $env(STORE_CELLS) {
+    lappend stores {*}[get_cells -quiet -hierarchical -filter "ref_name == $master"]
+  }
+  if {[llength $stores] != $env(STORE_MACROS)} {
+    error "$view, $corner: [llength $stores] store macros of $env(STORE_CELLS), the design has $env(STORE_MACROS)"
+  }
+  foreach store [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $stores] {
+    set clock_pins [lmap pin $sram_pins { expr {[get_property $pin instance] eq $store ? $pin : [continue]} }]
+    if {[llength $clock_pins] != 1} { error "[get_full_name $store] has [llength $clock_pins] clock pins" }
+    set inputs [lmap pin [get_pins -of_objects $store -filter "direction == input"] {
+      expr {$pin in $clock_pins ? [continue] : $pin} }]
+    set outputs [get_pins -of_objects $store -filter "direction == output"]
+    set neighbours {}
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+      set name [get_full_name $cell]
+      if {[dict exists $clock_pin_of $name]} { dict set neighbours $name [dict get $clock_pin_of $name] }
+    }
+    if {![dict size $neighbours]} { error "no register drives or takes [get_full_name $store]" }
+    lappend store_lines [lindex $clock_pins 0] [dict values $neighbours]
   }
 }
 foreach pin [get_pins -quiet -hierarchical */clk] {
@@ -121,6 +151,24 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
     puts $channel [format "    %-42s %8.1f %+8.1f %8.1f" $name $value $offset $slew]
     lappend sram_json "[quoted $name]: {\"arrival\": $value, \"offset\": $offset, \"slew\": $slew}"
   }
+
+  # store clock pins against the mean of their own registers
+  set store_json {}
+  foreach {pin registers} $store_lines {
+    set value [latency $pin $clock]
+    if {$value eq ""} continue
+    set values [lmap register $registers { set at [latency $register $clock]; expr {$at eq "" ? [continue] : $at} }]
+    if {![llength $values]} { error "[get_full_name $pin]: no register of the store sees $clock" }
+    lassign [statistics $values] count least mean most
+    set offset [expr {$value - $mean}]
+    set slew [get_property $pin slew_max_rise]
+    if {![llength $store_json]} {
+      puts $channel [format "  %-44s %8s %8s %9s %8s %8s" "store clock pins" arrival slew registers mean "- mean"]
+    }
+    puts $channel [format "    %-42s %8.1f %8.1f %9d %8.1f %+8.1f" [get_full_name $pin] $value $slew $count $mean $offset]
+    lappend store_json "[quoted [get_full_name $pin]]: {\"arrival\": $value, \"slew\": $slew, \"registers\": $count,\
+ \"register_mean\": $mean, \"offset\": $offset}"
+  }
   puts $channel ""
   close $channel
 
@@ -128,7 +176,8 @@ foreach clock [lsort [lmap item [all_clocks] { get_name $item }]] {
   foreach side {-setup -hold} {
     tee -file $report -append [list report_clock_skew $side -clocks $clock -digits 1]
   }
-  lappend clock_json "    [quoted $clock]: {\"registers\": {[join $group_json {, }]}, \"taps\": {[join $tap_json {, }]}, \"srams\": {[join $sram_json {, }]}}"
+  set store_entry [expr {[llength $store_lines] ? ", \"stores\": {[join $store_json {, }]}" : ""}]
+  lappend clock_json "    [quoted $clock]: {\"registers\": {[join $group_json {, }]}, \"taps\": {[join $tap_json {, }]}, \"srams\": {[join $sram_json {, }]}$store_entry}"
 }
 
 set channel [open $summary w]

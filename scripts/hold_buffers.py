@@ -576,6 +576,7 @@ def main():
     parser.add_argument("--hold-name", default=HOLD_NAME, help="instance names of hold buffers (regex)")
     parser.add_argument("--register-file-cells", default="fakeregfile_128x64")
     parser.add_argument("--store-cells", default="fakeram_256x128")
+    parser.add_argument("--stores", type=int, help="fail unless the netlist has this many store macros")
     parser.add_argument("--partition-cells", default="wgacc_part")
     parser.add_argument("--kinds", type=int, default=8, help="sink kinds to list a class")
     args = parser.parse_args()
@@ -588,6 +589,12 @@ def main():
     except (Unparsable, UnicodeDecodeError) as error:
         print(f"hold_buffers: {error}", file=sys.stderr)
         return 2
+    if args.stores is not None:
+        stores = sum(1 for master in graph.masters.values() if master in args.store_cells.split())
+        if stores != args.stores:
+            print(f"hold_buffers: {args.netlist}: {stores} store macros of {args.store_cells}, "
+                  f"the design has {args.stores}", file=sys.stderr)
+            return 2
     if args.expect_some and not graph.holds:
         print(f"hold_buffers: {args.netlist}: no instance matches {args.hold_name}", file=sys.stderr)
         return 2
