@@ -54,12 +54,24 @@ $(wgacc_lp_ram256_RTL): $(RAM256_SRC)/applied ;
 $(eval $(call synthesis,wgacc_lp_ram256))
 $(eval $(call layout_level,wgacc_lp_ram256))
 
+# Detailed routing starts only with no overflowing gcell by the store (congestion-ram256).
+.PHONY: congestion-ram256-routed
+congestion-ram256-routed: $(RAM256)/global_route.odb
+	$(MAKE) congestion-ram256
+$(RAM256)/detail_route.odb: | congestion-ram256-routed
+
 .PHONY: top-ram256 layout-ram256
 top-ram256: abstract-lp
 	$(MAKE) $(RAM256)/reports/timing.txt $(RAM256)/placed.def
 layout-ram256: layout-part-lp
-	$(MAKE) $(RAM256)/final.gds
+	$(MAKE) $(RAM256)/final.gds $(RAM256)/frozen_start.def
 layout: layout-ram256
+
+# Sign-off holds the derivative to the released top's ports, pins, outline and upper grid. It reads
+# that top's DEF with the derivative's libraries, which have no fakeram_256x128, so it reads a
+# copy without the two store halves.
+$(RAM256)/frozen_start.def: $(BUILD)/wgacc/final.def scripts/frozen_start.py
+	python3 scripts/frozen_start.py $< --drop-master fakeram_256x128 --output $@
 
 # hand-off views, as the low-power top's
 TOP_RAM256_VIEW := $(RAM256)/abstract/wgacc_lp_ram256
@@ -89,3 +101,42 @@ $(VIEWS)/wgacc_lp_ram256/released_lef.txt: $(VIEWS)/wgacc_lp_ram256/files.txt $(
 VIEW_SOURCES += --source wgacc_lp_ram256=$(call routed,wgacc_lp_ram256).odb
 
 SIGNOFF_LEVELS += wgacc_lp_ram256
+
+# The project's own checks, run from the derivative's source root, whose build/ folders are the
+# derivative's and wgacc_part_lp's: scan flush, four-state reset and latency on the final netlists,
+# latency on the RTL, the probe bench, the gate test, the crossing bench, the port comparison with
+# wgacc_lp, hold buffers by class, the analysis across both levels, the static drop of each rail
+# summed over both levels, the floorplan check and the congestion at the pin edge.
+OWN_CHECKS += own-checks-ram256
+.PHONY: own-checks-ram256
+own-checks-ram256: layout-ram256
+	status=0; \
+	for link in $(RAM256_SRC)/build/wgacc $(RAM256_SRC)/build/wgacc_part; do echo "$$link -> $$(readlink -f $$link)"; done; \
+	$(RAM256_SRC)/tb/scan/run.sh --stage final > $(RAM256)/scan.log 2>&1 || status=1; tail -n 1 $(RAM256)/scan.log; \
+	$(RAM256_SRC)/tb/xprop/run.sh --netlist final > $(RAM256)/xprop.log 2>&1 || status=1; tail -n 1 $(RAM256)/xprop.log; \
+	$(RAM256_SRC)/tb/latency/run.sh > $(RAM256)/latency.log 2>&1 || status=1; tail -n 1 $(RAM256)/latency.log; \
+	$(RAM256_SRC)/tb/latency/run_netlist.sh > $(RAM256)/latency_netlist.log 2>&1 || status=1; \
+	tail -n 1 $(RAM256)/latency_netlist.log; \
+	OUT=$(RAM256)/probe $(RAM256_SRC)/tb/probe/run.sh > $(RAM256)/probe.log 2>&1 || status=1; grep -h 'store macros bound' $(RAM256)/probe/*.log | sort | uniq -c; \
+	tail -n 1 $(RAM256)/probe.log; \
+	$(MAKE) gate-test-ram256 > $(RAM256)/gate_test.log 2>&1 || status=1; tail -n 3 $(RAM256)/gate_test.log; \
+	$(MAKE) crossing-ram256 > $(RAM256)/crossing.log 2>&1 || status=1; tail -n 3 $(RAM256)/crossing.log; \
+	$(MAKE) ports-ram256 > $(RAM256)/ports.log 2>&1 || status=1; tail -n 2 $(RAM256)/ports.log; \
+	$(MAKE) hold-buffers HOLD_LEVELS="wgacc_lp wgacc_lp_ram256" > $(RAM256)/hold_buffers.log 2>&1 || status=1; \
+	grep -h '^total\|^store' $(foreach level,wgacc_lp wgacc_lp_ram256,$(BUILD)/$(level)/reports/hold_buffers.txt); \
+	$(MAKE) analysis-ram256 > $(RAM256)/analysis.log 2>&1 || status=1; tail -n 1 $(RAM256)/analysis.log; \
+	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part_lp/report.json \
+	  --top $(BUILD)/signoff/wgacc_lp_ram256/report.json > $(RAM256)/ir_sums.log 2>&1 || status=1; tail -n 1 $(RAM256)/ir_sums.log; \
+	$(MAKE) check-floorplan-ram256 > $(RAM256)/check_floorplan.log 2>&1 || status=1; tail -n 2 $(RAM256)/check_floorplan.log; \
+	$(MAKE) congestion-ram256 > $(RAM256)/congestion.log 2>&1 || status=1; tail -n 2 $(RAM256)/congestion.log; \
+	exit $$status
+
+# placement picture with the store macro, its gate and leaf, and the strip along its pin edge
+.PHONY: pictures-ram256
+pictures-ram256:
+	@mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/picture.py --def $(RAM256)/final.def --width 1600 \
+	  $(foreach lef,$(TECH_LEF) $(call level_cell_lef,wgacc_lp_ram256) $(LEF_DIR)/$(RAM256_STORE).lef $(PART_LP_VIEW).lef,--lef $(lef)) \
+	  --highlight 'store clock gate=u_activation_store.u_gate' --highlight 'store leaf and delay buffers=clkbuf_sram_' --ring-highlights \
+	  --output $(PICTURES)/wgacc_lp_ram256.png > $(PICTURES)/wgacc_lp_ram256.log 2>&1
+pictures: pictures-ram256

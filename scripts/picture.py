@@ -55,9 +55,10 @@ def read_def(path):
     components = [(instance, master, db.DVector(float(x) / scale, float(y) / scale), orientation)
                   for instance, master, x, y, orientation in re.findall(
                       r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", section("COMPONENTS"))]
-    blockages = [(layer or "placement", db.DBox(*(float(corner) / scale for corner in corners)))
-                 for layer, *corners in re.findall(r"- (?:LAYER (\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) "
-                                                   r"\( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
+    blockages = [(layer or ("placement" if partial else "cell-free"), db.DBox(*(float(corner) / scale for corner in corners)))
+                 for layer, partial, *corners in re.findall(r"- (?:LAYER (\S+)|PLACEMENT( \+ PARTIAL)?).*?RECT "
+                                                            r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                                            section("BLOCKAGES"))]
     nets = [(statement.split()[1], re.findall(r"\(\s*(\S+)\s+\S+\s*\)", statement))
             for statement in (part.split("+")[0] for part in section("NETS").split(";")) if statement.strip()]
     die = db.DBox(*(float(value) / scale for value in header.groups()[2:]))
@@ -173,7 +174,8 @@ def main():
         texts.insert(label)
 
     def blockage_layers(colour, frame):
-        kinds = {kind: layer(colour, 9, frame) for kind in sorted({kind for kind, _ in blockages})}
+        kinds = {kind: layer(0xff4040, 0, 0xc00000, 2) if kind == "cell-free" else layer(colour, 9, frame)
+                 for kind in sorted({kind for kind, _ in blockages})}
         for kind, box in blockages:
             kinds[kind].insert(box)
         return kinds
@@ -206,8 +208,8 @@ def main():
         legend += [(band, "bus band (bus and drain pin heights)"), (route, "bus path (drain chain reversed)")]
     else:
         legend += [(band, "bus band (bus pin heights)")]
-    legend += [(shapes, f"{kind} band kept free for the core" if kind != "placement" else "partial placement blockage")
-               for kind, shapes in kinds.items()]
+    names = {"placement": "partial placement blockage", "cell-free": "placement blockage (no cells)"}
+    legend += [(shapes, names.get(kind, f"{kind} band kept free for the core")) for kind, shapes in kinds.items()]
 
     # macros and partitions with their names, the band over the bus pins
     pixel = shown.width() * 1.04 / args.width

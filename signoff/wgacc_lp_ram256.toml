@@ -7,9 +7,10 @@ synth = "build/wgacc_lp_ram256/synth.v"
 def = "build/wgacc_lp_ram256/final.def"
 gds = "build/wgacc_lp_ram256/final.gds"
 
-# A drop-in part: the released tops' ports, pins, pin order and outline, and their M8/M9 grid.
+# A drop-in part: the released tops' ports, pins, pin order and outline, and their M8/M9 grid. The
+# start is the release 1.0 top's DEF without its two store halves, which this level's libraries lack.
 [frozen]
-start = "build/wgacc/final.def"
+start = "build/wgacc_lp_ram256/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the derivative drops into the released top's slot"
