@@ -106,7 +106,8 @@ SIGNOFF_LEVELS += wgacc_lp_ram256
 # derivative's and wgacc_part_lp's: scan flush, four-state reset and latency on the final netlists,
 # latency on the RTL, the probe bench, the gate test, the crossing bench, the port comparison with
 # wgacc_lp, hold buffers by class, the analysis across both levels, the static drop of each rail
-# summed over both levels, the floorplan check and the congestion at the pin edge.
+# summed over both levels, the top's power by class, the store's reads and writes, the floorplan
+# check and the congestion at the pin edge.
 OWN_CHECKS += own-checks-ram256
 .PHONY: own-checks-ram256
 own-checks-ram256: layout-ram256
@@ -117,7 +118,8 @@ own-checks-ram256: layout-ram256
 	$(RAM256_SRC)/tb/latency/run.sh > $(RAM256)/latency.log 2>&1 || status=1; tail -n 1 $(RAM256)/latency.log; \
 	$(RAM256_SRC)/tb/latency/run_netlist.sh > $(RAM256)/latency_netlist.log 2>&1 || status=1; \
 	tail -n 1 $(RAM256)/latency_netlist.log; \
-	OUT=$(RAM256)/probe $(RAM256_SRC)/tb/probe/run.sh > $(RAM256)/probe.log 2>&1 || status=1; grep -h 'store macros bound' $(RAM256)/probe/*.log | sort | uniq -c; \
+	OUT=$(abspath $(RAM256))/probe $(RAM256_SRC)/tb/probe/run.sh > $(RAM256)/probe.log 2>&1 || status=1; \
+	grep -h 'store macros bound' $(RAM256)/probe/*.log | sort | uniq -c || status=1; \
 	tail -n 1 $(RAM256)/probe.log; \
 	$(MAKE) gate-test-ram256 > $(RAM256)/gate_test.log 2>&1 || status=1; tail -n 3 $(RAM256)/gate_test.log; \
 	$(MAKE) crossing-ram256 > $(RAM256)/crossing.log 2>&1 || status=1; tail -n 3 $(RAM256)/crossing.log; \
@@ -127,6 +129,8 @@ own-checks-ram256: layout-ram256
 	$(MAKE) analysis-ram256 > $(RAM256)/analysis.log 2>&1 || status=1; tail -n 1 $(RAM256)/analysis.log; \
 	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part_lp/report.json \
 	  --top $(BUILD)/signoff/wgacc_lp_ram256/report.json > $(RAM256)/ir_sums.log 2>&1 || status=1; tail -n 1 $(RAM256)/ir_sums.log; \
+	$(MAKE) power-classes-ram256 > $(RAM256)/power_classes.log 2>&1 || status=1; tail -n 5 $(RAM256)/power_classes.log; \
+	$(MAKE) store-paths-ram256 > $(RAM256)/store_paths.log 2>&1 || status=1; grep -h 'writes  hold' $(RAM256)/analysis/store_paths.txt; \
 	$(MAKE) check-floorplan-ram256 > $(RAM256)/check_floorplan.log 2>&1 || status=1; tail -n 2 $(RAM256)/check_floorplan.log; \
 	$(MAKE) congestion-ram256 > $(RAM256)/congestion.log 2>&1 || status=1; tail -n 2 $(RAM256)/congestion.log; \
 	exit $$status

@@ -175,3 +175,30 @@ congestion-ram256-bad: scripts/gcell_blockage.tcl scripts/region_congestion.tcl
 	  $(call ram256_overflow_env,$(RAM256_OVERFLOW)/global_route.odb) STAGE=region_congestion \
 	  BLOCKAGE=$(RAM256_OVERFLOW)/gcell_blockage.txt REPORT=$(RAM256_OVERFLOW)/congestion_regions.txt \
 	  $(PLACE_ROUTE_RUN) scripts/region_congestion.tcl)
+
+# The store's reads and writes in both modes at both corners, flat across both levels, for the
+# level that the analysis settings name: make store-paths-ram256, or store-paths-lp to compare.
+.PHONY: store-paths store-paths-ram256 store-paths-lp
+store-paths: analysis-parasitics $(ANALYSIS_TOP_SDC)
+	@mkdir -p $(ANALYSIS)/logs $(ANALYSIS)/store
+	$(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS),\
+	  $(call analysis_session,$(call analysis_env,flat,$(corner),$(call analysis_top_sdc,$(mode))) MODE=$(mode) \
+	    STORE_MACROS=$(ANALYSIS_STORES) REPORT=$(ANALYSIS)/store/$(mode)_$(corner).txt,\
+	    scripts/store_paths.tcl,$(ANALYSIS)/logs/store_$(mode)_$(corner).log);))
+	cat $(foreach mode,$(ANALYSIS_MODES),$(foreach corner,$(ANALYSIS_CORNERS),$(ANALYSIS)/store/$(mode)_$(corner).txt)) \
+	  > $(ANALYSIS)/store_paths.txt
+	@cat $(ANALYSIS)/store_paths.txt
+
+store-paths-ram256:
+	$(MAKE) store-paths $(RAM256_ANALYSIS_SETTINGS)
+
+store-paths-lp:
+	$(MAKE) store-paths $(LP_ANALYSIS_SETTINGS) ANALYSIS_STORES=2
+
+# sign-off's power of the derivative's top by class, the store macro found by its master
+.PHONY: power-classes-ram256
+power-classes-ram256:
+	@mkdir -p $(RAM256)/reports
+	python3 scripts/power_classes.py $(BUILD)/signoff/wgacc_lp_ram256/power/instances.tsv --sram $(RAM256_STORE) \
+	  > $(RAM256)/reports/power_classes.txt
+	@cat $(RAM256)/reports/power_classes.txt

@@ -70,6 +70,14 @@ step lp-crossing make crossing-lp-rtl
 step signoff-part-lp signoff run signoff/wgacc_part_lp.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_lp
 step signoff-top-lp signoff run signoff/wgacc_lp.toml --only lock,design,bench --out build/ci/signoff-wgacc_lp
 
+# the derivative with one store macro on its own sources: the gate test on its RTL and on copies with
+# the store's gate held open or its bind removed, the port comparison with wgacc_lp, then sign-off
+# of its function
+step ram256-sources make ram256-sources
+step ram256-gates make gate-test-ram256-rtl gate-test-ram256-bad
+step ram256-ports make ports-ram256
+step signoff-ram256 signoff run signoff/wgacc_lp_ram256.toml --only lock,design,bench --out build/ci/signoff-wgacc_lp_ram256
+
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
 step early make early
@@ -84,6 +92,10 @@ step flow-2x2 make ci-flow-2x2
 # the revision's partition through global placement and on to its views, and its top through
 # global placement, each held to its floorplan targets and to the early sign-off
 step flow-lp make ci-flow-lp
+
+# the derivative through global placement on the revision's partition views, held to its floorplan
+# targets and to the early sign-off, and its floorplan check seen failing on a turned or moved store
+step flow-ram256 make ci-flow-ram256 check-floorplan-ram256-bad
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
