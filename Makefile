@@ -296,3 +296,4 @@ include mk/lowpower_tests.mk
 include mk/ram256.mk
 include mk/ram256_tests.mk
 include mk/ram256_checks.mk
+include mk/sram_clocks.mk
