@@ -126,6 +126,9 @@ store-master-bad-ram256: $(RAM256_PLACED).def
 	  $(call ram256_bad_analysis,clock_report_master) ANALYSIS_STORE=$(RAM256_WRONG_STORE))
 	$(call ram256_must_fail,clock_report_count,1 store macros of $(RAM256_STORE). the design has 2,\
 	  $(call ram256_bad_analysis,clock_report_count) ANALYSIS_STORES=$(RAM256_WRONG_COUNT))
+	$(call ram256_must_fail,store_paths_count,1 store macros of $(RAM256_STORE). the design has 2,\
+	  $(MAKE) store-paths $(RAM256_ANALYSIS_SETTINGS) ANALYSIS=$(RAM256_CHECKS)/store_paths_count ANALYSIS_CORNERS=slow \
+	  ANALYSIS_STORES=$(RAM256_WRONG_COUNT))
 	$(call ram256_bad_settings,congestion_master,store_master $(RAM256_WRONG_STORE))
 	$(call ram256_must_fail,congestion_master,0 store macros of $(RAM256_WRONG_STORE) in \S+. the design has 1,\
 	  $(call ram256_stage_env,global_route,$(RAM256)/global_route.odb,congestion_master) STAGE=region_congestion \
