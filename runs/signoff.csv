@@ -128,21 +128,21 @@ wgacc_lp,wire_length_um,83226.1
 wgacc_lp_ram256,bench_lanes,4
 wgacc_lp_ram256,bench_macs_per_cycle,16
 wgacc_lp_ram256,bench_zero_drops_per_cycle,1
-wgacc_lp_ram256,cell_area_um2,1408.75
+wgacc_lp_ram256,cell_area_um2,1433.64
 wgacc_lp_ram256,core_area_um2,36359.1
 wgacc_lp_ram256,die_area_um2,37402.6
 wgacc_lp_ram256,excepted_endpoints,625
 wgacc_lp_ram256,exceptions,15
-wgacc_lp_ram256,hold_slack_ns,0.015649
+wgacc_lp_ram256,hold_slack_ns,0.015615
 wgacc_lp_ram256,macs_per_lane_cycle,4
 wgacc_lp_ram256,max_delays_ns,1.111
 wgacc_lp_ram256,outline_aspect,4.04831
 wgacc_lp_ram256,period_ns,1.111
-wgacc_lp_ram256,power_mw,89.6844
-wgacc_lp_ram256,setup_slack_ns,0.033659
+wgacc_lp_ram256,power_mw,89.695
+wgacc_lp_ram256,setup_slack_ns,0.028384
 wgacc_lp_ram256,synth_cells,6208
 wgacc_lp_ram256,timed_endpoints,12839
-wgacc_lp_ram256,wire_length_um,77636.7
+wgacc_lp_ram256,wire_length_um,77806.9
 wgacc_part,bench_lanes,4
 wgacc_part,bench_macs_per_cycle,16
 wgacc_part,bench_zero_drops_per_cycle,1

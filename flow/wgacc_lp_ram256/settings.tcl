@@ -12,9 +12,10 @@ set sram_masters $store_master
 # half's width: 2 x 16.72 + 5.0 + 28.99 - 33.25 = 34.18 um, and the partitions stay put.
 set fixed_logic_strip 34.18
 
-# The store's 512 data pins sit on its east edge every 0.144 um on M4. A cell-free strip keeps the
-# edge for their escape; its width is set from the global route's use of the gcells along the edge.
-set pin_edge_strip 2.0
+# The store's 512 data pins sit on its east edge every 0.144 um on M4. A cell-free strip of two
+# gcell columns (0.57 um each) keeps the edge for their escape. The global route used 21 to 25% of
+# M4 in each column, with no gcell full, at four columns (2.0 um) as at two.
+set pin_edge_strip 1.15
 
 # pins
 # The released top's AHB-Lite pins start 2 um east of its second store half, at x = 41.562 um.
