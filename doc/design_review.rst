@@ -714,3 +714,77 @@ did not check the following, which the runs answer:
 - routing congestion at the macro pins, where each gate and its leaf stand
   in the channel that the pin edge faces
 - the hold repair in ``shift`` at FF
+
+Derivative with one 256x256 store macro
+---------------------------------------
+
+The plan's section Derivative with one 256x256 store macro (Design plan of
+the weight-gradient accumulator) was reviewed before the work started, with
+the plan, the low-power revision's sources, flow, checks, bus plan and
+records, and the kit's views of both store macros as input, by
+reading and by working cases through with arithmetic. The two faults below
+were found, and the plan was corrected for each. Each fix is in that section
+or in the derivative's settings and checks. The last column names the checks
+that cover each row, and their results go into the derivative's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RM-1
+     - The released flow and checks find the store by its master's name:
+       ``sram_masters`` in the settings, the make variable of the top's
+       macros, ``--store-cells`` of the hold-buffer count, whose default
+       ``fakeram_256x128`` is never passed, and ``macro_edges`` of the
+       floorplan check, which ``wgacc_lp`` takes from ``wgacc``. With
+       ``fakeram7_256x256`` the clock step skips the macro, and its kit gate
+       drives the 25 fF pin directly, with about 170 ps of delay and 200 ps
+       of slew against the 60 ps that sign-off allows. The store's hold
+       buffers count as others, so the target of 113 passes at any count.
+       The floorplan check finds 0 macros and passes, and the clock report
+       leaves out the store clock. CI stops at global placement and sees
+       none of it.
+     - high
+     - The derivative names its store master once, in its settings. Every
+       stage and check takes it from there and fails on a count of store
+       macros other than the design's.
+     - the output of each check with the store macros that it found, each
+       check seen failing once on settings that name the wrong master,
+       sign-off ``clocks`` and ``electrical``, the store line of the clock
+       report
+   * - RM-2
+     - Detailed routing was to wait on the committed congestion script's
+       usage over the pin-edge strip and the logic strip. That script stops
+       on a one-row floorplan and knows only the middle channel, the east
+       margin and the die, so the route would be held by a check that can't
+       run, or routed with the regions unmeasured.
+     - medium
+     - The congestion script takes its regions from the level's own
+       floorplan: the strip from the pin edge across the two register
+       bands, and the logic strip. Detailed routing waits on its count of
+       overflowing gcells there.
+     - the congestion report at every global route of the derivative, in
+       its run record, and the script seen failing once on a floorplan
+       without a store macro
+
+Smaller points were taken into the plan. The loader's writes into the store
+pay in hold, not in setup, so the run record compares them with
+``wgacc_lp``'s by hold at FF in ``func`` and ``shift``, and the reads by
+setup at SS.
+
+The review found no fault in the kit's 256x256 views against the 256x128's
+(the same access, setup, hold, clock energy and leakage, and pins on M4
+tracks every 0.144 um), in the west end's arithmetic, in the power estimate
+(one gated clock pin on 78.9% of the cycles, about 2.1 mW for the macro and
+about 89.7 mW for the block), in the IR with about 8 mW at the store against
+10.2 mW for the two halves under the same straps, in the store read bus's
+margin in ``wgacc_lp``'s bus plan (+818 ps of setup and +142 ps of hold), in
+the gate's enable, reset and scan behaviour, which are ``wgacc_lp``'s, or in
+the probe, gate and latency benches, which name the old macro but fail loudly
+on the new one. It did not check routing at the pin edge, which only a global
+route can show.

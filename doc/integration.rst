@@ -745,6 +745,248 @@ The bump map, its placement rule (R0, origin on the core's 40 um bump grid)
 and the IR split are those of the release, and integration must still
 confirm the map.
 
+SRAM clock slew
+~~~~~~~~~~~~~~~
+
+Every SRAM clock pin hangs on a leaf buffer of its own, a
+``BUFx12_ASAP7_75t_L`` at the released levels. The revision's clock step also
+offers ``BUFx10`` and ``BUFx8`` leaves, which move a macro's arrival by up to
+5 ps, and it took ``BUFx8`` for three register files of ``wgacc_part_lp``
+and for ``u_ram_high`` of ``wgacc_lp``. Into a register file's two 25 fF
+clock pins a ``BUFx8`` gives a slower edge than any register of the
+partition sees. The table gives each SRAM clock pin's slew at SS and at FF
+beside the worst clock pin of the level's registers on ``clk``, at every
+released level with SRAMs. It was measured on the release 1.5 build's final
+netlists and extracted parasitics with the level's functional constraints
+(run record Release 1.5), and ``make sram-clocks`` writes it for any build.
+
+.. list-table:: Clock slew at the SRAM clock pins against the worst register clock pin on ``clk`` (ps, release 1.5 build, scripts/sram_clock_slews.tcl)
+   :header-rows: 1
+   :widths: 18 34 18 10 10 10
+
+   * - Level
+     - SRAM clock pins
+     - Leaf
+     - SS
+     - FF
+     - Registers, worst SS / FF
+   * - ``wgacc_part``
+     - ``g_bank[0]`` ``rclk``
+     - ``BUFx12_L``
+     - 51.6
+     - 30.0
+     - 47.2 / 27.8
+   * -
+     - ``g_bank[0]`` ``wclk``
+     - ``BUFx12_L``
+     - 52.0
+     - 30.7
+     -
+   * -
+     - ``g_bank[1]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 53.1
+     - 31.7
+     -
+   * -
+     - ``g_bank[2]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.4
+     - 29.7
+     -
+   * -
+     - ``g_bank[3]`` ``rclk``
+     - ``BUFx12_L``
+     - 52.1
+     - 30.7
+     -
+   * -
+     - ``g_bank[3]`` ``wclk``
+     - ``BUFx12_L``
+     - 52.6
+     - 31.4
+     -
+   * - ``wgacc_part_1g``
+     - ``g_bank[0]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.9
+     - 30.5
+     - 50.7 / 30.5
+   * -
+     - ``g_bank[1]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 52.3
+     - 30.8
+     -
+   * -
+     - ``g_bank[2]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 50.9
+     - 29.2
+     -
+   * -
+     - ``g_bank[3]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.0
+     - 29.3
+     -
+   * - ``wgacc_part_1g_spare``
+     - ``g_bank[0]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.3
+     - 29.8
+     - 51.8 / 31.1
+   * -
+     - ``g_bank[1]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.7
+     - 30.2
+     -
+   * -
+     - ``g_bank[2]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 51.5
+     - 29.9
+     -
+   * -
+     - ``g_bank[3]`` ``rclk``
+     - ``BUFx12_L``
+     - 52.1
+     - 30.8
+     -
+   * -
+     - ``g_bank[3]`` ``wclk``
+     - ``BUFx12_L``
+     - 51.7
+     - 30.2
+     -
+   * - ``wgacc_part_lp``
+     - ``g_bank[0]`` ``rclk`` and ``wclk``
+     - ``BUFx12_L``
+     - 52.8
+     - 31.6
+     - 46.8 / 27.3
+   * -
+     - ``g_bank[1]`` ``rclk`` and ``wclk``
+     - ``BUFx8_L``
+     - 70.1
+     - 38.3
+     -
+   * -
+     - ``g_bank[2]`` ``rclk`` and ``wclk``
+     - ``BUFx8_L``
+     - 68.2
+     - 36.1
+     -
+   * -
+     - ``g_bank[3]`` ``rclk``
+     - ``BUFx8_L``
+     - 70.0
+     - 38.0
+     -
+   * -
+     - ``g_bank[3]`` ``wclk``
+     - ``BUFx8_L``
+     - 70.3
+     - 38.6
+     -
+   * - ``wgacc``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 27.9
+     - 15.7
+     - 44.4 / 29.6
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 29.9
+     - 17.8
+     -
+   * - ``wgacc_eco1``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 27.9
+     - 15.7
+     - 50.0 / 30.9
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 29.9
+     - 17.8
+     -
+   * - ``wgacc_1g``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 28.5
+     - 16.1
+     - 50.0 / 31.7
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 28.2
+     - 15.8
+     -
+   * - ``wgacc_1g_spare``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 28.1
+     - 15.8
+     - 48.6 / 29.6
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 28.1
+     - 15.8
+     -
+   * - ``wgacc_1g_eco2``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 28.1
+     - 15.8
+     - 48.6 / 29.6
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 28.1
+     - 15.8
+     -
+   * - ``wgacc_2x2``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx12_L``
+     - 28.8
+     - 16.3
+     - 48.3 / 30.3
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 30.9
+     - 18.6
+     -
+   * - ``wgacc_lp``
+     - ``u_activation_store.u_ram_high`` ``clk``
+     - ``BUFx8_L``
+     - 36.8
+     - 19.7
+     - 50.0 / 28.2
+   * -
+     - ``u_activation_store.u_ram_low`` ``clk``
+     - ``BUFx12_L``
+     - 28.9
+     - 16.8
+     -
+
+The three register files on ``BUFx8`` leaves see 68.2 to 70.3 ps at SS and
+36.1 to 38.6 ps at FF, 21 to 24 ps and 9 to 11 ps above the partition's
+worst register. The released register files on ``BUFx12`` leaves stand at
+most 5.9 ps above theirs, and every store macro, ``u_ram_high`` of
+``wgacc_lp`` included, stays below the top's registers. Sign-off holds the
+clock pins to 60 ps at TT, and ``wgacc_part_lp`` passed that check. The
+register files' Liberty views take clock slews up to 227 ps and charge the
+same energy an edge at any slew, so the partition's timing and power
+already include the slower edges. A core that times the partition with
+other SRAM views must use these slews at the macro pins, not the register
+tree's.
+
 Estimates of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -758,6 +1000,108 @@ Everything in Estimates and checks not run holds for the revision. Besides:
   on the final netlists, with zero-delay cell models.
 - The clock arrival at the SRAM clock pins now includes a kit gate and a
   leaf buffer, and still rests on the SRAMs' typical-only pin loads.
+- The gate test covers neither scan shift nor the gates' test enables. In
+  shift every gate passes the clock, as the released SRAM clocks run, and
+  the SRAM contents are lost (Scan, section SRAM contents in shift).
+
+Derivative with one 256x256 store macro
+---------------------------------------
+
+``wgacc_lp_ram256`` is ``wgacc_lp`` with its activation store on one
+``fakeram7_256x256`` instead of two ``fakeram_256x128`` (interface
+specification and design plan, sections Derivative with one 256x256 store
+macro). It holds four instances of ``wgacc_part_lp``, whose views it takes
+as built for release 1.5, and at its ports and registers it behaves as
+``wgacc_lp``. Its ports, their names, clocks and budgets, its outline, pins
+and pin order, its M8 and M9 grid, the reserved M7 bands and the assumed bump
+map are ``wgacc_lp``'s, so it drops into ``wgacc_lp``'s place and the
+released top's slot. Sign-off holds its ports, pins, pin order, outline and
+M8/M9 grid to the released top's, and ``make views`` holds its LEF to
+``wgacc_lp``'s with ``scripts/compare_lef.py``. Everything that differs lies
+inside the block.
+
+A die takes one variant. The derivative hands off cells named ``wgacc`` and
+``wgacc_part``, as every other level does, so its views must not be mixed
+with another level's in one analysis. Its views are in
+``build/views/wgacc_lp_ram256``, with files named after the level
+(``wgacc_lp_ram256.lef``, ``wgacc_lp_ram256_slow.lib``), and the partition's
+are those of ``build/views/wgacc_part_lp``.
+
+The store macro ``u_activation_store.u_ram.u_macro`` is the kit's
+``fakeram7_256x256``, 33.25 x 84 um, 256 words of 256 bits, single port,
+with the timing, clock energy (1.345 pJ an edge on ``clk``) and leakage of
+the 256x128 macro. Like the other SRAMs it comes as a LEF and a typical-only
+Liberty view, and the GDS holds it as an empty cell of that name, to be
+filled with the real macro. It stands at the north-west corner of the core,
+turned MY, with its 523 signal pins on M4 along its east edge facing the
+logic strip. One kit gate, ``u_activation_store.u_gate``, and one
+``BUFx12_ASAP7_75t_L`` leaf beside the ``clk`` pin clock it, on each access,
+while the core is in reset and on every edge in ``shift``. In shift its
+contents are lost as at the other levels (section Scan). Simulation uses
+the project's own model of the macro, because the kit's Verilog model ORs a
+write into the stored word and drives ``rd_out`` unknown on an edge with
+``ce_in`` low.
+
+The port budgets count from the mean clock arrival at the top's own
+registers, as at every level, and the derivative's tree is its own, so the
+core must take the reference pins and arrivals from its hand-off SDCs, not
+``wgacc_lp``'s. Its scan chains have the released ports and number, and
+their lengths and last flops are the derivative's own (scan trace of its
+own checks).
+
+.. list-table:: The derivative beside ``wgacc_lp`` (setup at SS, hold at FF, ps; power at TT on the workload)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``wgacc_lp`` (release 1.5)
+     - ``wgacc_lp_ram256``, plan
+     - ``wgacc_lp_ram256``, measured
+   * - store
+     - two ``fakeram_256x128``, 16.72 x 84 um, 5 um apart
+     - one ``fakeram7_256x256``, 33.25 x 84 um
+     - one, at the north-west corner, MY, with a 1.2 um cell-free strip
+       along its pin edge
+   * - logic strip of the west end
+     - 28.99 um
+     - 34.18 um, the west end 67.43 um as before
+     - 34.18 um
+   * - store macros, Liberty
+     - 4.20 mW
+     - about 2.16 mW
+     - 2.06 mW
+   * - block
+     - 91.78 mW (goal at most 100)
+     - about 89.7 mW (goal at most 90.5)
+     - 89.70 mW
+   * - static IR drop, top + partition, ``VDD`` / ``VSS``
+     - 1.02 + 0.42 = 1.44% / 0.91 + 0.41 = 1.32%
+     - at most ``wgacc_lp``'s
+     - 1.02 + 0.42 = 1.44% / 0.91 + 0.41 = 1.32%
+   * - store clock pin against the top's register mean at SS
+     - -46.0 and -44.1
+     - about -40
+     - -61.1 (-58.2 against the store's own registers)
+   * - store clock pin slew, SS / FF, against the top's worst register
+     - 36.8 / 19.7 (``BUFx8``) and 28.9 / 16.8 (``BUFx12``), registers
+       50.0 / 28.2
+     - within the registers' (``BUFx12`` leaf only)
+     - 28.1 / 16.0 (``BUFx12``), registers 50.2 / 31.2
+   * - hold buffers at the store inputs
+     - 113
+     - at most 113
+     - 66
+   * - setup at the top and flat, hold at the top in ``func`` and ``shift``
+     - +36.9, +20.0, +15.2 and +15.2
+     - 0 or more
+     - +28.4, +20.0, +15.6 and +15.6
+
+The ``wgacc_lp`` figures are those of its run record and of the release 1.5
+build (section SRAM clock slew), the derivative's those of its run record
+(Derivative wgacc_lp_ram256) and of the release 1.6 run. The power and IR figures rest on the
+SRAMs' typical-only views, as at every level, and sign-off counts the
+256x256 macro at 6 mW of the specification's, the figure of the two
+256x128 macros that it replaces.
 
 Block and instances
 -------------------
@@ -1498,6 +1842,63 @@ on the final netlists of both levels and of the ECO's top, with an 80-bit
 pattern through every chain. Only ``shift`` is constrained for test. Capture, with ``scan_en`` low
 and ``test_mode`` high, has no mode of its own, and no test patterns were
 generated.
+
+SRAM contents in shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+In shift every SRAM is clocked on each edge. Release 1.0's RTL, and every
+level built from it without the low-power patch, clocks the register files
+and the store macros straight from the ``clk`` tree. In the low-power
+revision each SRAM's gate takes ``scan_en`` as its test enable, so it passes
+every edge while ``scan_en`` is high. The macros' enables come from scan
+flops, which hold shifted data. A macro therefore writes on each shift edge
+at which the flops behind its write enable happen to hold a write, at an
+address and with data that are shifted data too. At every level the
+contents of every SRAM are lost after a shift. A capture edge, with
+``scan_en`` low, can write as well.
+
+.. list-table:: Scan flops that drive the SRAM enables (RTL names)
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - SRAM pin
+     - Enable from
+     - Address and data from
+   * - ``wen_in`` of each register file ``g_bank[m]``, in every partition
+     - ``u_control.update_valid[5]`` with bit 7 of
+       ``u_control.stage_address[5]`` (an update's write-back),
+       ``u_control.drain_word_valid`` with ``u_control.drain_word_bank``
+       (the drain's clear), ``u_control.clear_active`` while
+       ``u_station.station_reset`` is low (the bank clear)
+     - ``u_control.stage_address[5]``, ``drain_word_row`` or
+       ``clear_row``, and the lanes' result registers or zero
+   * - ``we_in`` of the store macros
+     - ``u_activation_loader.line_write``
+     - ``u_activation_loader.load_pointer`` and the loader's line
+       registers ``g_slot[0]`` to ``g_slot[7]``
+   * - ``ce_in`` of the store macros
+     - ``u_activation_loader.line_write`` or ``u_sequencer.issue_valid``
+     - as above, or ``u_sequencer.issue_group`` for a read
+
+These flops are the only start points of the enables in the release 1.5
+build's final netlists of ``wgacc_part``, ``wgacc``, ``wgacc_eco1``,
+``wgacc_part_lp`` and ``wgacc_lp``. In a netlist simulation of that build, one
+load of random bits through the chains changed 232 or 233 of the 256 words of
+each store macro and 123 to 128 of the 128 rows of each register file, and a
+load with 0 on every ``scan_in`` still changed 224 or 225 words and 45 to 124
+rows (run record Release 1.5).
+
+After a scan test, a test program must therefore:
+
+- hold ``scan_en`` and ``test_mode`` low and reset both domains, because
+  every flop holds test data. ``CHANNELS``, ``TILE_SIZE`` and ``TILE_BASE``
+  are then at their reset values and must be written again.
+- let the core reset's bank clear run. It writes zero into every row of
+  every register file before ``ingress_ready`` rises, so the tile banks need
+  nothing more.
+- reload every activation line that a tile will read, with ``LOAD_POINTER``
+  and activation wavelets, before the tile's first delta. A core reset keeps
+  the store as it is, and after a shift that is shifted data.
 
 Reserved M7 bands
 -----------------

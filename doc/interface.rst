@@ -845,3 +845,85 @@ workload.
 
 The two variants' views must not be mixed in one analysis, because both name
 their cells ``wgacc`` and ``wgacc_part``.
+
+Derivative with one 256x256 store macro
+---------------------------------------
+
+``wgacc_lp_ram256`` is ``wgacc_lp`` with its activation store on one
+``fakeram7_256x256`` macro instead of two ``fakeram_256x128`` (Design plan of
+the weight-gradient accumulator, section Derivative with one 256x256 store
+macro). It holds four instances of ``wgacc_part_lp``, and its cells keep the
+module names ``wgacc`` and ``wgacc_part``. A die takes one variant.
+
+At its ports and registers ``wgacc_lp_ram256`` behaves as ``wgacc_lp``
+(section Low-power revision of the 900 MHz block), with
+``STATUS.tile_drained`` and its bounds, no word on either link after the
+first ``clk`` edge of a core reset and no minimum ``rst_n`` pulse. Its ports,
+their names, widths, clocks and budgets, its timing views' clocks and
+budgets, its outline, its pins and their order, the reserved M7 bands and the
+assumed bumps are ``wgacc_lp``'s, so it drops into ``wgacc_lp``'s place.
+What differs lies inside.
+
+The activation store keeps its 256 lines of 16 activations, its load pointer
+and its behaviour in a core reset, which keeps the lines (section Activation
+store). Line bit ``i`` is written on ``wd_in[i]`` and read on ``rd_out[i]``
+of the one macro, where bits 127:0 and 255:128 went to two macros before.
+One clock gate runs the macro's clock on each access, while the core is in
+reset and on every edge in ``shift``, as ``wgacc_lp``'s two gates did.
+
+The kit's Verilog model of ``fakeram7_256x256`` ORs a written word into the
+stored one and drives ``rd_out`` unknown on every edge with ``ce_in`` low,
+which includes the edges of a core reset that the gate passes. A line loaded
+over an old one would merge with it, and a read after a reset would see the
+unknown value. The project therefore models the macro itself, to its LEF
+pins, in ``ram256/sim/macros/``: a write replaces the word and leaves
+``rd_out``, a read loads ``rd_out``, and with ``ce_in`` low the macro holds,
+as the project's models of the released macros do (design review, DR-4).
+
+.. list-table:: ``wgacc_lp_ram256`` against ``wgacc_lp``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``wgacc_lp``
+     - ``wgacc_lp_ram256``
+   * - clocks, uncertainties, crossings, port budgets, partition bus and
+       drain budgets
+     - as given in section Low-power revision of the 900 MHz block
+     - the same
+   * - registers, commands, arithmetic, drain order,
+       ``STATUS.tile_drained``, links in a core reset
+     - as specified above
+     - the same
+   * - latencies, throughput, same-row spacing
+     - 17 and 11 cycles, 14.4 GMAC/s, three cycles
+     - the same, since no register is added or removed
+   * - activation store
+     - two ``fakeram_256x128``, line bits 127:0 and 255:128, two gates
+     - one ``fakeram7_256x256``, line bit ``i`` on ``wd_in[i]`` and
+       ``rd_out[i]``, one gate
+   * - SRAM clocks
+     - on each access, while the core is in reset, every cycle in ``shift``
+     - the same
+   * - scan chains
+     - nine, the revision's lengths and last flops
+     - the same ports and rules, with the derivative's own lengths and last
+       flops
+   * - power on the workload at TT
+     - 91.78 mW the block (goal at most 100 mW)
+     - goal at most 90.5 mW, estimate about 89.7 mW
+   * - static IR drop a rail
+     - 3%: 1% in a partition, 2% at the top
+     - the same split and limits
+   * - timing views
+     - ``build/views/wgacc_lp``, files and libraries named after the level
+     - ``build/views/wgacc_lp_ram256``, files and libraries named after the
+       level (``wgacc_lp_ram256_slow``), the partition's from
+       ``build/views/wgacc_part_lp``
+   * - reference pins of the port budgets
+     - registers at the mean arrival of the top's own registers
+     - the same rule on the derivative's own tree, named in its hand-off SDCs
+
+The power goal counts the 256x256 macro at the specification's 6 mW, the
+figure of the two 256x128 macros that it replaces, because it holds the same
+bits and reads 256 of them on each access.

@@ -2147,8 +2147,8 @@ apart from ECO 2's reset control, so its figures stand in for the store
 macros. Gated, each store macro's clock runs on 78.9% of the cycles with the
 core reset, which gives 1.91 mW in its clock pin, 2.12 mW a macro with
 leakage and read data, and 4.25 mW for both (5.27 mW in the derivative's
-sign-off, 5.23 mW in release 1.0's). The specification's 3.0 mW a store macro
-stays.
+sign-off, 5.23 mW in release 1.0's and in ``wgacc_eco1``'s of the release 1.5
+run). The specification's 3.0 mW a store macro stays.
 
 Expected power and IR
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2392,6 +2392,250 @@ sums of each rail over both levels. The power by class (register files,
 store macros, clock tree, the level's other cells, the specification's
 figures) is recorded beside release 1.1's, with the static IR of both
 levels. The hand-off views are made as for the released levels.
+
+Derivative with one 256x256 store macro
+---------------------------------------
+
+The kit also has a single-port macro of 256 words of 256 bits,
+``fakeram7_256x256``, 33.25 x 84 um, with the access, setup and hold times,
+the clock energy (1.345 pJ on each edge of ``clk``) and the leakage of
+``fakeram_256x128``. One such macro holds the whole activation store, so the
+store has one clock pin where ``wgacc_lp`` has two, and draws about half the
+store macros' power. ``wgacc_lp_ram256`` (module ``wgacc``) is ``wgacc_lp``
+with that one change, a new top level around four copies of ``wgacc_part_lp``,
+whose views it takes as ``make`` built them for release 1.5. The released
+levels keep building bit for bit.
+
+.. list-table:: The derivative against ``wgacc_lp``
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - ``wgacc_lp_ram256``
+   * - levels
+     - the top only, ``wgacc_lp_ram256``, laid out anew. The partition is
+       ``wgacc_part_lp``, not laid out again.
+   * - change
+     - the store's two ``wgacc_ram_256x128`` become one
+       ``wgacc_ram_256x256`` (``u_activation_store.u_ram.u_macro``), with
+       line bit ``i`` on ``wd_in[i]`` and ``rd_out[i]``, and its two gates
+       become one, ``u_activation_store.u_gate``, with the same enable (chip
+       enable or core reset) and ``scan_en`` as its test enable. Nothing else
+       in the RTL changes.
+   * - function, clocks, modes, ports, budgets
+     - ``wgacc_lp``'s: ``clk`` 1.111 ns and ``hclk`` 2.222 ns in ``func``,
+       both 10 ns in ``shift``, nine scan chains
+   * - outline, floorplan
+     - the released 389.1 x 96.1 um with the released pins, partition
+       places, bumps and M7 bands. The macro stands at the north-west corner,
+       where the two halves stood.
+   * - power goal
+     - sign-off power on the workload at TT at most 90.5 mW for the block
+   * - store clock
+     - no more hold buffers at the store inputs than ``wgacc_lp``'s 113,
+       and the clock-gating check met at SS
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+``make ram256-sources`` copies the sources as ``make lp-sources`` does and
+applies ``ram256/rtl.patch`` after the revision's patches. It removes the
+256x128 wrapper and its model and adds the project's model of the new macro
+(``ram256/sim/macros/``). Inside that root ``build/wgacc`` is the
+derivative's folder and ``build/wgacc_part`` that of ``wgacc_part_lp``. The
+constraints are ``wgacc_lp``'s, with the store's typical-view derate on the
+new master.
+
+The settings source ``wgacc_lp``'s. The released flow and checks found the
+store by its master's name in several places, each with ``fakeram_256x128``
+as given or as default (design review, RM-1). The derivative names its store
+master and the number of store macros once, in its settings
+(``store_master``, ``store_macros``), and every stage and check takes them
+from there and stops on any other count of store macros.
+
+.. list-table:: Settings of the derivative beyond ``wgacc_lp``'s
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Stage
+     - Setting
+   * - store
+     - ``store_master fakeram7_256x256``, ``store_macros 1``, and
+       ``sram_masters`` from them
+   * - floorplan
+     - the macro at the north-west corner of the core, turned MY, a logic
+       strip of 34.18 um (``fixed_logic_strip``), and a cell-free strip of
+       ``pin_edge_strip`` along the macro's pin edge
+   * - pins
+     - the released north pins from x = 41.562 um (``north_pin_start``),
+       which the released floorplan put 2 um east of the second half
+   * - global placement
+     - the two register bands against the strip (``band_pins``,
+       ``band_columns``)
+   * - clock tree
+     - the leaf ``BUFx12_ASAP7_75t_L`` only (``sram_gate_leaf_buffers``)
+
+West end
+~~~~~~~~
+
+The released west end holds the two halves, 16.72 um each with the 5 um
+channel between them, and the logic strip of 28.99 um, 2 x 16.72 + 5.0 +
+28.99 = 67.43 um. The derivative keeps that width, so the partitions, the
+pins and the die stay where they are. The one macro takes 33.25 um, and the
+logic strip takes the channel and the second half's width:
+67.43 - 33.25 = 34.18 um, or 2 x 16.72 + 5.0 + 28.99 - 33.25. The macro is
+84 um high, against the north edge of the core, from y = 11.04 um to
+95.04 um, as the two halves were.
+
+.. list-table:: Width of the west end (um)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - ``wgacc_lp``
+     - ``wgacc_lp_ram256``
+   * - store macros
+     - 2 x 16.72 = 33.44
+     - 33.25
+   * - channel between the halves
+     - 5.0
+     -
+   * - logic strip, with the cell-free strip along the pin edge
+     - 28.99
+     - 34.18
+   * - west end
+     - 67.43
+     - 67.43
+
+The pin edge
+~~~~~~~~~~~~
+
+All 523 signal pins of the macro stand on one 84 um edge on M4, one every
+0.144 um, that is on every third M4 track. From the bottom of the macro,
+``rd_out[0]`` to ``rd_out[255]`` take the lowest 37 um (256 x 0.144 um),
+``wd_in[0]`` to ``wd_in[255]`` the next 39 um after a gap of 3 um, and the
+address, ``we_in``, ``ce_in`` and ``clk`` stand above them at the top.
+Turned MY at the north-west corner, the edge faces east into the logic
+strip. The read pins then face its south-east, toward the bus launch and the
+partition row, and the write pins its north-east, where the loader's line
+registers belong.
+In ``wgacc_lp`` the same 512 data wires leave two edges, each half's 128
+reads and 128 writes one every 0.288 um over the same heights, so the one
+edge carries twice the pins of either.
+
+Two bands of registers stand against the strip in the order of the pins that
+they serve: the bus launch's 256 read registers, which take ``rd_out``
+(``bus_act``), and the loader's 256 line registers, which drive ``wd_in``. A
+row is 0.27 um high and two pins take 0.288 um, so with two flops a row each
+flop can stand at or just above its own pin's height, and each band is about
+37 um tall, as its pins are. Most of the 512 data nets then run straight east
+on M4 from the pin across the strip into their flop, and only the bands' other
+sides reach into the logic strip. The bands are placed at global placement
+(``flow/wgacc_lp_ram256/bands.tcl``).
+
+The cell-free strip keeps the gcells along the edge for the pins' escape. The
+512 data wires leave the edge on their own M4 tracks, one in three, so each
+gcell column of the strip (0.57 um) carries at most a third of its M4 tracks
+whatever the strip's width, and the strip only has to be wide enough for the
+wires to leave M4 before the bands. The global route used 20 to 21% of M4
+and 6 to 10% of M6 in each of four columns (2.0 um) and 21 to 25% of M4 in
+each of two (1.2 um), with no gcell full, so the strip is two gcell columns,
+1.2 um (``pin_edge_strip``; run record Derivative wgacc_lp_ram256). Its rows
+start east of it, so the endcaps stand at its edge and no cell can be placed
+in it. Detailed routing waits on the congestion report of the strip, the two
+bands and the logic strip, taken from the level's own floorplan (design
+review, RM-2).
+
+Store clock
+~~~~~~~~~~~
+
+One kit gate and one ``BUFx12_ASAP7_75t_L`` leaf stand beside the ``clk``
+pin at the top of the edge, placed and hung on the register tree by the
+revision's clock step (section Clock tree around each gate). The leaf drives
+one 25 fF pin. In ``wgacc_lp`` the step also offered ``BUFx10`` and
+``BUFx8`` leaves to trim an arrival by up to 5 ps, and a ``BUFx8`` put three
+register files of ``wgacc_part_lp`` at 70 ps of clock slew at SS, where the
+partition's registers see at most 46.8 ps (integration notes, section SRAM
+clock slew). The derivative's step offers the ``BUFx12`` alone and trims the
+arrival with the delay buffer in front of the gate, about 15 ps a step, so
+that the pin's slew stays within the register tree's.
+
+The macro is clocked well before the mean of its registers, as
+``wgacc_lp``'s halves were about 44 ps early, because its write data comes
+straight from the line registers and needs 50 ps of hold. The bands bring
+those registers closer to the write pins than in ``wgacc_lp``, so the step
+aims 48 ps early (``sram_gate_offset``). At 35 ps early in the clock step's
+estimate the global route's netlist had 242 hold buffers at the store
+inputs; routed, the 48 ps aim came out 58 ps early with 66. The targets
+are no more hold buffers at the store inputs than ``wgacc_lp``'s 113 and the
+clock-gating check at the gate's enable met at SS. The writes pay in hold and
+the reads gain setup, so the run record compares the writes with
+``wgacc_lp``'s by hold at FF in ``func`` and ``shift``, and the reads by
+setup at SS. ``wgacc_lp``'s bus plan keeps +818 ps of setup and +142 ps of
+hold on the store read bus.
+
+Power and IR
+~~~~~~~~~~~~
+
+In ``wgacc_lp``'s sign-off each half's clock pin runs on 78.9% of the cycles
+and draws 2 x 1.345 pJ x 900 MHz x 0.789 = 1.91 mW, and each half leaks
+0.13 mW. With 0.13 mW of read data the two halves come to 4.20 mW. The one
+macro has one clock pin, one leakage and the same 256 read bits, so
+4.20 - 1.91 - 0.13 = 2.16 mW. The specification's figure stays 6 mW, 3 mW for
+each 256x128 half that it replaces, because the macro holds the same bits
+and reads 256 of them on each access.
+
+.. list-table:: Expected power on the workload at TT (mW)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Part
+     - ``wgacc_lp`` (sign-off)
+     - Derivative (*estimate*)
+   * - store macros, Liberty
+     - 4.20
+     - 2.16
+   * - store macros, the specification's figure
+     - 6.0
+     - 6.0
+   * - the top's own cells, clock tree included
+     - 2.59
+     - 2.6
+   * - four partitions
+     - 78.99
+     - 78.99
+   * - block
+     - 91.78
+     - 89.7 (goal at most 90.5)
+
+The goal leaves 0.8 mW above the estimate. The static analysis draws the
+store's current at its supply pins: 8.16 mW (2.16 + 6.0) in one macro
+against 10.20 mW in the two halves, under the same M5 straps onto the M4
+supply pins and the same M7 pairs over the west end. ``wgacc_lp``'s worst
+drops lie at ``u_part2`` (``VDD``) and ``u_part0`` (``VSS``), far from the
+store, so we expect the derivative's top at or below ``wgacc_lp``'s 1.02%
+and 0.91%, with the partition's 0.42% and 0.41% unchanged.
+
+Checks
+~~~~~~
+
+The derivative is signed off at 1.111 ns with its own configuration and
+locked limits, its ports, pins, pin order, outline and M8/M9 grid held to
+the released top's. Each stage and check that finds the store prints the
+store macros that it found and is seen failing once on settings that name
+the released master or a count of two (``make store-master-bad-ram256``). The
+floorplan check holds the macro at the north-west corner, turned MY, and is
+seen failing on copies of the placement with the macro turned or moved. The
+congestion report of the strip, the bands and the logic strip runs at every
+global route and is seen failing on a floorplan without a store macro. From
+the derivative's source root the project's own checks run the scan flush,
+the four-state reset check, the latency bench on the RTL and the final
+netlists, the probe bench, the gate test, the crossing bench's link tests and
+a port comparison with ``wgacc_lp`` on the block bench's workload, egress
+words and AHB reads event by event, which is seen failing on two swapped line
+bits. The analysis gives flat timing with the model check, the clock report
+with the store's clock pin against its own registers, hold buffers by class
+with the store from the settings, and the IR sums.
 
 Verification
 ------------

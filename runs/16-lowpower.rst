@@ -82,7 +82,13 @@ the clock report) and 26 hold buffers at their inputs against the grade's 40.
 Three of them take a ``BUFx8`` leaf, which gives 70 ps of clock slew at SS
 and 38 ps at FF, and sign-off's clock checks, which hold the clock pins to
 60 ps at the typical corner, passed. The fourth takes a ``BUFx3`` in front of
-its gate and a ``BUFx12`` leaf.
+its gate and a ``BUFx12`` leaf. The partition's registers see at most
+46.8 ps at SS and 27.3 ps at FF, so the three ``BUFx8`` pins stand 21 to
+24 ps above the register tree's slew at SS, where the leaf was meant to keep
+them. This was measured after the release on the release 1.5 build (run
+record Release 1.5, integration notes, section SRAM clock slew). The top's
+``u_ram_high`` took a ``BUFx8`` leaf too, at 36.8 ps, within its registers'
+50.0 ps.
 
 The store macros can't meet both. Their write data comes straight from the
 loader's line registers and needs 50 ps of hold at the macro, about 43 ps
@@ -181,41 +187,48 @@ buffers are ``scripts/hold_buffers.py`` on the final netlists; the
 partition's bus and drain inputs took 41 with the grade's 30 ps minimum delay,
 against 489 with none.
 
-.. list-table:: Power by class on the workload at TT (mW, sign-off's per-instance power)
+.. list-table:: Power by class on the workload at TT (mW, sign-off's per-instance power; ``wgacc_eco1`` from the release 1.5 run)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 35 13 13 13 13 13
 
    * - Class
      - ``wgacc_part``
      - ``wgacc_part_lp``
      - ``wgacc_2x2``
+     - ``wgacc_eco1``
      - ``wgacc_lp``
    * - register files (Liberty)
      - 19.98
      - 9.30
      -
      -
+     -
    * - store macros (Liberty)
      -
      -
      - 5.27
+     - 5.23
      - 4.20
    * - clock tree buffers and clock gates
      - 0.76
      - 0.70
      - 0.66
+     - 0.67
      - 0.69
    * - hold buffers
      - 0.30
      - 0.02
      - 0.00
+     - 0.02
      - 0.01
    * - the level's other cells
      - 3.73
      - 3.72
      - 1.98
+     - 1.94
      - 1.88
    * - the specification's figures (1.5 mW a register file, 3 mW a store macro)
+     - 6.00
      - 6.00
      - 6.00
      - 6.00
@@ -224,20 +237,26 @@ against 489 with none.
      -
      -
      - 123.08
+     - 123.08
      - 78.99
    * - total
      - 30.77
      - 19.75
      - 136.99
+     - 136.93
      - 91.78
 
-The released top's per-instance power was not in the working build, so the
-derivative's sign-off, whose top RTL differs from ``wgacc_eco1``'s only in
-ECO 2's reset control, stands in for it here; the released total is
-136.93 mW. The register files fell from 19.98 to 9.30 mW, against 9.3 mW in
-the plan's estimate, and the store from 5.27 to 4.20 mW, against 4.25. The
-SRAM figures rest on their typical-only Liberty views and are estimates, as
-is the activity, which comes from a run without cell delays.
+The released top's per-instance power was not in the working build, so at
+first the derivative's sign-off, whose top RTL differs from ``wgacc_eco1``'s
+only in ECO 2's reset control, stood in for it. The release 1.5 run signed
+off ``wgacc_eco1`` again with the same per-instance table, and its column
+above comes from there (run record Release 1.5). It differs from the
+derivative's by 0.04 mW at most in any class. The register files fell from
+19.98 to 9.30 mW, against 9.3 mW in the plan's estimate, and the store from
+5.23 to 4.20 mW, against 4.25. The store's clock pins took 2.42 mW each in
+``wgacc_eco1`` and 1.91 mW each gated, 78.9% of it. The SRAM figures rest on
+their typical-only Liberty views and are estimates, as is the activity, which
+comes from a run without cell delays.
 
 Flat timing and own checks
 --------------------------
@@ -295,4 +314,6 @@ and have no cell delays. The gate test does not cover a fabric reset, scan
 shift or the gates' test enables, and its reset windows (edges 10, 16 and 26
 after ``rst_n`` falls) are this revision's. The clock-gating checks at the
 gates' enables are in sign-off's slack check and were not reported apart. The
-store's clock target is open, as above.
+store's clock target is open, as above. What scan shift does to the SRAMs
+was worked out after the release, from the RTL and the release 1.5 build's
+netlists, and is in the run record Release 1.5.

@@ -135,3 +135,108 @@ placement, their floorplan checks and early sign-off (``flow-lp``, 111 s).
 After the release records, ``.ci/run`` on a clean clone of ``389b751`` gave
 ``36 passed, 0 failed`` again; the commits since ``8d191ff`` changed only
 documents, the committed bus plan of ``wgacc_lp`` and the gate test's notes.
+
+Findings on the release build
+-----------------------------
+
+Three points were settled after the release on this run's build, read in
+place, and on the release's sources. None of them changes a file of the
+release or a signed-off figure.
+
+Power of the released top by class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record Low-power revision split the power by class with the
+derivative's sign-off standing in for the released top, whose per-instance
+power the working build did not have. This run's sign-off of ``wgacc_eco1``
+wrote its per-instance table, and summed by class as that record does (the
+store macros by master, the clock tree by its ``clkbuf`` cells and the kit
+clock gates, the hold buffers by their ``holdN`` names, the rest as other
+cells) it gives 5.23 mW for the store macros, 0.67 mW for the clock tree,
+0.02 mW for the hold buffers and 1.94 mW for the top's other cells, with
+sign-off's total of 136.93 mW. The same sums on this run's ``wgacc_part``,
+``wgacc_part_lp``, ``wgacc_2x2`` and ``wgacc_lp`` give that record's figures
+to the last digit. The ``wgacc_eco1`` column of its table now holds these
+figures.
+
+SRAM clock slew
+~~~~~~~~~~~~~~~
+
+Three register files of ``wgacc_part_lp`` take a ``BUFx8`` leaf, which the
+clock step chose to trim their arrival. ``scripts/sram_clock_slews.tcl``
+measured the slew at every SRAM clock pin and the worst register clock pin
+on ``clk`` of the eleven released levels, from each level's final netlist
+and extracted parasitics at SS and at FF with its functional constraints, as
+the analysis reads a routed level (``make sram-clocks`` with ``BUILD`` set to
+this run's build and the eleven levels in ``SRAM_CLOCK_LEVELS``, four
+sessions at a time, one thread each, under 10 s in all). Its table is in the
+integration notes (section SRAM clock slew). Lines of its SS report of
+``wgacc_part_lp``::
+
+    registers  wgacc_part_lp  slow  u_drain.hold[34]$_DFF_P_/CLK  1537  46.8
+    sram  wgacc_part_lp  slow  g_bank[1].u_macro.u_macro/rclk  clkbuf_sram_g_bank_1__u_macro_u_macro  BUFx8_ASAP7_75t_L  70.1
+    sram  wgacc_part_lp  slow  g_bank[3].u_macro.u_macro/rclk  clkbuf_sram_g_bank_3__u_macro_u_macro  BUFx8_ASAP7_75t_L  70.0
+
+The three pins stand 21 to 24 ps above the partition's worst register at SS.
+The released register files, on ``BUFx12`` leaves, stand at most 5.9 ps
+above theirs, and every store macro stays below the top's registers. The figures
+agree with the clock report of this run's analysis, which gives the rising
+slew at the ``rclk`` pins. The script stopped with an error when it was
+given a master that the level does not have (``no clock pin of
+fakeram7_256x256``) and when the level was not routed in the build.
+
+Scan shift and the SRAM contents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate test covers neither scan shift nor the gates' test enables. With
+``scan_en`` high every gate of the revision passes the clock, and release
+1.0's RTL never gated the SRAM clocks, so at every level the macros are
+clocked on each shift edge. We read the RTL (``rtl/``, ``eco/rtl.patch``,
+``eco2/rtl.patch``, ``lp/rtl.patch``) and traced the fan-in of every macro's
+write and chip enables in this run's final netlists of ``wgacc_part``,
+``wgacc``, ``wgacc_eco1``, ``wgacc_part_lp`` and ``wgacc_lp``, with a fan-in
+query of the timer that was not kept.
+Each enable starts only at scan flops: ``u_activation_loader.line_write``
+for ``we_in`` of the store macros (with ``u_sequencer.issue_valid`` for
+``ce_in``), and ``u_control.update_valid[5]``, bit 7 of
+``u_control.stage_address[5]``, ``u_control.drain_word_valid``,
+``u_control.drain_word_bank``, ``u_control.clear_active`` and
+``u_station.station_reset`` for ``wen_in`` of each register file.
+
+A netlist simulation then showed the effect. A bench outside the repository
+held ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` high, ran both
+clocks at 10 ns, and shifted random bits into all nine chains for 1,100
+cycles, enough to fill the longest. It then filled every macro with a known
+pattern and shifted 1,100 cycles more, either random bits or 0 on every
+``scan_in``, and counted each macro's clock edges, the edges with its write
+enable high and the words that differed from the pattern. It ran with the
+simulator and the kit's cell models without timing (as the scan flush does),
+the project's macro models with counters added, and this run's final
+netlists of ``wgacc_lp`` with ``wgacc_part_lp`` and of ``wgacc`` with
+``wgacc_part``. No enable was ever unknown in the second load.
+
+.. list-table:: Second shift load of 1,100 cycles (1,101 clock edges counted at every macro)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Levels, second load
+     - Store macros: writes, words changed of 256
+     - Register files: writes, rows changed of 128 (16 macros)
+   * - ``wgacc_lp``, random
+     - 577, 233 (each macro)
+     - 634 to 647, 123 to 128
+   * - ``wgacc_lp``, 0 on ``scan_in``
+     - 514, 224
+     - 772 to 1,051, 54 to 121
+   * - ``wgacc`` (release 1.0), random
+     - 575, 232
+     - 624 to 660, 126 to 128
+   * - ``wgacc``, 0 on ``scan_in``
+     - 510, 225
+     - 63 to 1,039, 45 to 124
+
+A constant ``scan_in`` still writes, because the scan flops invert along
+each chain. The integration notes (section Scan) give the rule that follows:
+the SRAM contents after a shift are lost, the core reset's bank clear
+restores the tile banks, and a test program must reload the activation
+store. Capture was not simulated, and no test patterns exist.

@@ -299,3 +299,48 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``17-release-1.5``
+     - eleven levels
+     - release 1.5, rebuilt, sign-off PASS; nine released levels bit for bit
+     - as in ``16-lowpower`` (E) and release 1.4
+     - 0
+     - as in ``16-lowpower`` (E) and release 1.4
+     - 0
+     - 0
+     - as before
+   * - ``18-ram256`` (attempt A)
+     - ``wgacc_lp_ram256``
+     - detailed placement failed (endcaps under the strip's blockage)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 37,403
+   * - ``18-ram256`` (attempt B)
+     - ``wgacc_lp_ram256``
+     - global route
+     - +150.9 (flow)
+     - 0
+     - +15.2 (flow)
+     - 0
+     - not routed
+     - 37,403
+   * - ``18-ram256`` (attempt C)
+     - ``wgacc_lp_ram256``
+     - GDS, sign-off PASS
+     - +33.7
+     - 0
+     - +15.8; +15.6 (shift)
+     - 0
+     - 0
+     - 37,403
+   * - ``18-ram256`` (attempt D)
+     - ``wgacc_lp_ram256``
+     - GDS, sign-off PASS
+     - +28.4
+     - 0
+     - +15.6; +15.6 (shift)
+     - 0
+     - 0
+     - 37,403
