@@ -974,8 +974,16 @@ netlists and extracted parasitics with the level's functional constraints
      - 28.9
      - 16.8
      -
+   * - ``wgacc_lp_ram256``
+     - ``u_activation_store.u_ram`` ``clk``
+     - ``BUFx12_L``
+     - 28.1
+     - 16.0
+     - 50.2 / 31.2
 
-The three register files on ``BUFx8`` leaves see 68.2 to 70.3 ps at SS and
+The ``wgacc_lp_ram256`` row is from the working build of its run record
+(Derivative wgacc_lp_ram256), whose layout the release 1.6 run rebuilt. The
+three register files on ``BUFx8`` leaves see 68.2 to 70.3 ps at SS and
 36.1 to 38.6 ps at FF, 21 to 24 ps and 9 to 11 ps above the partition's
 worst register. The released register files on ``BUFx12`` leaves stand at
 most 5.9 ps above theirs, and every store macro, ``u_ram_high`` of
