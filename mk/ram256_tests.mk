@@ -16,8 +16,10 @@ $(RAM256_GATE_BENCH)/wgacc_gate_tb.sv: lp/tests/gates/wgacc_gate_tb.sv lp/tests/
 	cp lp/tests/gates/wgacc_gate_tb.sv lp/tests/gates/run.sh $(@D)/
 	patch -s --no-backup-if-mismatch $@ ram256/tests/gates/bench.patch
 
-# Sign-off reads the gate bench as an extra bench, so it comes with the sources.
+# Sign-off reads the gate bench as an extra bench, so it comes with the sources and before the
+# sign-off of every level.
 ram256-sources: $(RAM256_GATE_BENCH)/wgacc_gate_tb.sv
+signoff: $(RAM256_GATE_BENCH)/wgacc_gate_tb.sv
 
 # A copy of one file is changed and a bench must fail on it with the error named, in every run:
 # (case, file in the source root, sed script, run command, error, logs of the runs, runs).
