@@ -1033,7 +1033,8 @@ A die takes one variant. The derivative hands off cells named ``wgacc`` and
 with another level's in one analysis. Its views are in
 ``build/views/wgacc_lp_ram256``, with files named after the level
 (``wgacc_lp_ram256.lef``, ``wgacc_lp_ram256_slow.lib``), and the partition's
-are those of ``build/views/wgacc_part_lp``.
+are those of ``build/views/wgacc_part_lp``. Its bus plan, with the flat
+timing of every hop, is ``doc/bus_plan_ram256.rst``.
 
 The store macro ``u_activation_store.u_ram.u_macro`` is the kit's
 ``fakeram7_256x256``, 33.25 x 84 um, 256 words of 256 bits, single port,

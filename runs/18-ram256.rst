@@ -159,6 +159,8 @@ Flat timing gave +20.0 ps of setup at SS and +16.2 ps of hold at FF in
 largest difference +0.7 ps. The bus plan gives the store read bus +843 ps of
 setup and +129 ps of hold, against +818 and +142 in ``wgacc_lp``. The hops of
 the eastward bus and the drain chain stay within 4 ps of ``wgacc_lp``'s. The
+derivative's bus plan is ``doc/bus_plan_ram256.rst``, as the release 1.6 run
+wrote it with the same figures. The
 wavelet links kept less setup than in ``wgacc_lp`` (``ingress_ready`` +57
 against +166 ps, ``egress_ready`` +28 against +62), still above the power
 recovery's 25 ps margin; the cause was not traced further.

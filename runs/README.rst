@@ -344,3 +344,12 @@ compares.
      - 0
      - 0
      - 37,403
+   * - ``19-release-1.6``
+     - twelve levels
+     - release 1.6, rebuilt, sign-off PASS; eleven released levels bit for bit
+     - as in ``18-ram256`` (D) and release 1.5
+     - 0
+     - as in ``18-ram256`` (D) and release 1.5
+     - 0
+     - 0
+     - as before
