@@ -134,3 +134,16 @@ own bench alone. The derivative left the same two survivors as
 The first is the store's gate held open, which only the gate test sees
 (``ram256/tests/README.rst``), and the second the one that the released
 levels have left since release 1.4. The design was not changed for them.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``a7624ee`` with an empty ``HOME`` ran 41
+steps in 16 minutes and ended with ``41 passed, 0 failed``. After the
+release records, ``.ci/run`` on a clean clone of ``c482394`` gave ``41
+passed, 0 failed`` again in 14 minutes. The new steps are the derivative's
+sources, the gate test on its RTL with its two bad cases, the port
+comparison with ``wgacc_lp``, the lock, design and bench checks of
+``wgacc_lp_ram256``, and its flow through global placement with the
+floorplan check, the early sign-off and the floorplan check's two bad cases
+(``flow-ram256``, 35 s).
