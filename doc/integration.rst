@@ -1694,9 +1694,8 @@ Resets
        reset.
 
 The core must hold ``rst_n`` low for at least two ``clk`` periods (2.222 ns
-at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2`` and
-``wgacc_2x2``. A
-shorter pulse still resets the core, but it can let a word pass on either
+at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2``,
+``wgacc_2x2``, ``wgacc_lp`` and ``wgacc_lp_ram256``. A shorter pulse still resets the core, but it can let a word pass on either
 link at the third and at the fifth ``clk`` edge, the second while the core
 is already in reset (interface specification, section Resets of one domain
 alone).

@@ -73,7 +73,9 @@ Ports
      - 1, 1
      - clk
      - Handshake. ``egress_data`` and ``egress_tag`` hold while
-       ``egress_valid`` is high and ``egress_ready`` low.
+       ``egress_valid`` is high and ``egress_ready`` low. ``egress_valid``,
+       once high, stays high until its word is taken, except that it falls
+       with ``rst_n``.
    * - ``ahb_hsel`` ... ``ahb_hwdata``
      - in
      -
@@ -245,13 +247,14 @@ side and is taken by the core in the order written.
      - Sets the load pointer and discards a partly filled line.
    * - ``START``
      - when no ``DRAIN`` is flushing the ingress
-     - Opens a tile in the clear bank with the latched geometry. Refused,
-       with ``STATUS.command_refused`` set, if a tile is open.
+     - Opens a tile in the clear bank, in bank 0 when both banks are clear,
+       with the latched geometry. Refused, with ``STATUS.command_refused``
+       set, if a tile is open.
    * - ``DRAIN``
      - when the other bank is clear
      - Closes the open tile, which then finishes its queued deltas and
        drains. Refused, with ``STATUS.command_refused`` set, if no tile is
-       open.
+       open. With no tile open it is refused at once.
 
 A bank is clear after reset and after its drain. It is open from ``START`` to
 ``DRAIN``, then finishing while the deltas queued for it are walked and
@@ -308,6 +311,14 @@ Where requests meet
        before the write's data phase ends, or later, leaves the bit at 1.
        One accepted 7 or more cycles before is cleared. In between the
        outcome follows the internal set edge.
+   * - ``LOAD_POINTER`` write against activation wavelets in flight
+     - The order against activation wavelets already in the ingress is
+       free, as for ``CHANNELS``. Such wavelets may lead the line at the
+       new pointer, or be dropped as a partly filled line. A host that
+       discards a partly filled line writes ``LOAD_POINTER`` once
+       ``CORE_STATUS`` shows the load pointer and bit 7 that its wavelets
+       leave (for example pointer 5 and bit 7 at 1 after three wavelets of
+       line 5).
    * - ``CHANNELS`` write against wavelets in flight
      - Wavelets classified after the command is taken use the new numbers,
        and egress words that reach the egress register after it carry the
@@ -362,16 +373,19 @@ not used.
      - ``COMMAND``
      - WO, command
      -
-     - [1:0] 1 ``START``, 2 ``DRAIN``; 0 and 3 are ignored, as are bits
-       31:2; reads 0
+     - [1:0] 1 ``START``, 2 ``DRAIN``; a write of 0 or 3 gets ERROR while
+       the slot is full and is otherwise ignored; bits 31:2 are ignored;
+       reads 0
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0x00000000 after a fabric reset; bit 1 reads 1 during a core reset,
-       which keeps bits 2 to 4
+     - 0x00000000 after a fabric reset, except ``command_busy``, which stays
+       1 until a command already in the slot has been taken; bit 1 reads 1
+       during a core reset, which keeps bits 2 to 4
      - [0] ``command_busy``, [1] ``core_in_reset``, [2] ``geometry_error``
-       (W1C), [3] ``command_refused`` (W1C), [4] ``tile_drained`` (W1C,
-       added by ECO 1)
+       (W1C), [3] ``command_refused`` (W1C, set no later than ``command_busy``
+       falls for the refused command), [4] ``tile_drained`` (W1C, added by
+       ECO 1)
    * - 0x01C
      - ``CORE_STATUS``
      - RO, wait states
@@ -394,11 +408,13 @@ Register reads and writes complete with no wait state and an OKAY response,
 except:
 
 - ``CORE_STATUS`` reads insert wait states while a snapshot is taken from the
-  core, typically 6 to 10 ``hclk`` cycles.
+  core: 4 to 7 ``hclk`` cycles with ``hreadyout`` low at 900 MHz (4 or 5 when
+  the block is idle), and 3 to 7 at 1 GHz.
 - ERROR responses take two cycles, as AHB-Lite defines them: ``hreadyout``
   low with ``hresp`` high, then both high. An ERROR write changes nothing.
 - ``geometry_error`` is set, and the response is OKAY, when a ``START`` is
-  written with a refused geometry.
+  written with a refused geometry, unless the slot is full or
+  ``core_in_reset`` is 1, when it gets ERROR and sets nothing.
 
 Resets of one domain alone
 --------------------------
@@ -434,7 +450,12 @@ falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.
 On the ``hclk`` side, ``STATUS.core_in_reset`` is 1 from three ``hclk``
 cycles after ``rst_n`` falls (after a pulse shorter than one ``hclk`` cycle,
 from three ``hclk`` cycles after the internal core reset begins) until the
-bank clear and the channel reload have ended. While it is high, command writes and ``CORE_STATUS`` reads get
+bank clear and the channel reload have ended. It falls no later than 10
+``hclk`` cycles after ``ingress_ready`` rises, because after the core takes
+the reloaded channel numbers, which opens the ingress, three synchronized
+steps of the command handshake remain (the acknowledge to ``hclk``, the
+request's fall to ``clk`` and the acknowledge's fall to ``hclk``). While it
+is high, command writes and ``CORE_STATUS`` reads get
 an ERROR response, and a command in the slot is cancelled and has no effect.
 The other registers stay readable and writable. When it falls, the slot is
 empty and the core is ready.

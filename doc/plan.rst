@@ -442,8 +442,8 @@ port the rest of the period as its external delay, less the 35 ps setup
 uncertainty, because the partition's own analysis charges that again: 1,111 -
 500 - 35 = 576 ps on inputs and 1,111 - 444 - 35 = 632 ps on outputs, with a
 minimum of 0 ps. A partition thus closes its outputs by 444 ps and its inputs
-within 500 ps. The flat timing counts the uncertainty once and then leaves 202 ps for the wire and
-the skew. Hold across a channel depends on the real skew, so it is checked in
+within 500 ps. The flat timing counts the uncertainty once and leaves the same 132 ps for the
+wire and the skew. Hold across a channel depends on the real skew, so it is checked in
 the flat timing at the fast corner, where buffers in the channel would mend
 it. None were needed (Bus plan of the top level). In
 ``shift`` the scan ports of a partition take 30% of the 10 ns period on each
