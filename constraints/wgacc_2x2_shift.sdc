@@ -41,11 +41,9 @@ set fabric [at_mean_arrival hclk]
 # core reset
 # rst_n stays asynchronous to the reset synchronizer while the chains shift, whose flops are
 # off the chains and bypassed by test_mode, so its release there has no removal requirement.
-# Elsewhere rst_n is timed as an input of clk. The third stage, which holds only the links'
-# gate, is off the chains too.
+# Elsewhere rst_n is timed as an input of clk.
 set_false_path -hold -from [get_ports rst_n] \
-  -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN
-    u_reset_control.u_reset_sync.stage3$_DFF_PN0_/RESETN}]
+  -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN}]
 
 # every port at 30% of the shift period, on the clock of its side
 set budget [expr {0.30 * $period}]

@@ -1,6 +1,6 @@
 --- a/rtl/wgacc.sv
 +++ b/rtl/wgacc.sv
-@@ -116,6 +116,8 @@
+@@ -117,6 +117,8 @@
    logic                          drain_start;
    logic                          drain_start_bank;
    logic                          drain_done;
@@ -9,7 +9,7 @@
    logic                          drain_valid;
    logic                          drain_bank;
    logic [ROW_BITS-1:0]           drain_row;
-@@ -184,7 +186,8 @@
+@@ -186,7 +188,8 @@
      .command_payload(command_payload),
      .command_take   (command_take),
      .command_refused(command_refused),
@@ -19,7 +19,7 @@
    );
  
    wgacc_core_control u_core_control (
-@@ -329,6 +332,7 @@
+@@ -331,6 +334,7 @@
      .bank_rows    (bank_rows),
      .bank_groups  (bank_groups),
      .done         (drain_done),
@@ -27,8 +27,8 @@
      .credit_return(buffer_take),
      .drain_valid  (drain_valid),
      .drain_bank   (drain_bank),
-@@ -522,6 +526,18 @@
-     .egress_ready  (egress_ready)
+@@ -524,6 +528,18 @@
+     .egress_ready  (egress_accept)
    );
  
 +  wgacc_drain_monitor u_drain_monitor (
@@ -39,7 +39,7 @@
 +    .free_credits  (free_credits),
 +    .word_move     (buffer_take),
 +    .egress_valid  (egress_valid_internal),
-+    .egress_ready  (egress_ready),
++    .egress_ready  (egress_accept),
 +    .drained_toggle(drained_toggle)
 +  );
 +
@@ -48,7 +48,7 @@
    logic [3:0] reset_cycles = '0;
 --- a/rtl/wgacc_ahb_slave.sv
 +++ b/rtl/wgacc_ahb_slave.sv
-@@ -34,7 +34,10 @@
+@@ -35,7 +35,10 @@
    output logic        status_start,
    input  logic        status_idle,
    input  logic        status_done,
@@ -60,7 +60,7 @@
  );
  
    // register map, haddr[4:2]
-@@ -88,6 +91,7 @@
+@@ -89,6 +92,7 @@
    logic [23:0] tile_base;
    logic        geometry_error;
    logic        command_refused;
@@ -68,7 +68,7 @@
  
    logic        reload_pending;
    logic        reload_sent;
-@@ -233,6 +237,17 @@
+@@ -238,6 +242,17 @@
      end
    end
  
@@ -86,7 +86,7 @@
    // channel reload after a core reset
    // The reload state ignores hresetn, so a fabric reset during the reload cannot leave the
    // core unconfigured. The load waits for hresetn to end and then sends the reset value.
-@@ -288,7 +303,7 @@
+@@ -300,7 +315,7 @@
          CHANNELS_INDEX: ahb_hrdata[20:0] = channels;
          TILE_SIZE_INDEX: ahb_hrdata[15:0] = tile_size;
          TILE_BASE_INDEX: ahb_hrdata[23:0] = tile_base;
@@ -107,7 +107,7 @@
  );
  
    logic        core_busy_flag_sync;
-@@ -47,6 +48,9 @@
+@@ -48,6 +49,9 @@
    logic        status_idle;
    logic        status_done;
    logic [31:0] status_snapshot;
@@ -117,7 +117,7 @@
  
    wgacc_sync u_core_busy_sync (
      .clk     (hclk),
-@@ -69,6 +73,21 @@
+@@ -70,6 +74,21 @@
  
    assign core_busy_sync = core_busy_flag_sync || !reset_pin_sync || reset_pin_history != 2'b11;
  
@@ -139,7 +139,7 @@
    wgacc_ahb_slave u_ahb_slave (
      .hclk                (hclk),
      .hresetn             (hresetn),
-@@ -92,7 +111,8 @@
+@@ -94,7 +113,8 @@
      .status_start        (status_start),
      .status_idle         (status_idle),
      .status_done         (status_done),

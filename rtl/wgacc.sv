@@ -46,7 +46,8 @@ module wgacc
   // core reset
   logic                          core_reset;
   logic                          core_busy;
-  logic                          link_enable;
+  logic                          ingress_offer;
+  logic                          egress_accept;
   logic                          reset_early_n;
   logic                          ingress_ready_internal;
   logic                          egress_valid_internal;
@@ -150,15 +151,16 @@ module wgacc
     .test_mode (test_mode),
     .core_reset(core_reset),
     .core_busy (core_busy),
-    .link_enable(link_enable),
     .reset_early_n(reset_early_n)
   );
 
-  // No transfer on either link while the core is in reset. Only the port signals are gated: the
-  // asynchronous fall of link_enable must reach no flop, and whatever the units take in the
-  // cycles before core_reset rises is cleared by it.
-  assign ingress_ready = ingress_ready_internal & link_enable;
-  assign egress_valid = egress_valid_internal & link_enable;
+  // The links close on the core_reset flop, so the ports change only on clk edges, and the
+  // units see the same gate, so they take and hand over exactly what the ports do. A transfer
+  // before the edge at which core_reset rises meets units that are not yet in reset.
+  assign ingress_offer = ingress_valid && !core_reset;
+  assign ingress_ready = ingress_ready_internal && !core_reset;
+  assign egress_accept = egress_ready && !core_reset;
+  assign egress_valid = egress_valid_internal && !core_reset;
 
   wgacc_control u_control (
     .hclk           (hclk),
@@ -231,7 +233,7 @@ module wgacc
     .core_reset        (core_reset),
     .ingress_data      (ingress_data),
     .ingress_tag       (ingress_tag),
-    .ingress_valid     (ingress_valid),
+    .ingress_valid     (ingress_offer),
     .ingress_ready     (ingress_ready_internal),
     .ingress_open      (ingress_open),
     .activation_channel(activation_channel),
@@ -519,7 +521,7 @@ module wgacc
     .egress_data   (egress_data),
     .egress_tag    (egress_tag),
     .egress_valid  (egress_valid_internal),
-    .egress_ready  (egress_ready)
+    .egress_ready  (egress_accept)
   );
 
   // Checks start after a reset of at least eight cycles, because a simulation may start in any

@@ -24,6 +24,7 @@ module wgacc_ahb_slave (
 
   // command slot
   output logic        command_load,
+  output logic        command_capture,
   output logic [1:0]  command_load_op,
   output logic [39:0] command_load_payload,
   input  logic        command_busy,
@@ -91,11 +92,14 @@ module wgacc_ahb_slave (
 
   logic        reload_pending;
   logic        reload_sent;
+  logic        reload_ready;
   logic        reload_load;
 
+  logic        write_end;
   logic        write_active;
   logic        start_write;
   logic        drain_write;
+  logic        command_write;
   logic        write_load;
   logic        geometry_bad;
   logic [7:0]  rows;
@@ -173,7 +177,8 @@ module wgacc_ahb_slave (
   assign channels = {egress_channel, 3'b0, delta_channel, 3'b0, activation_channel};
   assign written_channels = {ahb_hwdata[20:16], 3'b0, ahb_hwdata[12:8], 3'b0, ahb_hwdata[4:0]};
 
-  assign write_active = hresetn && write_phase && ahb_hready;
+  assign write_end = write_phase && ahb_hready;
+  assign write_active = hresetn && write_end;
   assign start_write = write_active && phase_index == COMMAND_INDEX && ahb_hwdata[1:0] == START_CODE;
   assign drain_write = write_active && phase_index == COMMAND_INDEX && ahb_hwdata[1:0] == DRAIN_CODE;
 
@@ -236,7 +241,8 @@ module wgacc_ahb_slave (
   // channel reload after a core reset
   // The reload state ignores hresetn, so a fabric reset during the reload cannot leave the
   // core unconfigured. The load waits for hresetn to end and then sends the reset value.
-  assign reload_load = hresetn && !core_busy_sync && reload_pending && !reload_sent && !command_busy;
+  assign reload_ready = !core_busy_sync && reload_pending && !reload_sent && !command_busy;
+  assign reload_load = hresetn && reload_ready;
 
   always_ff @(posedge hclk) begin
     if (core_busy_sync) begin
@@ -256,15 +262,21 @@ module wgacc_ahb_slave (
   // A write that meets the core reset in its data phase is dropped here. Its acknowledge may
   // already have been cleared by the reset while the core side still sees the old request,
   // and the operands must not change under it.
-  assign write_load = write_active && !core_busy_sync
-                      && (phase_index == CHANNELS_INDEX || phase_index == LOAD_POINTER_INDEX
-                          || drain_write || (start_write && !geometry_bad));
+  assign command_write = write_end && !core_busy_sync
+                         && (phase_index == CHANNELS_INDEX || phase_index == LOAD_POINTER_INDEX
+                             || (phase_index == COMMAND_INDEX && ahb_hwdata[1:0] == DRAIN_CODE)
+                             || (phase_index == COMMAND_INDEX && ahb_hwdata[1:0] == START_CODE && !geometry_bad));
+  assign write_load = hresetn && command_write;
   assign command_load = reload_load || write_load;
+
+  // hresetn may fall at any phase of hclk, so it reaches the request alone. The operands are
+  // taken on the same condition without it, and the slot is loaded whole or not at all.
+  assign command_capture = reload_ready || command_write;
 
   always_comb begin
     command_load_op = CHANNELS_OP;
     command_load_payload = '0;
-    if (reload_load) begin
+    if (reload_ready) begin
       command_load_payload[20:0] = channels;
     end else if (phase_index == CHANNELS_INDEX) begin
       command_load_payload[20:0] = written_channels;

@@ -8,6 +8,7 @@ module wgacc_command_crossing (
   input  logic        hclk,
   input  logic        cancel,
   input  logic        load,
+  input  logic        capture,
   input  logic [1:0]  load_op,
   input  logic [39:0] load_payload,
   output logic        busy,
@@ -44,10 +45,11 @@ module wgacc_command_crossing (
     end
   end
 
-  // The operands have no reset, so a cancel cannot change them under a request
-  // that the core side still sees.
+  // The operands have no reset, so a cancel cannot change them under a request that the
+  // core side still sees. They are taken whenever the slot is free and a load is decided
+  // without hresetn, so a request never meets operands of an older command.
   always_ff @(posedge hclk) begin
-    if (load) begin
+    if (capture && !busy) begin
       held_op <= load_op;
       held_payload <= load_payload;
     end

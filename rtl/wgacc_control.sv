@@ -38,6 +38,7 @@ module wgacc_control (
   logic [1:0]  reset_pin_history;
   logic        core_busy_sync;
   logic        command_load;
+  logic        command_capture;
   logic [1:0]  command_load_op;
   logic [39:0] command_load_payload;
   logic        command_busy;
@@ -84,6 +85,7 @@ module wgacc_control (
     .ahb_hresp           (ahb_hresp),
     .core_busy_sync      (core_busy_sync),
     .command_load        (command_load),
+    .command_capture     (command_capture),
     .command_load_op     (command_load_op),
     .command_load_payload(command_load_payload),
     .command_busy        (command_busy),
@@ -99,6 +101,7 @@ module wgacc_control (
     .hclk           (hclk),
     .cancel         (core_busy_sync),
     .load           (command_load),
+    .capture        (command_capture),
     .load_op        (command_load_op),
     .load_payload   (command_load_payload),
     .busy           (command_busy),

@@ -5,7 +5,6 @@ module wgacc_reset_control (
   input  logic test_mode,
   output logic core_reset,
   output logic core_busy,
-  output logic link_enable,
   output logic reset_early_n
 );
 
@@ -25,12 +24,6 @@ module wgacc_reset_control (
     .sync_rst_n (reset_n_async),
     .flop_rst_n (reset_n_flop)
   );
-
-  // The synchronizer output falls with rst_n, before any flop has seen the reset, so the
-  // links use it to refuse transfers from the first moment of a core reset. They open again
-  // only once the released reset has reached the counter, whose core_reset then holds the
-  // units' own ready and valid low.
-  assign link_enable = reset_n_async && reset_n_sync;
 
   // The fabric side takes the early reset straight through its own synchronizer. It comes from
   // the flop, not from the test-mode bypass, so that in test too it leaves a clk register.

@@ -107,7 +107,6 @@ module wgacc_control_tb;
     .test_mode (test_mode),
     .core_reset(core_reset),
     .core_busy (core_busy),
-    .link_enable(),
     .reset_early_n(reset_early_n)
   );
 
