@@ -1,4 +1,4 @@
-# wgacc_1g_eco2, functional mode of ECO 2 on the 1 GHz grade with spare cells, as the grade's (ps, fF)
+# wgacc_1g_eco2, functional mode of the spare top after ECO 2, as the spare top's (ps, fF)
 
 # core clock
 set clk_period 1000

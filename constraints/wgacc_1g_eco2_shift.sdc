@@ -1,4 +1,4 @@
-# wgacc_1g_eco2, scan shift mode of ECO 2 on the 1 GHz grade with spare cells, as the grade's (ps, fF)
+# wgacc_1g_eco2, scan shift mode of the spare top after ECO 2, as the spare top's (ps, fF)
 
 # shift clocks
 set period 10000
@@ -41,11 +41,9 @@ set fabric [at_mean_arrival hclk]
 # core reset
 # rst_n stays asynchronous to the reset synchronizer while the chains shift, whose flops are
 # off the chains and bypassed by test_mode, so its release there has no removal requirement.
-# Elsewhere rst_n is timed as an input of clk. ECO 2's third stage, the spare flop
-# spare_g00_dffasr0, is off the chains too and holds only the links' gate.
+# Elsewhere rst_n is timed as an input of clk.
 set_false_path -hold -from [get_ports rst_n] \
-  -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN
-    spare_g00_dffasr0/RESETN}]
+  -to [get_pins {u_reset_control.u_reset_sync.stage1$_DFF_PN0_/RESETN u_reset_control.u_reset_sync.stage2$_DFF_PN0_/RESETN}]
 
 # every port at 30% of the shift period, on the clock of its side
 set budget [expr {0.30 * $period}]

@@ -1,12 +1,12 @@
 # wgacc_2x2: the 900 MHz top in a 3:2 outline around the released partition, in two rows
 #
-# The sources are release 1.0's with the ECO 1 patches and ECO 2's RTL patch, in a copy under
+# The sources are the base RTL with the ECO 1 patches, in a copy under
 # $(DERIVATIVE_SRC). That copy is a project root of its own for the benches, and its build/wgacc
 # is the derivative's folder and build/wgacc_part the released partition's.
 
 DERIVATIVE := $(BUILD)/wgacc_2x2
 DERIVATIVE_SRC := $(DERIVATIVE)/src
-DERIVATIVE_PATCHES := eco/rtl.patch eco/bench.patch eco2/rtl.patch
+DERIVATIVE_PATCHES := eco/rtl.patch eco/bench.patch
 DERIVATIVE_COPIED := rtl tb sim tools model designs
 
 $(DERIVATIVE)/stamps/sources: STAMP_SETTINGS = $(DERIVATIVE_COPIED)
@@ -103,13 +103,10 @@ analysis-2x2:
 	$(MAKE) analysis $(DERIVATIVE_ANALYSIS_SETTINGS)
 
 # The crossing bench on the derivative's RTL at the released clocks: the tile drained tests and
-# the link tests, which allow no word after the first clk edge of a core reset.
+# the link tests, then the link tests on its final netlists.
 crossing-2x2-rtl: $(DERIVATIVE_SRC)/applied
-	TESTS="crossing link_pulse" OUT=$(DERIVATIVE)/crossing eco/tests/crossing/run.sh $(DERIVATIVE_SRC)/rtl
+	TESTS="crossing link_pulse link_line" OUT=$(DERIVATIVE)/crossing eco/tests/crossing/run.sh $(DERIVATIVE_SRC)/rtl
 
-# The link tests on the derivative's final netlists, and on release 1.0's RTL, where they must
-# still find the words at the third and fifth edges.
 crossing-2x2: crossing-2x2-rtl
-	TESTS=link_pulse NETLIST=$(DERIVATIVE)/final.v PART_NETLIST=$(BUILD)/wgacc_part/final.v \
+	TESTS="link_pulse link_line" NETLIST=$(DERIVATIVE)/final.v PART_NETLIST=$(BUILD)/wgacc_part/final.v \
 	  OUT=$(DERIVATIVE)/crossing_netlist eco/tests/crossing/run.sh $(DERIVATIVE_SRC)/rtl
-	TESTS=link_pulse EXPECT=late_words OUT=$(DERIVATIVE)/crossing_released eco/tests/crossing/run.sh $(CURDIR)/rtl

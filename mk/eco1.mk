@@ -1,8 +1,8 @@
-# ECO 1: STATUS.tile_drained, built into the released top's routed database
+# wgacc_eco1: the released top with ECO 1 (STATUS.tile_drained)
 #
-# The released sources stay as they are. The RTL and bench patches are applied to a copy under
-# $(ECO1)/src, which is also a project root of its own for the benches, with its build/ pointing
-# at the ECO's layout and the released partition.
+# The RTL and bench patches of ECO 1 are applied to a copy under $(ECO1)/src, which is also a
+# project root of its own for the benches, with its build/ pointing at this level's layout and
+# the released partition.
 
 ECO1 := $(BUILD)/wgacc_eco1
 ECO1_SRC := $(ECO1)/src
@@ -26,59 +26,29 @@ $(ECO1_SRC)/applied: $(ECO1)/stamps/sources
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SRC)/applied
 
-# synthesis of the patched top, as the released top's
-wgacc_eco1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wgacc_RTL)) $(ECO1_SRC)/rtl/wgacc_drain_monitor.sv
-$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(filter rtl/%,$(wgacc_RTL))) $(ECO1_SRC)/rtl/wgacc_drain_monitor.sv: $(ECO1_SRC)/applied ;
+# The top with the ECO 1 RTL, laid out anew in the released top's floorplan around the released
+# partition. The ECO stage on the released top's routed database (eco/eco1.tcl, with
+# scripts/eco_cones.py) is kept in the tree but no longer built; it runs at release 1.6.
+wgacc_eco1_TOP := wgacc
+wgacc_eco1_MACROS := $(wgacc_MACROS)
+wgacc_eco1_BLACKBOXES := $(wgacc_BLACKBOXES)
+wgacc_eco1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(wgacc_RTL)) $(ECO1_SRC)/rtl/wgacc_drain_monitor.sv
+wgacc_eco1_VIEWS := $(wgacc_VIEWS)
+wgacc_eco1_VIEW_LIBERTY := $(wgacc_VIEW_LIBERTY)
+wgacc_eco1_FAST_VIEW_LIBERTY := $(wgacc_FAST_VIEW_LIBERTY)
+wgacc_eco1_GDS := $(wgacc_GDS)
+wgacc_eco1_FLOW_INPUTS := $(wildcard flow/wgacc/*.tcl)
 
-$(ECO1)/stamps/synth: STAMP_SETTINGS = $(VTS) $(DONT_USE) $(wgacc_BLACKBOXES)
-$(ECO1)/stamps/synth: $(wgacc_eco1_RTL) constraints/wgacc_func.sdc $(SYNTH_SCRIPT) \
-    $(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_VIEW_LIBERTY) FORCE
-	$(stamp)
+ECO_LEVELS += wgacc_eco1
+$(wgacc_eco1_RTL): $(ECO1_SRC)/applied ;
 
-$(ECO1)/synth.v: $(ECO1)/stamps/synth
-	@mkdir -p $(ECO1)/reports $(ECO1)/logs
-	rm -rf $(ECO1)/stages
-	TOP=wgacc OUT_DIR=$(ECO1) THREADS=$(THREADS) LIBERTY="$(SS_LIBERTY)" \
-	MACRO_LIBERTY="$(foreach m,$(wgacc_MACROS),$(LIB_DIR)/$(m).lib) $(wgacc_VIEW_LIBERTY)" \
-	DONT_USE="$(DONT_USE)" BLACKBOXES="$(wgacc_BLACKBOXES)" RTL_FILES="$(wgacc_eco1_RTL)" \
-	SDC=constraints/wgacc_func.sdc SIGNOFF_DIR=$(SIGNOFF_SDC_DIR) \
-	$(SYNTH_RUN) > $(ECO1)/logs/synth.log 2>&1
-	python3 scripts/count_cells.py $@ $(ECO1)/reports/synth_counts.txt
+$(eval $(call synthesis,wgacc_eco1))
+$(eval $(call layout_level,wgacc_eco1))
 
-# the cones that the patch adds or changes, against the released top's synthesis
 ECO1_LEF := $(CELL_LEF) $(foreach m,$(wgacc_MACROS),$(LEF_DIR)/$(m).lef) $(PART_VIEW).lef
-$(ECO1)/edit.tcl: $(ECO1)/synth.v $(BUILD)/wgacc/synth.v scripts/eco_cones.py
-	@mkdir -p $(ECO1)/reports
-	python3 scripts/eco_cones.py --old $(BUILD)/wgacc/synth.v --new $(ECO1)/synth.v --top wgacc \
-	  $(foreach lef,$(ECO1_LEF),--lef $(lef)) $(foreach lib,$(SS_LIBERTY),--liberty $(lib)) \
-	  --prefix eco1 --output $@ --report $(ECO1)/reports/eco1_cones.txt
-
-# the ECO stage on the released top's final routed database
-ECO1_START := $(call routed,wgacc).odb
-$(ECO1)/stamps/eco1: STAMP_SETTINGS = $(VTS) $(DONT_USE)
-$(ECO1)/stamps/eco1: $(ECO1_START) $(ECO1)/edit.tcl eco/eco1.tcl flow/common.tcl $(LAYOUT_HOOKS) \
-    $(wildcard flow/wgacc/*.tcl) constraints/wgacc_func.sdc $(wgacc_VIEWS) $(wgacc_VIEW_LIBERTY) \
-    $(wgacc_FAST_VIEW_LIBERTY) FORCE
-	$(stamp)
-
-$(ECO1)/eco1.odb: $(ECO1)/stamps/eco1
-	@mkdir -p $(ECO1)/logs $(ECO1)/reports
-	$(call stage_env,wgacc,eco,$(ECO1_START)) STAGE=eco1 BUILD_DIR=$(ECO1) ECO_EDIT=$(ECO1)/edit.tcl \
-	  $(PLACE_ROUTE_RUN) eco/eco1.tcl > $(ECO1)/logs/eco1.log 2>&1
-
-$(ECO1)/final.def: $(ECO1)/eco1.odb
-	cp $(ECO1)/eco1.v $(ECO1)/final.v
-	cp $(ECO1)/eco1.spef $(ECO1)/final.spef
-	cp $(ECO1)/eco1.def $@
-
-$(ECO1)/final.gds: $(ECO1)/final.def scripts/merge_gds.py $(wgacc_GDS)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
-	  $(foreach lef,$(ECO1_LEF),--lef $(lef)) \
-	  $(foreach gds,$(CELL_GDS) $(wgacc_GDS),--gds $(gds)) --allow-empty 'fake.*' \
-	  --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $@ > $(ECO1)/logs/gds.log 2>&1
 
 .PHONY: layout-eco1
-layout-eco1: layout-top
+layout-eco1: layout-part
 	$(MAKE) $(ECO1)/final.gds
 layout: layout-eco1
 
@@ -89,7 +59,7 @@ SIGNOFF_LEVELS += wgacc_eco1
 OWN_CHECKS += own-checks-eco1
 ECO1_ANALYSIS := $(ECO1)/analysis
 
-.PHONY: own-checks-eco1
+.PHONY: own-checks-eco1 crossing-eco1
 own-checks-eco1: layout-eco1
 	status=0; \
 	$(ECO1_SRC)/tb/scan/run.sh --stage final > $(ECO1)/scan.log 2>&1 || status=1; tail -n 1 $(ECO1)/scan.log; \
@@ -97,16 +67,24 @@ own-checks-eco1: layout-eco1
 	$(ECO1_SRC)/tb/latency/run.sh > $(ECO1)/latency.log 2>&1 || status=1; tail -n 1 $(ECO1)/latency.log; \
 	$(ECO1_SRC)/tb/latency/run_netlist.sh > $(ECO1)/latency_netlist.log 2>&1 || status=1; \
 	tail -n 1 $(ECO1)/latency_netlist.log; \
+	$(MAKE) crossing-eco1 > $(ECO1)/crossing.log 2>&1 || status=1; tail -n 1 $(ECO1)/crossing.log; \
 	$(MAKE) analysis ANALYSIS_TOP=wgacc_eco1 ANALYSIS=$(ECO1_ANALYSIS) BUS_PLAN=$(ECO1_ANALYSIS)/bus_plan.rst \
 	  ANALYSIS_LATENCY=$(ECO1)/latency_netlist.log > $(ECO1)/analysis.log 2>&1 || status=1; \
 	tail -n 1 $(ECO1)/analysis.log; \
 	exit $$status
 
+# the crossing bench on the RTL with ECO 1 (tile drained tests and link tests) and the link tests
+# on the final netlists
+crossing-eco1: $(ECO1_SRC)/applied
+	TESTS="crossing link_pulse link_line" OUT=$(ECO1)/crossing eco/tests/crossing/run.sh $(ECO1_SRC)/rtl
+	TESTS="link_pulse link_line" NETLIST=$(ECO1)/final.v PART_NETLIST=$(BUILD)/wgacc_part/final.v \
+	  OUT=$(ECO1)/crossing_netlist eco/tests/crossing/run.sh $(ECO1_SRC)/rtl
+
 # Hand-off views of the ECO's top, as the released top's but from the ECO's database. The files
 # keep the module's name, wgacc, in a folder of their own.
 ECO1_VIEW := $(ECO1)/abstract/wgacc
 ECO1_VIEWS := $(VIEWS)/wgacc_eco1
-ECO1_ROUTED := $(ECO1)/eco1.odb
+ECO1_ROUTED := $(call routed,wgacc_eco1).odb
 eco1_env = $(call stage_env,wgacc,abstract,$(ECO1_ROUTED)) BUILD_DIR=$(ECO1)
 
 $(ECO1_VIEW)_slow.lib: $(ECO1_ROUTED) flow/abstract.tcl flow/abstract_lef.tcl constraints/wgacc_func.sdc

@@ -1,11 +1,15 @@
-# ECO 2: the links closed through a core reset, built in metal on the routed spare top
+# wgacc_1g_eco2: the spare top after ECO 2
 #
-# The sources are the spare levels' with the ECO 2 patches, in a copy under $(ECO2_SRC), a project
-# root of its own whose build/wgacc is ECO 2's folder and build/wgacc_part the spare partition's.
+# ECO 2 held both links closed through a core reset by rewiring spare cells of the routed spare
+# top (eco2/eco2.tcl and eco2/rtl.patch, kept in the tree and run at release 1.6). The links now
+# close on the core reset flop in every level's RTL, so ECO 2's change is part of the spare top,
+# and this level hands off the spare top's routed database under its own name. Its sources are
+# the spare levels', in a copy under $(ECO2_SRC), a project root of its own whose build/wgacc is
+# this level's folder and build/wgacc_part the spare partition's.
 
 ECO2 := $(BUILD)/wgacc_1g_eco2
 ECO2_SRC := $(ECO2)/src
-ECO2_PATCHES := $(SPARE_PATCHES) eco2/rtl.patch $(wildcard eco2/bench.patch)
+ECO2_PATCHES := $(SPARE_PATCHES)
 
 $(ECO2)/stamps/sources: STAMP_SETTINGS = $(GRADE_COPIED)
 $(ECO2)/stamps/sources: $(ECO2_PATCHES) $(shell git ls-files $(GRADE_COPIED) 2>/dev/null) FORCE
@@ -25,7 +29,7 @@ eco2-sources: $(ECO2_SRC)/applied
 
 include flow/wgacc_1g_eco2/libraries.mk
 
-# synthesis of the patched top, as the spare top's: the reference of the equivalence check
+# the spare top's synthesis and routed database, copied
 wgacc_1g_eco2_TOP := wgacc
 wgacc_1g_eco2_MACROS := $(wgacc_MACROS)
 wgacc_1g_eco2_BLACKBOXES := $(wgacc_1g_spare_BLACKBOXES)
@@ -34,45 +38,39 @@ wgacc_1g_eco2_VIEWS := $(wgacc_1g_spare_VIEWS)
 wgacc_1g_eco2_VIEW_LIBERTY := $(wgacc_1g_spare_VIEW_LIBERTY)
 wgacc_1g_eco2_FAST_VIEW_LIBERTY := $(wgacc_1g_spare_FAST_VIEW_LIBERTY)
 wgacc_1g_eco2_GDS := $(wgacc_1g_spare_GDS)
-wgacc_1g_eco2_ROUTED_STAGE := eco2
+wgacc_1g_eco2_ROUTED_STAGE := routed
 $(wgacc_1g_eco2_RTL): $(ECO2_SRC)/applied ;
-$(eval $(call synthesis,wgacc_1g_eco2))
 
-# the ECO stage on the spare top's routed database
-ECO2_START := $(call routed,wgacc_1g_spare).odb
-$(ECO2)/stamps/eco2: STAMP_SETTINGS = $(call level_vts,wgacc_1g_eco2)
-$(ECO2)/stamps/eco2: $(ECO2_START) eco2/eco2.tcl flow/common.tcl $(LAYOUT_HOOKS) \
-    $(wildcard flow/wgacc/*.tcl flow/wgacc_1g/*.tcl flow/wgacc_1g_spare/*.tcl flow/wgacc_1g_eco2/*.tcl) \
-    constraints/wgacc_1g_eco2_func.sdc $(wgacc_1g_eco2_VIEWS) $(wgacc_1g_eco2_VIEW_LIBERTY) \
-    $(wgacc_1g_eco2_FAST_VIEW_LIBERTY) FORCE
-	$(stamp)
-
-$(ECO2)/eco2.odb: $(ECO2)/stamps/eco2
+ECO2_START := $(call routed,wgacc_1g_spare)
+$(ECO2)/synth.v: $(BUILD)/wgacc_1g_spare/synth.v
 	@mkdir -p $(ECO2)/logs $(ECO2)/reports
-	$(call stage_env,wgacc_1g_eco2,eco,$(ECO2_START)) STAGE=eco2 \
-	  $(PLACE_ROUTE_RUN) eco2/eco2.tcl > $(ECO2)/logs/eco2.log 2>&1
+	cp $< $@
 
-$(ECO2)/final.def: $(ECO2)/eco2.odb
-	cp $(ECO2)/eco2.v $(ECO2)/final.v
-	cp $(ECO2)/eco2.spef $(ECO2)/final.spef
-	cp $(ECO2)/eco2.def $@
+$(ECO2)/routed.odb: $(ECO2_START).odb
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	cp $(ECO2_START).odb $@
+	cp $(ECO2_START).v $(ECO2)/routed.v
+	cp $(ECO2_START).def $(ECO2)/routed.def
+	cp $(ECO2_START).spef $(ECO2)/routed.spef
+
+$(ECO2)/final.def: $(ECO2)/routed.odb
+	cp $(ECO2)/routed.v $(ECO2)/final.v
+	cp $(ECO2)/routed.spef $(ECO2)/final.spef
+	cp $(ECO2)/routed.def $@
 
 ECO2_LEF := $(call level_cell_lef,wgacc_1g_eco2) $(foreach m,$(wgacc_MACROS),$(LEF_DIR)/$(m).lef) $(wgacc_1g_eco2_VIEWS)
-$(ECO2)/final.gds: $(ECO2)/final.def scripts/merge_gds.py $(wgacc_1g_eco2_GDS)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech-lef $(TECH_LEF) \
-	  $(foreach lef,$(ECO2_LEF),--lef $(lef)) \
-	  $(foreach gds,$(call level_cell_gds,wgacc_1g_eco2) $(wgacc_1g_eco2_GDS),--gds $(gds)) --allow-empty 'fake.*' \
-	  --layer-map $(PLATFORM)/KLayout/asap7.lyt --output $@ > $(ECO2)/logs/gds.log 2>&1
+$(ECO2)/final.gds: $(ECO2)/final.def $(BUILD)/wgacc_1g_spare/final.gds
+	cp $(BUILD)/wgacc_1g_spare/final.gds $@
 
 .PHONY: layout-eco2
-layout-eco2: layout-spare
+layout-eco2: layout-spare $(ECO2_SRC)/applied
 	$(MAKE) $(ECO2)/final.gds $(ECO2)/synth.v
 layout: layout-eco2
 
 # hand-off views, as the spare top's, from ECO 2's database
 TOP_ECO2_VIEW := $(ECO2)/abstract/wgacc_1g_eco2
 wgacc_1g_eco2_ABSTRACT := $(TOP_ECO2_VIEW)
-ECO2_ROUTED := $(ECO2)/eco2.odb
+ECO2_ROUTED := $(ECO2)/routed.odb
 $(eval $(call layout_stage,wgacc_1g_eco2,abstract,$(ECO2_ROUTED),$(TOP_ECO2_VIEW)_slow.lib))
 $(TOP_ECO2_VIEW)_fast.lib: $(TOP_ECO2_VIEW)_slow.lib
 	$(call stage_env,wgacc_1g_eco2,abstract,$(ECO2_ROUTED)) LIBERTY="$(call level_ff,wgacc_1g_eco2)" \
@@ -93,31 +91,14 @@ $(VIEWS)/wgacc_1g_eco2/released_lef.txt: $(VIEWS)/wgacc_1g_eco2/files.txt $(VIEW
 	@cat $@
 VIEW_SOURCES += --source wgacc_1g_eco2=$(ECO2_ROUTED)
 
-# the spare report of ECO 2, against the spare top: the spares used and what they do
+# the spare report, as the spare top's: no spare is in use
 SPARE_CHECK_wgacc_1g_eco2 := $(SPARE_CHECK_wgacc_1g_spare)
-$(eval $(call spare_report,wgacc_1g_eco2,$(ECO2)/final.def,--base $(BUILD)/wgacc_1g_spare/final.def))
+$(eval $(call spare_report,wgacc_1g_eco2,$(ECO2)/final.def,))
 spares: $(ECO2)/reports/spares.txt
-
-# Timing of the link gate on ECO 2's routed database with the ECO stage's parasitics: setup at the
-# slow corner and hold at the fast corner through the spares that it uses. The report is written
-# only when every path was found.
-ECO2_LINK_FLOP := spare_g00_dffasr0
-ECO2_LINK_GATES := spare_g00_nand0 spare_g00_inv0
-.PHONY: link-path-eco2
-link-path-eco2: $(ECO2)/reports/link_path.txt
-$(ECO2)/reports/link_path.txt: scripts/link_path_report.tcl FORCE
-	@mkdir -p $(@D) $(ECO2)/logs
-	rm -f $@
-	$(call stage_env,wgacc_1g_eco2,eco,$(ECO2_ROUTED)) STAGE=link_path REPORT=$@ \
-	  LINK_FLOP=$(ECO2_LINK_FLOP) LINK_GATES="$(ECO2_LINK_GATES)" \
-	  $(PLACE_ROUTE_RUN) scripts/link_path_report.tcl > $(ECO2)/logs/link_path.log 2>&1 || \
-	  { tail -n 5 $(ECO2)/logs/link_path.log; exit 1; }
-	@tail -n 1 $@
 
 # Sign-off and the project's own checks from ECO 2's source root: scan flush, four-state reset and
 # latency on the final netlists, latency on the RTL, the crossing bench with the link tests on the
-# RTL and on the final netlists, the spare report, the link gate's timing, and the analysis across
-# both levels.
+# RTL and on the final netlists, the spare report, and the analysis across both levels.
 SIGNOFF_LEVELS += wgacc_1g_eco2
 OWN_CHECKS += own-checks-eco2
 ECO2_ANALYSIS := $(ECO2)/analysis
@@ -138,7 +119,6 @@ own-checks-eco2: layout-eco2
 	tail -n 1 $(ECO2)/latency_netlist.log; \
 	$(MAKE) crossing-eco2 > $(ECO2)/crossing.log 2>&1 || status=1; tail -n 3 $(ECO2)/crossing.log; \
 	$(MAKE) $(ECO2)/reports/spares.txt > $(ECO2)/spares.log 2>&1 || status=1; tail -n 1 $(ECO2)/spares.log; \
-	$(MAKE) link-path-eco2 > $(ECO2)/link_path.log 2>&1 || status=1; tail -n 1 $(ECO2)/link_path.log; \
 	$(MAKE) hold-buffers HOLD_LEVELS="wgacc_1g_spare wgacc_1g_eco2" > $(ECO2)/hold_buffers.log 2>&1 || status=1; \
 	grep -h '^total' $(BUILD)/wgacc_1g_spare/reports/hold_buffers.txt $(ECO2)/reports/hold_buffers.txt; \
 	$(MAKE) analysis-eco2 > $(ECO2)/analysis.log 2>&1 || status=1; tail -n 1 $(ECO2)/analysis.log; \
@@ -149,32 +129,22 @@ own-checks-eco2: layout-eco2
 analysis-eco2:
 	$(MAKE) analysis $(ECO2_ANALYSIS_SETTINGS)
 
-# The crossing bench on ECO 2's RTL: the tile drained tests and the link tests, which allow no word
-# after the first clk edge of a core reset.
+# The crossing bench on ECO 2's RTL at the grade's periods: the tile drained tests and the link
+# tests, then the link tests on its final netlists.
 crossing-eco2-rtl: $(ECO2_SRC)/applied
-	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS="crossing link_pulse" OUT=$(ECO2)/crossing \
+	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS="crossing link_pulse link_line" OUT=$(ECO2)/crossing \
 	  eco/tests/crossing/run.sh $(ECO2_SRC)/rtl
 
-# The link tests on ECO 2's final netlists, on the grade's RTL, where they must find the words
-# at the third and fifth edges, and at the minimum rst_n pulse of two clk periods on the released
-# RTL and the grade's, where they must find none.
-crossing-eco2: crossing-eco2-rtl $(GRADE_SRC)/applied
-	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse NETLIST=$(ECO2)/final.v \
+crossing-eco2: crossing-eco2-rtl
+	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS="link_pulse link_line" NETLIST=$(ECO2)/final.v \
 	  PART_NETLIST=$(BUILD)/wgacc_part_1g_spare/final.v OUT=$(ECO2)/crossing_netlist \
 	  eco/tests/crossing/run.sh $(ECO2_SRC)/rtl
-	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse EXPECT=late_words OUT=$(ECO2)/crossing_grade \
-	  eco/tests/crossing/run.sh $(GRADE_SRC)/rtl
-	TESTS=link_pulse PULSE_NS=2.222 OUT=$(ECO2)/crossing_released eco/tests/crossing/run.sh $(CURDIR)/rtl
-	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS=link_pulse PULSE_NS=2.0 OUT=$(ECO2)/crossing_grade_width \
-	  eco/tests/crossing/run.sh $(GRADE_SRC)/rtl
 
-# the west end of ECO 2's top with the spares that it uses drawn apart
-ECO2_CELLS := $(shell sed -n 's/^uses \(spare_g[0-9]*_[a-z0-9]*\),.*/\1/p' $(ECO2)/reports/eco2_changes.txt 2>/dev/null | paste -sd'|')
+# the west end of the top with its spare groups drawn apart
 .PHONY: pictures-eco2
 pictures-eco2:
 	@mkdir -p $(PICTURES)
 	$(PYTHON_EXE) scripts/picture.py --def $(ECO2)/final.def --width 1100 \
 	  $(foreach lef,$(TECH_LEF) $(ECO2_LEF),--lef $(lef)) --highlight 'spare groups=spare_' \
-	  --highlight 'spares used by ECO 2=($(ECO2_CELLS))$$' \
 	  --window 0,0,100,96.12 --output $(PICTURES)/wgacc_1g_eco2_west.png > $(PICTURES)/wgacc_1g_eco2_west.log 2>&1
 pictures: pictures-eco2

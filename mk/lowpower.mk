@@ -1,12 +1,12 @@
 # Low-power revision of the 900 MHz block: wgacc_part_lp and wgacc_lp, with gated SRAM clocks
 #
-# The sources are release 1.0's with the ECO 1 patches, ECO 2's RTL patch and the revision's own
-# patch, in a copy under $(LP_SRC). That copy is a project root of its own for the benches, and
+# The sources are the base RTL with the ECO 1 patches and the revision's own patch, in a
+# copy under $(LP_SRC). That copy is a project root of its own for the benches, and
 # its build/wgacc and build/wgacc_part are the revision's folders.
 
 LP := $(BUILD)/wgacc_lp
 LP_SRC := $(LP)/src
-LP_PATCHES := eco/rtl.patch eco/bench.patch eco2/rtl.patch lp/rtl.patch
+LP_PATCHES := eco/rtl.patch eco/bench.patch lp/rtl.patch
 LP_COPIED := rtl tb sim tools model designs
 
 $(LP)/stamps/sources: STAMP_SETTINGS = $(LP_COPIED)
@@ -131,12 +131,12 @@ analysis-lp:
 	$(MAKE) analysis $(LP_ANALYSIS_SETTINGS)
 
 # The crossing bench on the revision's RTL at the released clocks: the tile drained tests and the
-# link tests, which allow no word after the first clk edge of a core reset.
+# link tests, then the link tests on its final netlists.
 crossing-lp-rtl: $(LP_SRC)/applied
-	TESTS="crossing link_pulse" OUT=$(LP)/crossing eco/tests/crossing/run.sh $(LP_SRC)/rtl
+	TESTS="crossing link_pulse link_line" OUT=$(LP)/crossing eco/tests/crossing/run.sh $(LP_SRC)/rtl
 
 crossing-lp: crossing-lp-rtl
-	TESTS=link_pulse NETLIST=$(LP)/final.v PART_NETLIST=$(BUILD)/wgacc_part_lp/final.v \
+	TESTS="link_pulse link_line" NETLIST=$(LP)/final.v PART_NETLIST=$(BUILD)/wgacc_part_lp/final.v \
 	  OUT=$(LP)/crossing_netlist eco/tests/crossing/run.sh $(LP_SRC)/rtl
 
 # placement pictures of both levels, with the SRAM clock gates and their leaf buffers marked

@@ -1,4 +1,4 @@
-# wgacc_eco1: the released top with ECO 1 (STATUS.tile_drained) built into its routed database
+# wgacc_eco1: the released top with ECO 1 (STATUS.tile_drained), laid out in its footprint
 include = "signoff/wgacc_eco1.limits.toml"
 design = "designs/wgacc_eco1.json"
 
@@ -7,58 +7,21 @@ synth = "build/wgacc_eco1/synth.v"
 def = "build/wgacc_eco1/final.def"
 gds = "build/wgacc_eco1/final.gds"
 
-# The released top's layout is the start. The partitions, ports, pins, outline, placement,
-# clock tree and the M8/M9 grid stay as they are.
+# The ECO 1 top is laid out anew in the released top's slot: ports, pins, pin order, outline and
+# the M8/M9 grid as the released top's.
 [frozen]
 start = "build/wgacc/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-  # new: the drain monitor's flops and the tile drained flops, sinks of the released tree's leaves
-  "u_drain_monitor.*", "u_control.u_drained_sync.*", "u_control.drained_toggle_seen*",
-  "u_control.u_ahb_slave.tile_drained*",
-  # removed: two gates of the old ahb_hrdata[4] cone, which drive nothing once the port buffer
-  # takes the new cone
-  "_07484_", "_07485_",
-]
-# Rewired, not listed: the port buffer of ahb_hrdata[4] (output2021) reads the new cone, and
-# u_bus_launch.bus_act[186] and u_control.u_ahb_slave.geometry_error, ahead of which the new
-# flops join chains 3 and 8, take their scan input from the last new flop. No kept item covers
-# connections, and an except entry that matches no change fails.
-reason = "ECO 1 adds the drain monitor and the tile drained flops on leaves of the released clock tree, and removes the dead gates of the old ahb_hrdata[4] cone"
-
-# Targets from the size of the patch, set before the first ECO run: 22 flops and 123 cone gates
-# by the cone comparison, up to 30 hold and slew buffers, and about as many new fill cells again
-# in the gaps that they leave; the dead gates of the read data bit and the fill cells under about
-# 80 um of new cells (0.108 um each, some 0.054 um) go. Nets: the new ones, those that gain or
-# lose a pin, and neighbours that the router moves. No released cell moves or changes size.
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 1500
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 600
+reason = "the top with ECO 1 drops into the released top's slot"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wgacc_func.sdc"]
+sdc = ["constraints/wgacc_eco1_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wgacc_shift.sdc"]
+sdc = ["constraints/wgacc_eco1_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

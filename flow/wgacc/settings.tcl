@@ -14,6 +14,9 @@ set east_margin 2.0
 set store_master fakeram_256x128
 set store_channel 5.0
 set logic_strip_least 20.0
+# The released footprint: 1,225.9 um2 of the top's own cells at 45% in the 93.96 um core of
+# release 1.0 gave a logic strip of 28.99 um, and every later top keeps the same outline.
+set fixed_logic_strip 28.99
 set macro_halo 1.0
 
 # The 84 um store macros stand over the 80 west pins (7.7 um at 0.096 um), 1 um above the core's

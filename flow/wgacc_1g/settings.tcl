@@ -1,11 +1,6 @@
 # wgacc_1g layout settings: the released top's, with its outline held (um, ps)
 source [file join [file dirname [info script]] .. wgacc settings.tcl]
 
-# floorplan
-# The released west end came from 1,225.9 um2 of the top's own cells at 45% in a 93.96 um core,
-# a logic strip of 28.99 um. The grade keeps that strip, so the partitions and the die stay put.
-set fixed_logic_strip 28.99
-
 # routing
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 

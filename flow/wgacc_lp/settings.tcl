@@ -1,11 +1,6 @@
 # wgacc_lp layout settings: the released top's, with its outline held, the 1 GHz grade's hold methods and gated SRAM clocks (um, ps)
 source [file join [file dirname [info script]] .. wgacc settings.tcl]
 
-# floorplan
-# The released west end came from 1,225.9 um2 of the top's own cells at 45% in a 93.96 um core,
-# a logic strip of 28.99 um. The revision keeps that strip, so the partitions and the die stay put.
-set fixed_logic_strip 28.99
-
 # clock tree
 # Each store macro has a clock gate of its own, placed on the register tree as the partition's
 # register files are.
