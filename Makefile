@@ -225,6 +225,7 @@ own-checks: layout
 	tb/latency/run.sh > $(BUILD)/latency.log 2>&1 || status=1; tail -n 1 $(BUILD)/latency.log; \
 	tb/latency/run_netlist.sh > $(BUILD)/latency_netlist.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/latency_netlist.log; \
+	$(MAKE) crossing-top > $(BUILD)/crossing.log 2>&1 || status=1; tail -n 1 $(BUILD)/crossing.log; \
 	$(MAKE) analysis > $(BUILD)/analysis.log 2>&1 || status=1; tail -n 1 $(BUILD)/analysis.log; \
 	python3 scripts/ir_sums.py --partition $(BUILD)/signoff/wgacc_part/report.json \
 	  --top $(BUILD)/signoff/wgacc/report.json > $(BUILD)/ir_sums.log 2>&1 || status=1; tail -n 1 $(BUILD)/ir_sums.log; \
@@ -297,3 +298,4 @@ include mk/ram256.mk
 include mk/ram256_tests.mk
 include mk/ram256_checks.mk
 include mk/sram_clocks.mk
+include mk/reset_checks.mk

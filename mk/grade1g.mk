@@ -110,7 +110,7 @@ GRADE_ANALYSIS_SETTINGS := ANALYSIS_TOP=wgacc_1g ANALYSIS_PART=wgacc_part_1g ANA
   ANALYSIS_TOP_CONSTRAINTS=wgacc_1g ANALYSIS_TOP_VIEW=wgacc_1g PART_LIBERTY_DIR=$(BUILD)/wgacc_part_1g/abstract \
   ANALYSIS=$(GRADE_ANALYSIS) BUS_PLAN=$(GRADE_ANALYSIS)/bus_plan.rst ANALYSIS_LATENCY=$(GRADE)/latency_netlist.log
 
-.PHONY: own-checks-1g analysis-1g crossing-1g
+.PHONY: own-checks-1g analysis-1g crossing-1g crossing-1g-rtl
 own-checks-1g: layout-1g
 	status=0; \
 	for link in $(GRADE_SRC)/build/wgacc $(GRADE_SRC)/build/wgacc_part; do echo "$$link -> $$(readlink -f $$link)"; done; \
@@ -127,8 +127,13 @@ own-checks-1g: layout-1g
 	  --top $(BUILD)/signoff/wgacc_1g/report.json > $(GRADE)/ir_sums.log 2>&1 || status=1; tail -n 1 $(GRADE)/ir_sums.log; \
 	exit $$status
 
-crossing-1g: $(GRADE_SRC)/applied
-	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 OUT=$(GRADE)/crossing eco/tests/crossing/run.sh $(GRADE_SRC)/rtl
+crossing-1g-rtl: $(GRADE_SRC)/applied
+	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS="crossing link_pulse link_line" OUT=$(GRADE)/crossing \
+	  eco/tests/crossing/run.sh $(GRADE_SRC)/rtl
+
+crossing-1g: crossing-1g-rtl
+	CLK_PERIOD_NS=1.0 HCLK_PERIOD_NS=2.222 TESTS="link_pulse link_line" NETLIST=$(GRADE)/final.v \
+	  PART_NETLIST=$(BUILD)/wgacc_part_1g/final.v OUT=$(GRADE)/crossing_netlist eco/tests/crossing/run.sh $(GRADE_SRC)/rtl
 
 analysis-1g:
 	$(MAKE) analysis $(GRADE_ANALYSIS_SETTINGS)

@@ -77,8 +77,8 @@ ports-ram256-bad: $(LP_SRC)/applied $(RAM256_SRC)/applied
 
 # The crossing bench on the derivative's RTL and final netlist, as the low-power revision's.
 crossing-ram256-rtl: $(RAM256_SRC)/applied
-	TESTS="crossing link_pulse" OUT=$(RAM256)/crossing eco/tests/crossing/run.sh $(RAM256_SRC)/rtl
+	TESTS="crossing link_pulse link_line" OUT=$(RAM256)/crossing eco/tests/crossing/run.sh $(RAM256_SRC)/rtl
 
 crossing-ram256: crossing-ram256-rtl
-	TESTS=link_pulse NETLIST=$(RAM256)/final.v PART_NETLIST=$(BUILD)/wgacc_part_lp/final.v \
+	TESTS="link_pulse link_line" NETLIST=$(RAM256)/final.v PART_NETLIST=$(BUILD)/wgacc_part_lp/final.v \
 	  OUT=$(RAM256)/crossing_netlist eco/tests/crossing/run.sh $(RAM256_SRC)/rtl

@@ -44,7 +44,7 @@ step signoff-eco1 signoff run signoff/wgacc_eco1.toml --only lock,design,bench,c
 # the 1 GHz grade on its own sources: the crossing bench at its periods, then sign-off of the
 # function of both levels
 step grade1g-sources make grade1g-sources
-step grade1g-crossing make crossing-1g
+step grade1g-crossing make crossing-1g-rtl
 step signoff-part-1g signoff run signoff/wgacc_part_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_part_1g
 step signoff-top-1g signoff run signoff/wgacc_1g.toml --only lock,design,bench --out build/ci/signoff-wgacc_1g
 
@@ -77,6 +77,9 @@ step ram256-sources make ram256-sources
 step ram256-gates make gate-test-ram256-rtl gate-test-ram256-bad
 step ram256-ports make ports-ram256
 step signoff-ram256 signoff run signoff/wgacc_lp_ram256.toml --only lock,design,bench --out build/ci/signoff-wgacc_lp_ram256
+
+# the link outputs and the command slot of every top, from each level's RTL
+step reset-structure make reset-structure
 
 # partition flow to global placement with its equivalence check, then the early sign-off of both levels
 step flow make ci-flow
