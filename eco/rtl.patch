@@ -1,6 +1,6 @@
 --- a/rtl/wgacc.sv
 +++ b/rtl/wgacc.sv
-@@ -117,6 +117,8 @@
+@@ -118,6 +118,8 @@
    logic                          drain_start;
    logic                          drain_start_bank;
    logic                          drain_done;
@@ -9,7 +9,7 @@
    logic                          drain_valid;
    logic                          drain_bank;
    logic [ROW_BITS-1:0]           drain_row;
-@@ -186,7 +188,8 @@
+@@ -187,7 +189,8 @@
      .command_payload(command_payload),
      .command_take   (command_take),
      .command_refused(command_refused),
@@ -19,7 +19,7 @@
    );
  
    wgacc_core_control u_core_control (
-@@ -331,6 +334,7 @@
+@@ -332,6 +335,7 @@
      .bank_rows    (bank_rows),
      .bank_groups  (bank_groups),
      .done         (drain_done),
@@ -27,7 +27,7 @@
      .credit_return(buffer_take),
      .drain_valid  (drain_valid),
      .drain_bank   (drain_bank),
-@@ -524,6 +528,18 @@
+@@ -525,6 +529,18 @@
      .egress_ready  (egress_accept)
    );
  

@@ -46,6 +46,7 @@ module wgacc
   // core reset
   logic                          core_reset;
   logic                          core_busy;
+  logic                          link_open;
   logic                          ingress_offer;
   logic                          egress_accept;
   logic                          reset_early_n;
@@ -151,16 +152,16 @@ module wgacc
     .test_mode (test_mode),
     .core_reset(core_reset),
     .core_busy (core_busy),
+    .link_open (link_open),
     .reset_early_n(reset_early_n)
   );
 
-  // The links close on the core_reset flop, so the ports change only on clk edges, and the
-  // units see the same gate, so they take and hand over exactly what the ports do. A transfer
-  // before the edge at which core_reset rises meets units that are not yet in reset.
-  assign ingress_offer = ingress_valid && !core_reset;
-  assign ingress_ready = ingress_ready_internal && !core_reset;
-  assign egress_accept = egress_ready && !core_reset;
-  assign egress_valid = egress_valid_internal && !core_reset;
+  // The units see the same gate as the ports, so they take and hand over exactly what the
+  // ports do. A transfer while the gate is open meets units that are not yet in reset.
+  assign ingress_offer = ingress_valid && link_open;
+  assign ingress_ready = ingress_ready_internal && link_open;
+  assign egress_accept = egress_ready && link_open;
+  assign egress_valid = egress_valid_internal && link_open;
 
   wgacc_control u_control (
     .hclk           (hclk),

@@ -5,6 +5,7 @@ module wgacc_reset_control (
   input  logic test_mode,
   output logic core_reset,
   output logic core_busy,
+  output logic link_open,
   output logic reset_early_n
 );
 
@@ -36,6 +37,11 @@ module wgacc_reset_control (
     .async_in(reset_n_async),
     .sync_out(reset_n_sync)
   );
+
+  // The links close at the edge at which the released reset falls, one edge before the units
+  // take it, and open again when the stretch ends. Both terms are flops, so the gate changes
+  // only on clk edges, and it is known from the second edge of a power-up reset.
+  assign link_open = reset_n_sync && !core_reset;
 
   // stretch and bank-clear count
   always_ff @(posedge clk) begin

@@ -107,6 +107,7 @@ module wgacc_control_tb;
     .test_mode (test_mode),
     .core_reset(core_reset),
     .core_busy (core_busy),
+    .link_open (),
     .reset_early_n(reset_early_n)
   );
 
