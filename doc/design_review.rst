@@ -788,3 +788,100 @@ the gate's enable, reset and scan behaviour, which are ``wgacc_lp``'s, or in
 the probe, gate and latency benches, which name the old macro but fail loudly
 on the new one. It did not check routing at the pin edge, which only a global
 route can show.
+
+Reset at the links and the command slot
+---------------------------------------
+
+The change to the reset behaviour at the wavelet links and at the command
+slot (Design plan of the weight-gradient accumulator, sections Resets and
+ECO 2; interface specification, section Resets of one domain alone) was
+reviewed after it was written, with the requirements and those sections of
+the plan and the specification as the only input, by working cases through
+edge by edge. The reviewer reported six cases. Each was then held to the RTL.
+Two rest on text of the plan that did not say what the RTL does, and the plan
+was corrected. Three led to corrections of the specification. One stays as a
+stated weakness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RS-1
+     - The plan said that the channel reload is loaded once the cancelled
+       slot's handshake is idle. With a late synchronizer the core can take a
+       waiting ``DRAIN`` at the edge at which the internal reset begins, and
+       its one-cycle acknowledge reaches ``hclk`` after the cancel, where it
+       would acknowledge a reload that the core, already in reset, never
+       took. The ingress would never open while ``core_in_reset`` falls.
+     - high
+     - No fault in the RTL: the reload is loaded only after the ``hclk``
+       copy of the core reset has fallen, at the end of the bank clear, more
+       than 150 ``clk`` cycles after any acknowledge from before the reset.
+       The plan's section Clock-domain crossings now says so.
+     - read in the RTL (the reload condition of ``wgacc_ahb_slave``); the
+       control unit bench (``tests/control``) runs core resets with commands
+       in the slot, not this case edge by edge
+   * - RS-2
+     - At power-up with ``hresetn`` released after the core's bank clear,
+       the ``hclk`` side would look as after a fabric reset alone, post no
+       reload, and leave the ingress closed.
+     - high
+     - No fault in the RTL: the reload's pending state has no reset and is
+       set by the ``hclk`` copy of the core reset, so the reload waits for
+       ``hresetn`` and is then sent. The plan now states this.
+     - read in the RTL; no bench releases ``hresetn`` after the bank clear,
+       since the block bench and the four-state check release it first
+   * - RS-3
+     - ``hresetn`` falls inside the sampling window of the slot's request
+       flop. The flop can settle late, and a runt can reach the request
+       synchronizer, so the core takes a command that the ``hclk`` side
+       dropped.
+     - medium
+     - None in the RTL. The operands were loaded at the same edge, so the
+       command is taken whole. The slot stays busy until its acknowledge has
+       fallen, so no later command meets it. The request flop settles within
+       the ``hclk`` cycle as a synchronizer's first stage does. The
+       specification states the outcome.
+     - ``scripts/reset_structure.py`` (no operand flop sees ``hresetn``);
+       no simulation of a settling flop
+   * - RS-4
+     - A ``CORE_STATUS`` read still in its wait states when ``rst_n`` falls
+       has no stated outcome, and would break the stated range of wait
+       states if it waited through the reset.
+     - medium
+     - The RTL ends such a read with ERROR when ``core_in_reset`` rises. The
+       specification now says so, and bounds the wait states only for reads
+       that no core reset cuts.
+     - the block bench's ``rst_n`` during a waiting ``CORE_STATUS`` read
+   * - RS-5
+     - The specification claimed that any pulse on ``rst_n`` resets the core
+       and needs no minimum width. A runt shorter than the synchronizer
+       flops' minimum reset pulse may clear one of them or neither.
+     - low
+     - The specification now requires the minimum pulse width of the
+       synchronizer flops' ``RESETN`` and their recovery and removal times,
+       and no more.
+     - sign-off ``crossings`` (the reset scheme); no simulation of a runt
+   * - RS-6
+     - The specification discarded every line whose last wavelet waits for
+       an older delta. If the wait ends early enough, the loader takes the
+       wavelet before the internal reset begins and the line is written.
+     - low
+     - The rule is now stated by the edge at which the loader takes the
+       eighth wavelet, with the case of a waiting wavelet.
+     - the link tests' activation line trials in ``eco/tests/crossing``
+
+The reviewer found sound the handshakes at the edges before the internal
+reset, the closed links from that edge to the end of the stretch, the stretch
+against the stations' spread (every station is in reset together for at
+least 8 cycles), the short-pulse timing of the reset synchronizer and the
+``hclk`` copy, the loading of the slot at the edge of an ``hresetn``
+assertion apart from RS-3, and the bound of 10 ``hclk`` cycles on the fall of
+``core_in_reset`` after ``ingress_ready`` rises, which it found tight. It did
+not check the RTL, the benches, ``tile_drained`` around a core reset, an
+``hresetn`` assertion during an ERROR response, or the 1 GHz figures.

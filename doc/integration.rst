@@ -18,6 +18,15 @@ settings, the clock and flat timing reports of its analysis, and the sign-off
 reports of both levels. Figures marked *estimate* rest on SRAM views that
 have a typical corner only (see Estimates and checks not run).
 
+After release 1.6 every top was laid out anew, because the links now close
+with the core reset and the command slot loads without ``hresetn``
+(interface specification, section Resets of one domain alone). The outlines,
+ports, pins, pin order, M7 bands and M8/M9 grids are unchanged and the four
+partitions are the same layouts, so every place, pin and grid figure here
+still holds. Timing, clock, power and IR figures of a top that name an
+earlier run describe that run's layout. The figures of the current layouts
+are in the run record Reset mend in ``runs/`` and in the README.
+
 Release 1.1 and ECO 1
 ---------------------
 
@@ -224,11 +233,13 @@ Release 1.3: spare cells and ECO 2
 
 Release 1.3 adds a base of the 1 GHz grade with spare cells,
 ``wgacc_1g_spare`` with four instances of ``wgacc_part_1g_spare``, and
-``wgacc_1g_eco2``, the first change made on that base in metal only
+``wgacc_1g_eco2``, which was the first change made on that base in metal only
 (interface specification, section ECO 2: links closed through a core reset;
-design plan, section Spare cells and ECO 2). The spare levels behave exactly
-as the grade at every port and register, and ECO 2 differs from them only at
-the links during a core reset. All three keep the released top's outline,
+design plan, section Spare cells and ECO 2). Since every level closes its
+links with the core reset, ECO 2's change is part of the spare top, and
+``wgacc_1g_eco2`` hands off the spare top's layout under its own name. The
+spare levels behave exactly as the grade at every port and register. All
+three keep the released top's outline,
 ports, pins, pin order and M8/M9 grid, so the core's floorplan takes them
 like either grade. Everything said of the grade holds for them except what
 the table gives. Their figures come from the release 1.3 run (run records
@@ -245,16 +256,7 @@ Spare-cell base, ECO 2 and Release 1.3).
      - none
      - 12 groups a level: 180 in the partition (1.93% of its placed cells),
        182 at the top (2.14%)
-     - the top's link group gives four cells to the change
-   * - minimum ``rst_n`` pulse
-     - two ``clk`` periods (2.000 ns)
-     - two ``clk`` periods
-     - none: after the first ``clk`` edge no word passes on either link
-   * - reset synchronizer
-     - two stages
-     - two stages
-     - a third stage (the spare ``spare_g00_dffasr0``) for the links only,
-       reset by ``rst_n`` and out of scan like the others
+     - the spare top's, none in use
    * - ``clk`` / ``hclk`` sinks at the top (own registers)
      - 2,295 / 157
      - 2,315 / 163, the spare flops on the ungated trees
@@ -388,21 +390,6 @@ clock net of its flops.
 No logic cell of the partition lies farther than 15.8 um from a group, and
 none of the top's west end farther than 21.1 um.
 
-At ``wgacc_1g_eco2`` ``ingress_ready`` and ``egress_valid`` are driven through
-two more gates, the spares ``spare_g00_nand0`` and ``spare_g00_inv0``. Their
-output path from the synchronizer at SS keeps +72.7 ps of setup slack
-against the 500 ps budget (+116.6 ps at the spare top). The port gates and
-port buffers are the spare top's, and the shortest path through the new
-gates to the ports keeps +82.2 ps of hold at FF. That figure is from
-``make link-path-eco2`` on ECO 2's routed layout, in the rebuild at commit
-``d19872a`` (run record ECO 2). A core that drives ``rst_n`` still needs its
-recovery and removal times met at the synchronizer, as at every level, and
-the minimum pulse width of the other levels does not apply to ECO 2. After
-a core reset both links open no earlier than the end of the internal core
-reset. The units' own ready and valid rise only after the bank clear and the
-channel reload that follow it, at every level, so by construction the first
-word after a reset is taken in the same cycle as at the spare top.
-
 Derivative in a 3:2 outline
 ---------------------------
 
@@ -410,11 +397,8 @@ Derivative in a 3:2 outline
 block is about 3:2 (interface specification and design plan, sections
 Derivative in a 3:2 outline). It holds four instances of the released
 partition ``wgacc_part``, unchanged, in two rows of two. At its ports and
-registers it behaves as release 1.1 with ECO 2's behaviour at the links, so
-``STATUS.tile_drained`` is there, and after the fall of ``rst_n`` no word
-passes on either link after the first ``clk`` edge. Unlike the released
-levels it needs no minimum ``rst_n`` pulse, though the core must still meet
-the synchronizer's recovery and removal times. Its ports, their names,
+registers it behaves as release 1.1, so ``STATUS.tile_drained`` is there.
+Its ports, their names,
 clocks and budgets, and the offsets of its pins along each edge are those of
 the released top, but its outline, its grid and the place of the north pins
 differ, so the core's floorplan must take it as a block of its own.
@@ -474,13 +458,6 @@ partition's (estimates, as released).
    * - assumed bump rows
      - y = 8, 48 and 88 um
      - y = 8, 48, 88 and 128 um, 24 ``VDD`` and 20 ``VSS`` pads
-   * - minimum ``rst_n`` pulse
-     - two ``clk`` periods (2.222 ns)
-     - none: after the first ``clk`` edge no word passes on either link
-   * - reset synchronizer
-     - two stages
-     - three, the third (``u_reset_control.u_reset_sync.stage3``) for the
-       links only, reset by ``rst_n`` and out of scan like the others
    * - clock
      - trunk east along the south corridor
      - trunk in the bus's order, east along the south corridor, north in
@@ -522,8 +499,8 @@ link.
 Inside the block, the bus and the drain chain run as a U, east along the
 south row, north in an 8 um margin along the east edge and west along the
 north row, and each chain of the scan ports runs through the partitions in
-the same order. The RTL is release 1.0's with the ECO 1 patches and ECO 2's
-RTL patch, synthesized whole. ``STATUS.tile_drained`` keeps release 1.1's
+the same order. The RTL is the base RTL with the ECO 1 patches, synthesized
+whole. ``STATUS.tile_drained`` keeps release 1.1's
 bounds at 900 MHz, and the latencies, the throughput and the scan ports are
 those of the release. The chains' lengths, polarities and last flops are the
 derivative's own, and its run record gives them from the scan trace of its
@@ -553,11 +530,8 @@ gated by its accesses, for release 1.5 (interface specification and design
 plan, sections Low-power revision of the 900 MHz block). It holds four
 instances of its own partition, ``wgacc_part_lp``, which has the released
 partition's outline, pins and pin order. At its ports and registers it
-behaves as ``wgacc_2x2``, that is release 1.1 with ECO 2's behaviour at the
-links, so ``STATUS.tile_drained`` is there, and after the fall of ``rst_n``
-no word passes on either link after the first ``clk`` edge. It needs no
-minimum ``rst_n`` pulse, though the core must still meet the synchronizer's
-recovery and removal times. Its ports, their names, clocks and budgets, its
+behaves as ``wgacc_2x2``, that is release 1.1, so ``STATUS.tile_drained`` is
+there. Its ports, their names, clocks and budgets, its
 outline, its pins and their order, its M8 and M9 grid and the reserved M7
 bands are those of the released top, so the core's floorplan takes it in the
 released slot. ``make views`` holds its LEF to the released top's with
@@ -590,13 +564,6 @@ byte. The figures marked *estimate* are the design plan's.
      - input 576 ps, output 632 ps, inputs hold until 30 ps after the mean
        clock arrival and outputs hold as long (minimum 30 and -30 ps), in
        ``shift`` too
-   * - minimum ``rst_n`` pulse
-     - two ``clk`` periods (2.222 ns)
-     - none: after the first ``clk`` edge no word passes on either link
-   * - reset synchronizer
-     - two stages
-     - three, the third (``u_reset_control.u_reset_sync.stage3``) for the
-       links only, reset by ``rst_n`` and out of scan like the others
    * - SRAM clocks
      - every ``clk`` cycle
      - a kit clock gate and a leaf buffer of its own for each SRAM, four in
@@ -1685,20 +1652,22 @@ Resets
      - the internal core reset on the eastward bus
      - the partition's flops, one cycle later at every station
    * - ``hresetn``, fabric, active low
-     - asserted and released synchronously to ``hclk``, within its 1,000 ps
-       input budget. AHB-Lite requires only the release to be synchronous,
-       but this block uses ``hresetn`` as a synchronous reset and times it
-       as an input.
+     - asserted at any time, released synchronously to ``hclk`` within its
+       1,000 ps input budget, as AHB-Lite defines it
      - the AHB slave's registers and flags as their synchronous reset, with no
-       synchronizer. The channel reload state and the synchronizers have no
-       reset.
+       synchronizer. The command slot, the channel reload state and the
+       synchronizers have no reset. The slot's operands are loaded on a
+       condition without ``hresetn`` and only its request sees it, so an
+       assertion at any phase loads the slot whole or not at all.
 
-The core must hold ``rst_n`` low for at least two ``clk`` periods (2.222 ns
-at 900 MHz, 2.000 ns at 1 GHz) at every level but ``wgacc_1g_eco2``,
-``wgacc_2x2``, ``wgacc_lp`` and ``wgacc_lp_ram256``. A shorter pulse still resets the core, but it can let a word pass on either
-link at the third and at the fifth ``clk`` edge, the second while the core
-is already in reset (interface specification, section Resets of one domain
-alone).
+The links close with the core reset at every level.
+``ingress_ready`` and ``egress_valid`` come from flops and change only on
+rising ``clk`` edges. They fall one edge before the internal reset begins, at
+the second edge after ``rst_n`` falls or the third when the release
+synchronizer takes the fall late, so a word can still pass at the edges before
+that, into units that are not yet in reset (interface specification, section
+Resets of one domain alone). No minimum ``rst_n`` pulse is needed, though the
+core must meet the reset synchronizer's recovery and removal times.
 
 No order between the two resets is required, and either can be asserted
 alone. After a core reset, though, the wavelet links open only once the
@@ -1723,7 +1692,9 @@ table gives what integration sees of it.
      - Core (``clk``)
      - Fabric (``hclk``)
    * - ``rst_n`` alone
-     - ``ingress_ready`` and ``egress_valid`` fall with ``rst_n``. Tiles,
+     - ``ingress_ready`` and ``egress_valid`` fall at the third or fourth
+       ``clk`` edge after ``rst_n`` falls, one edge before the internal reset begins.
+       Tiles,
        queued deltas and the egress buffer are dropped, and the activations in
        the store are kept. The links open again after the stretch, the bank
        clear and the channel reload.

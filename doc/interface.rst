@@ -26,10 +26,10 @@ Clocks and resets
      - Fabric clock, 2.222 ns (450 MHz), asynchronous to ``clk``. Times the
        AHB-Lite port.
    * - ``hresetn``
-     - Fabric reset, active low, asserted and released synchronously to
-       ``hclk``. AHB-Lite requires the release to be synchronous, and the
-       block needs the assertion synchronous too, because ``hresetn`` is the
-       synchronous reset of its ``hclk`` flops.
+     - Fabric reset, active low. Asserted at any time and released
+       synchronously to ``hclk``, as AHB-Lite defines it. It is the
+       synchronous reset of the block's ``hclk`` flops, so the first transfer
+       after the release is taken.
 
 Ports
 -----
@@ -57,7 +57,7 @@ Ports
      - 1, 1
      - clk
      - Handshake. A wavelet is taken at a rising edge of ``clk`` where both
-       are high.
+       are high. ``ingress_ready`` changes only on rising edges of ``clk``.
    * - ``egress_data``
      - out
      - 32
@@ -73,9 +73,11 @@ Ports
      - 1, 1
      - clk
      - Handshake. ``egress_data`` and ``egress_tag`` hold while
-       ``egress_valid`` is high and ``egress_ready`` low. ``egress_valid``,
-       once high, stays high until its word is taken, except that it falls
-       with ``rst_n``.
+       ``egress_valid`` is high and ``egress_ready`` low. ``egress_valid``
+       changes only on rising edges of ``clk``. Once high, it stays high
+       until its word is taken, except that it falls at the second ``clk``
+       edge after ``rst_n`` falls (the third when the reset synchronizer
+       takes the fall late).
    * - ``ahb_hsel`` ... ``ahb_hwdata``
      - in
      -
@@ -409,7 +411,8 @@ except:
 
 - ``CORE_STATUS`` reads insert wait states while a snapshot is taken from the
   core: 4 to 7 ``hclk`` cycles with ``hreadyout`` low at 900 MHz (4 or 5 when
-  the block is idle), and 3 to 7 at 1 GHz.
+  the block is idle), and 3 to 7 at 1 GHz, unless a core reset ends the read
+  with ERROR (section Resets of one domain alone).
 - ERROR responses take two cycles, as AHB-Lite defines them: ``hreadyout``
   low with ``hresp`` high, then both high. An ERROR write changes nothing.
 - ``geometry_error`` is set, and the response is OKAY, when a ``START`` is
@@ -430,23 +433,35 @@ the store are kept but are not defined after a power-up. The ``STATUS``
 error bits and ``tile_drained`` are kept. Any pulse on ``rst_n`` resets the
 core, because the reset synchronizer clears asynchronously.
 
-For ``tile_drained`` (ECO 1), a tile that is cut by a core reset never sets
-the bit. ``egress_valid`` falls with ``rst_n``, and the words still in the
-block are dropped. A word that the receiver still takes after ``rst_n`` falls and
-before the internal reset begins counts as cut too. That can happen at the
-first ``clk`` edge, while ``egress_valid`` is falling, and after a pulse
-shorter than a ``clk`` cycle whose release the reset synchronizer resolves
-late, at the third. A tile whose last word was accepted 7 or more ``hclk`` cycles before
-``rst_n`` falls has already set the bit, which the reset keeps. A tile whose
-last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
-an event on its way across, and it may or may not set the bit. No event is
-made by the reset itself, whatever the length of the pulse on ``rst_n``, and
-no tile sets the bit while ``STATUS.core_in_reset`` is 1, since no word
-leaves then. A ``STATUS`` read in the first cycle after ``core_in_reset``
-falls reads ``tile_drained`` as the reset kept it.
-
 The internal core reset begins at the third ``clk`` edge after ``rst_n``
-falls, and ``ingress_ready`` and ``egress_valid`` fall with ``rst_n`` itself.
+falls, or at the fourth when the release synchronizer takes the fall a cycle
+late, whatever the length of the pulse. Both links close one edge earlier,
+at the second edge (the third with a late synchronizer), and stay closed until
+the internal reset ends. ``ingress_ready`` and ``egress_valid`` change only on
+rising edges of ``clk``, and they are known from the second edge of a
+power-up reset. The ingress then stays closed through the bank clear and the
+channel reload. A handshake at the first or second edge after the fall (up
+to the third with a late synchronizer) is an ordinary transfer into units
+that are not yet in reset, and the units take and hand over exactly what the
+ports do. An egress word taken there has left the block. An ingress wavelet
+taken there is emptied by the reset with the rest of the ingress, unless it
+completes a line in time.
+
+The reset writes a line only if the activation loader takes its eighth
+wavelet at or before the edge at which the internal reset begins, and
+discards every other partly filled line. With nothing ahead of it, a wavelet
+taken at edge *t* after the fall reaches the loader at *t* + 2, so the line
+that it completes is written when *t* is at least two edges before the
+internal reset begins: at the first edge, or at the second with a late
+synchronizer, or at any earlier edge. A wavelet that completes a line and
+waits for an older delta (section Where requests meet) reaches the loader at
+the edge after the wait ends. For example, with wavelets 0 to 6 of line L
+taken and ``rst_n`` falling before the next edge, wavelet 7 is taken at the
+first edge if the router offers it, and line L is written with it. If the
+router offers it only from the second edge on, line L keeps its old
+activations, or, with a late synchronizer, is written only if wavelet 7 is
+taken at the second edge.
+
 On the ``hclk`` side, ``STATUS.core_in_reset`` is 1 from three ``hclk``
 cycles after ``rst_n`` falls (after a pulse shorter than one ``hclk`` cycle,
 from three ``hclk`` cycles after the internal core reset begins) until the
@@ -455,54 +470,40 @@ bank clear and the channel reload have ended. It falls no later than 10
 the reloaded channel numbers, which opens the ingress, three synchronized
 steps of the command handshake remain (the acknowledge to ``hclk``, the
 request's fall to ``clk`` and the acknowledge's fall to ``hclk``). While it
-is high, command writes and ``CORE_STATUS`` reads get
-an ERROR response, and a command in the slot is cancelled and has no effect.
-The other registers stay readable and writable. When it falls, the slot is
-empty and the core is ready.
+is high, command writes and ``CORE_STATUS`` reads get an ERROR response, and
+a command in the slot is cancelled and has no effect. The other registers stay
+readable and writable. A ``CORE_STATUS`` read that is still in its wait
+states when ``core_in_reset`` rises ends with an ERROR response, and its
+snapshot, if the core takes one, is discarded. When ``core_in_reset`` falls,
+the slot is empty and the core is ready. A pulse on ``rst_n`` needs no minimum
+width beyond the reset synchronizer flops' own (the minimum pulse width of
+``DFFASRHQNx1`` on ``RESETN``, about 35 to 50 ps at SS for slews of 5 to
+40 ps), with their recovery and removal times met at the release.
 
-``ingress_ready`` falls with ``rst_n`` through the same gate as
-``egress_valid``, so what is said above of the egress link holds for the
-ingress link too. The router can still hand over a wavelet at the first
-``clk`` edge, or at the third after the short pulse described above. Such a
-wavelet is treated like those already in the block when ``rst_n`` falls.
-
-At ``wgacc``, ``wgacc_eco1``, ``wgacc_1g`` and ``wgacc_1g_spare`` the same
-short pulse opens both links once more, at the fifth edge. This is a known
-weakness of these levels, found in review (Design review of the
-weight-gradient accumulator plan, SP-1). The reset synchronizer's output
-reaches the core through two more flops. When the first of them resolves the
-fall a cycle late, the links are open for the third edge, closed for the
-fourth and open again for the fifth. The internal core
-reset then begins at the fourth edge, and the units' own ready and valid clear
-only at the fifth, so a word passes on either link while the logic behind it
-is already in reset. An ingress wavelet taken there is dropped, though the
-router counts it as taken. An egress word taken there belongs to a tile that
-the reset has cut, and it does not set ``tile_drained``.
-
-At these levels ``rst_n`` must therefore be held low for at least two ``clk``
-periods (2.222 ns at 900 MHz, 2.000 ns at 1 GHz). Both late words need a pulse
-with no rising ``clk`` edge in it, because only then is ``rst_n`` released
-before any edge has found the reset synchronizer in reset. Its output then
-rises again at the second edge, while the flops behind it may not yet have
-seen the fall. A pulse that holds ``rst_n`` low across a rising edge, with the
-synchronizer's recovery and removal times met at that edge, keeps the output
-low until those flops have seen the fall, and only the word at the first edge
-remains. Two periods contain at least one whole ``clk`` cycle at any phase, so
-one edge lies half a period or more inside both ends of the pulse. The
-crossing bench's link test at that width took no word after the first edge on
-the released RTL at 1.111 ns nor on the grade's at 1.000 ns, in twelve runs of
-200 pulses each (the simulator and Verilator, both synchronizer models, seeds
-1 to 3; release 1.3 run). A sweep of the pulse width in steps of 0.1 periods,
-made while the test was written, found late words up to 0.9 periods and none
-from one period on, which the zero-delay simulation can show since it has no
-recovery or removal window.
+For ``tile_drained`` (ECO 1), a tile that is cut by a core reset never sets
+the bit. The words still in the block are dropped. A word that the receiver
+takes after ``rst_n`` falls, before the links close, counts as cut too. A tile whose last word was accepted 7 or more ``hclk`` cycles before
+``rst_n`` falls has already set the bit, which the reset keeps. A tile whose
+last word was accepted less than 7 ``hclk`` cycles before ``rst_n`` falls is
+an event on its way across, and it may or may not set the bit. No event is
+made by the reset itself, whatever the length of the pulse on ``rst_n``, and
+no tile sets the bit while ``STATUS.core_in_reset`` is 1, since no word
+leaves then. A ``STATUS`` read in the first cycle after ``core_in_reset``
+falls reads ``tile_drained`` as the reset kept it.
 
 **Fabric reset** (``hresetn`` low). The registers ``CHANNELS``,
 ``TILE_SIZE``, ``TILE_BASE`` and the ``STATUS`` error bits return to their
 reset values. A transfer in progress is abandoned. A command already in the
 slot is still delivered, and a snapshot already requested completes and is
 discarded. The core, its channel numbers and its tiles carry on unchanged.
-The first transfer after ``hresetn`` rises is taken as usual.
+The first transfer after ``hresetn`` rises is taken as usual. A command write
+whose data phase ends at the ``hclk`` edge near which ``hresetn`` falls is
+either taken whole, with its own operands, or not at all; no phase of the fall
+can load the slot with part of it. When the fall lands in the request flop's
+sampling window, the command may be taken whole by the core although the
+write was cut, and ``command_busy`` then stays 1 until its acknowledge has
+fallen. ``hreadyout`` is high from the first
+``hclk`` edge that sees ``hresetn`` low, and stays high while it is low.
 
 For ``tile_drained`` (ECO 1), the reset clears the bit, and the bit stays 0
 while ``hresetn`` is low, though tiles may go on leaving. A tile whose last
@@ -601,71 +602,34 @@ The 1 GHz grade is also built with spare cells. ``wgacc_part_1g_spare`` and
 ``wgacc_1g_spare`` are ``wgacc_part_1g`` and ``wgacc_1g`` with spare gates and
 flops added in the layout, and they behave exactly as those levels at every
 port and register. The spare top keeps the outline, ports, pins and pin order
-of the release 1.0 top. ``wgacc_1g_eco2`` is the first change made on that
-base. It changes the reset control by rewiring spare cells in metal, keeps the
-spare top's footprint, and has the grade's clocks and timing (Design plan of
-the weight-gradient accumulator, section Spare cells and ECO 2).
+of the release 1.0 top. ``wgacc_1g_eco2`` was the first change made on that
+base, in metal, and held both links closed through a core reset. Every level
+now closes its links with the core reset (section Resets of one domain
+alone), so the spare top has that behaviour of its own, and ``wgacc_1g_eco2``
+is the spare top's layout under its own name. It behaves exactly as
+``wgacc_1g_spare`` at every port and register (Design plan of the
+weight-gradient accumulator, section Spare cells and ECO 2).
 
-At ``wgacc_1g_eco2`` both links stay closed from the fall of ``rst_n`` until
-the units have taken the internal core reset and it has ended, whatever the
-length of the pulse. After that, ``ingress_ready`` and ``egress_valid`` stay
-low until the bank clear and the channel reload have ended, as at every level.
-A word taken on either link at the first ``clk`` edge after the fall, while
-``ingress_ready`` and ``egress_valid`` fall with ``rst_n``, still counts as
-cut. No word is taken on either link after that edge, so the minimum pulse
-width of the other levels does not apply. After a pulse of two ``clk`` periods
-or more the ports behave as at the other levels, because the units' own ready
-and valid are then low while the internal core reset is high. The links now
-also open no earlier than the end of the internal core reset.
+The table gives the ``clk`` edges after the fall of ``rst_n`` at which a
+word can pass on either link, at every level and for a pulse of any length.
+The two columns differ in the edge at which the release synchronizer takes the
+fall.
 
-The table counts the ``clk`` edges after the fall of a short pulse. At the
-other levels the outcome depends on the edge at which the first flop behind
-the reset synchronizer sees the fall.
-
-.. list-table:: Words that can be taken after a pulse on ``rst_n`` shorter than a ``clk`` cycle
+.. list-table:: Words that can be taken after ``rst_n`` falls
    :header-rows: 1
 
    * - ``clk`` edge after the fall
-     - Other levels, fall seen at edge 1
-     - Other levels, fall seen at edge 2
-     - ``wgacc_1g_eco2``, either case
-   * - 1
-     - a word can pass (cut)
-     - a word can pass (cut)
-     - a word can pass (cut)
-   * - 2
-     - none
-     - none
-     - none
+     - Fall taken at once (links close at edge 2, core reset begins at 3)
+     - Fall taken a cycle late (links close at edge 3, core reset begins at 4)
+   * - 1 and 2
+     - a word can pass, into units not yet in reset
+     - a word can pass, into units not yet in reset
    * - 3
      - none
-     - a word can pass (cut)
-     - none
-   * - 4
-     - none
+     - a word can pass, into units not yet in reset
+   * - 4 to the end of the core reset
      - none
      - none
-   * - 5
-     - none
-     - a word can pass while the core is in reset
-     - none
-   * - 6 to the end of the core reset
-     - none
-     - none
-     - none
-
-Each reset alone at ``wgacc_1g_eco2`` does what the section Resets of one
-domain alone describes, apart from the links. A core reset begins internally at the same
-edge, sets and clears ``STATUS.core_in_reset`` at the same times, and empties
-and keeps the same state. For ``tile_drained`` the only word that can still be
-taken after ``rst_n`` falls is the one at the first edge, which counts as cut.
-A fabric reset alone is unchanged. The latencies, the throughput, the
-same-row spacing and the bounds of the tile drained flag are those of the
-grade.
-
-``wgacc``, ``wgacc_eco1``, ``wgacc_1g`` and ``wgacc_1g_spare`` keep the
-released behaviour, with the words at the third and fifth edges and the
-minimum pulse width given in the section Resets of one domain alone.
 
 Derivative in a 3:2 outline
 ---------------------------
@@ -679,13 +643,7 @@ one variant.
 
 At its ports and registers ``wgacc_2x2`` behaves as release 1.1
 (``wgacc_eco1``), with ``STATUS.tile_drained`` and its bounds as given in
-section Tile drained flag, except at the links during a core reset. There it
-behaves as ``wgacc_1g_eco2`` (section ECO 2: links closed through a core
-reset, and the last column of its table): both links stay closed from the fall
-of ``rst_n`` until the units have taken the internal core reset and it has
-ended, and a word taken at the first ``clk`` edge after the fall counts as
-cut. No word is taken on either link after that edge, whatever the length of
-the pulse, so the minimum pulse width of the released levels does not apply.
+section Tile drained flag.
 
 .. list-table:: ``wgacc_2x2`` against the levels that it draws on
    :header-rows: 1
@@ -709,12 +667,9 @@ the pulse, so the minimum pulse width of the released levels does not apply.
      - never set before 4 ``hclk`` cycles after time 0, read as 1 from
        7 cycles, W1C and resets as specified
      - ``wgacc_eco1``
-   * - words on the links after ``rst_n`` falls
-     - at the first ``clk`` edge only, cut
-     - ``wgacc_1g_eco2``
-   * - minimum ``rst_n`` pulse
-     - none
-     - ``wgacc_1g_eco2``
+   * - links and the activation line in a core reset, minimum ``rst_n`` pulse
+     - as specified above, no minimum pulse
+     - every level
    * - latencies, throughput, same-row spacing
      - 17 and 11 cycles, 14.4 GMAC/s at 900 MHz, three cycles
      - every level
@@ -726,11 +681,8 @@ the pulse, so the minimum pulse width of the released levels does not apply.
 
 The internal core reset begins at the same edge as at the other levels, and
 ``STATUS.core_in_reset`` rises and falls at the same times. A fabric reset
-alone behaves as the section Resets of one domain alone describes. The links
-open no earlier than the end of the internal core reset, and the units' own
-ready and valid rise only after the bank clear and the channel reload that
-follow it, so the first word after a reset is taken in the same cycle as at
-``wgacc_eco1``.
+alone behaves as the section Resets of one domain alone describes, so the
+first word after a reset is taken in the same cycle as at ``wgacc_eco1``.
 
 Low-power revision of the 900 MHz block
 ---------------------------------------
@@ -743,10 +695,7 @@ Low-power revision of the 900 MHz block). The cells keep the module names
 
 At its ports and registers ``wgacc_lp`` behaves as ``wgacc_2x2`` (section
 Derivative in a 3:2 outline). That is release 1.1 (``wgacc_eco1``), with
-``STATUS.tile_drained`` and its bounds, except at the links during a core
-reset, where it behaves as ``wgacc_1g_eco2``. After a pulse on ``rst_n`` of
-any length no word passes on either link after the first ``clk`` edge, and
-the minimum pulse width of the released levels does not apply. The gating
+``STATUS.tile_drained`` and its bounds. The gating
 changes nothing that the ports or registers show. A macro's clock runs on
 every edge at which the macro is read or written and while the core is in
 reset, and a register file whose clock is stopped keeps its read data, as
@@ -787,13 +736,6 @@ the partition's mean clock arrival, and every ``bus_out_*`` and
    * - registers, commands, arithmetic, drain order, ``STATUS.tile_drained``
      - as specified above
      - the same
-   * - words on the links after ``rst_n`` falls
-     - at the first ``clk`` edge, and after a short pulse at the third and
-       the fifth
-     - at the first ``clk`` edge only, cut
-   * - minimum ``rst_n`` pulse
-     - two ``clk`` periods (2.222 ns)
-     - none
    * - latencies, throughput, same-row spacing
      - 17 and 11 cycles, 14.4 GMAC/s, three cycles
      - the same
@@ -878,8 +820,7 @@ module names ``wgacc`` and ``wgacc_part``. A die takes one variant.
 
 At its ports and registers ``wgacc_lp_ram256`` behaves as ``wgacc_lp``
 (section Low-power revision of the 900 MHz block), with
-``STATUS.tile_drained`` and its bounds, no word on either link after the
-first ``clk`` edge of a core reset and no minimum ``rst_n`` pulse. Its ports,
+``STATUS.tile_drained`` and its bounds. Its ports,
 their names, widths, clocks and budgets, its timing views' clocks and
 budgets, its outline, its pins and their order, the reserved M7 bands and the
 assumed bumps are ``wgacc_lp``'s, so it drops into ``wgacc_lp``'s place.

@@ -650,11 +650,28 @@ that holds control state (valid bits, counters, pointers, state) uses a
 synchronous reset. Data flops, whose contents are qualified by those, have
 none.
 
-``hresetn`` is asserted and released synchronously to ``hclk``, as AHB-Lite
-defines it. It is used directly as the synchronous reset of the ``hclk``
-flops, so the first transfer after it ends is taken. Two groups of ``hclk``
+The wavelet links close with the core reset. The top gates
+``ingress_ready`` and ``egress_valid`` with ``link_open``, the AND of the
+release synchronizer's output and ``!core_reset``, both flops, and gives the
+ingress and the egress register the same gate on ``ingress_valid`` and
+``egress_ready``, so the ports change only on ``clk`` edges and the units take
+and hand over exactly what the ports do. The release synchronizer's output
+falls at the second edge after ``rst_n`` falls and the internal reset begins
+at the third (the third and fourth when the release synchronizer takes the
+fall late), so a transfer while the gate is open meets units that are not yet
+in reset, and the ports are known from the second edge of a power-up reset.
+From that edge both links stay closed until the stretch ends, whatever the length of the pulse, and the ingress's own admission keeps
+``ingress_ready`` low through the bank clear and the channel reload.
+
+``hresetn`` is released synchronously to ``hclk`` and may be asserted at any
+time, as AHB-Lite defines it. It is used directly as the synchronous reset of
+the ``hclk`` flops, so the first transfer after it ends is taken. Two groups of ``hclk``
 flops are not reset by it. The command slot with its operands is cleared only
-by its acknowledge or by the ``hclk`` copy of the core reset. The status
+by its acknowledge or by the ``hclk`` copy of the core reset. Because
+``hresetn`` can fall at any phase, it reaches only the slot's request flop.
+The 42 operand flops load whenever the slot is free and a command write or
+the channel reload ends, on a condition without ``hresetn``, so the request
+is never set over operands of an older command. The status
 snapshot handshake is likewise left to finish, and a new snapshot request is
 raised only once the old acknowledge has fallen. Otherwise a read in the first
 cycle after ``hresetn`` meets the acknowledge of the abandoned read and
@@ -718,9 +735,12 @@ it for the time the flag needs to follow.
 The core keeps its own copy of the channel numbers. Only a ``CHANNELS``
 command that it takes changes them, so a fabric reset alone leaves them as
 they were. When the ``hclk`` copy of the core reset rises, the slot is
-cancelled, and once its handshake is idle the control unit loads the value of
-the ``CHANNELS`` register into it as a command. The core takes that command
-after the bank clear. ``STATUS.core_in_reset`` falls only when the ``hclk``
+cancelled and a reload is marked pending. Once the copy has fallen again,
+after the bank clear, and the handshake is idle, the control unit loads the
+value of the ``CHANNELS`` register into the slot as a command, which the core
+takes at once. The reload waits for ``hresetn`` to be high, and its pending
+state has no reset, so a fabric reset that outlasts the core's bank clear
+(as at power-up) only delays it. ``STATUS.core_in_reset`` falls only when the ``hclk``
 copy has fallen and the reload's handshake has completed, so the slot is empty
 when it falls. The value crosses held in the slot, which ``hresetn`` doesn't
 touch. A direct sample of the register flops could take a mixture of old and
@@ -981,6 +1001,14 @@ stages, the toggle) and 4 ``hclk`` flops.
 
 Physical ECO
 ~~~~~~~~~~~~
+
+ECO 1 was built as a functional ECO on the routed release 1.0 top, as this
+subsection describes. Since the reset mend changed every top's RTL, the top
+with ECO 1 (``wgacc_eco1``) is laid out anew from its RTL in the released
+floorplan, and its ``[frozen]`` table keeps the released top's ports, pins,
+pin order, outline and M8/M9 grid. The ECO stage (``eco/eco1.tcl`` with
+``scripts/eco_cones.py``) stays in the tree, outside the build and CI, and
+runs at commit ``022460a``.
 
 The ECO stage starts from the top's final routed database of release 1.0.
 It synthesizes the patched RTL with the project's settings, takes the fan-in
@@ -1248,11 +1276,9 @@ The grade's source root links ``build/wgacc`` to ``wgacc_1g``, so a check run
 from there never reads a spare netlist. The spare levels have a source root of
 their own, a copy of the grade's sources with the grade's patches and
 ``spare/bench.patch``, whose ``build/wgacc`` and ``build/wgacc_part`` are the
-folders of ``wgacc_1g_spare`` and ``wgacc_part_1g_spare``. ECO 2 has another,
-which also applies ``eco2/rtl.patch``. Its ``build/wgacc`` is ECO 2's folder
-and its ``build/wgacc_part`` the spare partition's. The benches in the source
-roots needed no change for ECO 2, so there is no ``eco2/bench.patch``; ``make``
-applies one if it is added. The link test is part of the crossing bench,
+folders of ``wgacc_1g_spare`` and ``wgacc_part_1g_spare``. ECO 2 has another
+with the same sources, whose ``build/wgacc`` is ECO 2's folder and whose
+``build/wgacc_part`` is the spare partition's. The link test is part of the crossing bench,
 which is not copied into the roots and runs on their RTL and netlists. Every check of the grade (scan flush, four-state check, latency
 runs, crossing bench) runs on both spare levels and on ECO 2 from these roots.
 
@@ -1403,97 +1429,20 @@ spare input and on an unused spare output that drives a net.
 ECO 2
 ~~~~~
 
-The released reset control gates both links with ``link_enable =
-reset_n_async && reset_n_sync`` (``ingress_ready = ingress_ready_internal &
-link_enable``, and the same for ``egress_valid``). The reset synchronizer (two
-flops reset asynchronously by ``rst_n``) gives ``reset_n_async``, and the
-release synchronizer behind it (``u_release_sync``, two flops) gives
-``reset_n_sync``. ``core_reset`` is a register that is set while
-``reset_n_sync`` is low and cleared 16 cycles after the release, and the units'
-ready and valid flops (``ingress_open``, ``skid_room``, the egress register's
-valid) clear at the edge after ``core_reset`` rises.
-
-Take a pulse on ``rst_n`` shorter than a ``clk`` cycle whose fall the release
-synchronizer's first stage misses at edge 1. ``link_enable`` is high after
-edge 2, low after edge 3 and high again after edge 4, when ``core_reset`` is
-already high. The units' flops clear only at edge 5, so a word can pass on
-either link at the third and at the fifth edge. The one at the fifth is
-dropped while the router counts it as taken. The released levels keep this as
-a known weakness, and the interface specification gives them a minimum pulse
-width that avoids it (Interface of the weight-gradient accumulator, section
-Resets of one domain alone).
-
-The patch ``eco2/rtl.patch`` adds a third stage to the reset synchronizer
-(``stage3``, reset asynchronously by ``rst_n``, D from ``stage2``, out of scan
-and not bypassed in test mode) and makes ``link_enable = reset_n_async &&
-reset_n_sync && link_rst_n && !core_reset``, where ``link_rst_n`` is
-``stage3``. The third stage covers the edges before a late release
-synchronizer has seen the fall, and ``!core_reset`` covers the edge before the
-units' flops clear and the rest of the reset. From the fall of ``rst_n``,
-whatever the length of the pulse, both links stay closed until the units have
-taken the internal core reset and it has ended. Only a word taken at the first
-edge, while the port gates fall with ``rst_n``, stays cut as specified. The
-latencies, the throughput, the same-row behaviour, the tile drained flag and
-a fabric reset alone are unchanged.
-
-The patch is synthesized as the grade's RTL is, and that netlist is the
-reference for equivalence. ``eco2/eco2.tcl`` then works on a copy of the routed
-``wgacc_1g_spare`` and rewires four spares. Each is taken by query from the
-group nearest the logic that it joins: the asynchronous flop from the group
-nearest the synchronizer's second stage, the gates from the group nearest the
-two link gates. In the built layout both are the link group, ``spare_g00``,
-which stands 3 um from the synchronizer.
-
-.. list-table:: Spares used by ECO 2
-   :header-rows: 1
-
-   * - Spare
-     - Becomes
-     - Inputs
-   * - ``DFFASRHQNx1``
-     - ``stage3``, read at QN
-     - D from ``stage2``, RESETN from ``rst_n``, CLK already on the ``clk``
-       tree
-   * - ``NOR2x1``
-     - ``hold``, high while ``stage3`` is high and ``core_reset`` low
-     - QN of ``stage3``, ``core_reset``
-   * - ``NAND2x1``
-     - the inverse of the new enable
-     - ``hold``, the released ``link_enable``
-   * - ``INVx2``
-     - the new ``link_enable``, to the link pins of both port gates
-     - the ``NAND2x1``
-
-The new enable is ``link_enable & stage3 & !core_reset``. No cell is added,
-removed, moved or resized, and the placement, fill, clock tree and M8/M9 grid
-stay as built. About ten nets change: the four new ones, ``stage2``,
-``rst_n``, ``core_reset`` and the released ``link_enable``, which gain or lose
-pins, and the group's tie nets, which lose them. The router reroutes these
-nets and, where it must make room, their neighbours. No spare scan flop is
-used, so the chains stay as they are. Timing is repaired, if it has to be,
-with spares only.
-
-ECO 2's sign-off configuration has the specification's limits and a
-``[frozen]`` table that starts from the routed ``wgacc_1g_spare``. The table
-keeps ports, pins, pin order, outline, placement, base layers and clock tree,
-with the V7, M8, V8 and M9 layers unchanged. The goals are 0 cells added, removed, moved and resized,
-and at most 30 nets rerouted, set before the first run from the ten nets that
-the patch touches and as many neighbours again that the detailed router may
-move. Equivalence is checked
-against the resynthesized patched RTL, and the crossings check sees the new
-flop as a further stage of the reset synchronizer.
-
-The crossing bench (``eco/tests/crossing``) gains an ingress link and a link
-test (``TESTS=link_pulse``). It applies ``rst_n`` pulses shorter than a ``clk``
-cycle at random phases, under the RTL synchronizer and the late-resolving
-model, and counts every handshake on both links from the fall of ``rst_n``
-until ``core_busy`` falls, whatever ``core_reset`` is. On ECO 2's RTL and final
-netlist no word may pass after the first edge. On the grade's RTL the test must
-show the words at the third and the fifth edge. In the release 1.3 run, with
-the late model and seeds 1 to 3, the simulator counted 126 ingress and 92
-egress words at the third edge and 59 and 37 at the fifth, and Verilator 156
-and 108, and 70 and 42. With the RTL synchronizer, which never resolves late,
-both passed.
+ECO 2 was a metal-only change of the routed ``wgacc_1g_spare``. Under the
+reset control of the time, a pulse on ``rst_n`` shorter than a ``clk`` cycle
+whose fall the release synchronizer took late opened both links again at the
+fifth edge, while the core was already in reset. ECO 2 rewired four spares of
+the link group into a third synchronizer stage and a gate that held the links
+closed while ``core_reset`` was high. Every level now closes its links with
+the core reset (section Resets), which covers that case, so the spare
+top needs no ECO. ``wgacc_1g_eco2`` hands off the routed spare top under its
+own name: its build copies the spare top's synthesis and routed database, and
+its sign-off holds it to the released top's ports, pins, pin order, outline and
+M8/M9 grid, as the spare top's does. The ECO script
+(``eco2/eco2.tcl``), its RTL patch (``eco2/rtl.patch``) and the link-path
+report (``scripts/link_path_report.tcl``) stay in the tree, outside the build
+and CI, and run at commit ``022460a``.
 
 Derivative in a 3:2 outline
 ---------------------------
@@ -1509,11 +1458,7 @@ edge, and west along the north row. The specification limits the outline to a
 width over height of 1.35 to 1.65 and a die of at most 37,400 um2. The
 released levels keep building bit for bit.
 
-Because the top is laid out again, its RTL takes the changes that the
-released 900 MHz top could only get as ECOs, ECO 1's ``STATUS.tile_drained``
-and ECO 2's reset control at the links. The word at the fifth edge that the
-released levels keep is gone, so no minimum ``rst_n`` pulse is needed
-(section Spare cells and ECO 2). Clocks, modes, ports and budgets are the
+Its RTL is the base RTL with ECO 1's ``STATUS.tile_drained``. Clocks, modes, ports and budgets are the
 released top's, ``clk`` at 1.111 ns and ``hclk`` at 2.222 ns, both at 10 ns in
 ``shift``. No register is added anywhere, so the latencies stay at 15 of 17
 and 9 of 11 cycles.
@@ -1523,19 +1468,14 @@ Sources and constraints
 
 ``make derivative-sources`` copies the released RTL and benches into a source
 root of the derivative's own and applies ``eco/rtl.patch``,
-``eco/bench.patch`` and ``eco2/rtl.patch``. Inside that root ``build/wgacc``
-is the derivative's folder and ``build/wgacc_part`` the released partition's,
+and ``eco/bench.patch``. Inside that root ``build/wgacc`` is the derivative's
+folder and ``build/wgacc_part`` the released partition's,
 so every bench and check run from there reads the derivative's top and the
 released partition. The top is synthesized whole from the patched RTL at
 1.111 ns, and that netlist is the reference for equivalence. Every flop
-except the three of the reset synchronizer is a scan flop.
+except the two of the reset synchronizer is a scan flop.
 
-The constraints are the released top's. The third synchronizer stage
-(``u_reset_control.u_reset_sync.stage3``) takes the exceptions that ECO 2 gave
-it. In ``shift`` its RESETN joins the first two stages, whose release from
-``rst_n`` has no hold check. In ``func`` the 1,111 ps maximum delay from
-``rst_n`` and the missing hold requirement cover it as they cover the others.
-One figure of the constraints comes from the layout: the port budgets count
+The constraints are the released top's. One figure of the constraints comes from the layout: the port budgets count
 from a register whose clock arrives at the mean of the top's own registers.
 The constraints pick that register with the sign-off's mean-arrival procedure
 on this layout, as in the release, so the arrival is this layout's own and is
@@ -1936,8 +1876,7 @@ RTL, the crossing bench (the tile drained tests and the link tests) on its
 RTL and the link tests on its final netlists, the hold buffer count by class
 against ECO 1's top, the analysis across the released partition and the
 derivative with its bus plan, and the static drop of each rail summed over
-both levels. The link tests also run on release 1.0's RTL, where they must
-still find the words at the third and the fifth edge.
+both levels.
 
 Low-power revision of the 900 MHz block
 ---------------------------------------
@@ -1963,11 +1902,9 @@ keep building bit for bit and stay signed off. A die takes one variant.
      - ``wgacc_part_lp`` (module ``wgacc_part``, four instances, one
        netlist) and ``wgacc_lp`` (module ``wgacc``), both laid out anew
    * - function
-     - release 1.0's RTL with the ECO 1 patch, ECO 2's RTL patch and the
-       revision's own ``lp/rtl.patch``, synthesized whole. Function,
-       latencies, throughput and the tile drained bounds are those of release
-       1.1 at 900 MHz, and after a pulse on ``rst_n`` of any length no word
-       passes after the first ``clk`` edge, as at ``wgacc_2x2``.
+     - the base RTL with the ECO 1 patch and the revision's own
+       ``lp/rtl.patch``, synthesized whole. Function, latencies, throughput
+       and the tile drained bounds are those of release 1.1 at 900 MHz.
    * - change
      - one kit clock gate (``ICGx1_ASAP7_75t_R`` behind
        ``wgacc_clock_gate``) in front of each SRAM, enabled by that macro's
@@ -2000,16 +1937,15 @@ Sources and settings
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make lp-sources`` copies the released RTL and benches into a source root of
-the revision's own and applies ``eco/rtl.patch``, ``eco/bench.patch``,
-``eco2/rtl.patch`` and ``lp/rtl.patch``. Inside that root ``build/wgacc`` is
+the revision's own and applies ``eco/rtl.patch``, ``eco/bench.patch`` and
+``lp/rtl.patch``. Inside that root ``build/wgacc`` is
 the folder of ``wgacc_lp`` and ``build/wgacc_part`` that of
 ``wgacc_part_lp``, so every bench and netlist check run from there reads the
 revision's netlists. Both levels are synthesized whole from the patched RTL
 at 1.111 ns, and those netlists are the references for equivalence.
 
 The partition's constraints are the 1 GHz grade's at the released period,
-and the top's are the derivative's, that is the released top's with the
-exceptions of ECO 2's third synchronizer stage. The layout settings take the
+and the top's are the derivative's, that is the released top's. The layout settings take the
 released levels' and add, by stage:
 
 .. list-table:: Settings of the revision beyond the released levels'
@@ -2142,8 +2078,8 @@ save a little of the last figure, and the four gates draw a few uW each.
 
 The store macros are enabled (``ce_in`` high) on 78.4% of the cycles, from
 the activity of ``wgacc_2x2`` in the release 1.4 run. The per-instance power of
-the released top is not at hand, and the derivative has the same top RTL
-apart from ECO 2's reset control, so its figures stand in for the store
+the released top is not at hand, and the derivative has the same top RTL, so
+its figures stand in for the store
 macros. Gated, each store macro's clock runs on 78.9% of the cycles with the
 core reset, which gives 1.91 mW in its clock pin, 2.12 mW a macro with
 leakage and read data, and 4.25 mW for both (5.27 mW in the derivative's

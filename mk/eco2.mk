@@ -2,7 +2,7 @@
 #
 # ECO 2 held both links closed through a core reset by rewiring spare cells of the routed spare
 # top (eco2/eco2.tcl and eco2/rtl.patch, kept in the tree and run at release 1.6). The links now
-# close on the core reset flop in every level's RTL, so ECO 2's change is part of the spare top,
+# close with the core reset in every level's RTL, so ECO 2's change is part of the spare top,
 # and this level hands off the spare top's routed database under its own name. Its sources are
 # the spare levels', in a copy under $(ECO2_SRC), a project root of its own whose build/wgacc is
 # this level's folder and build/wgacc_part the spare partition's.

@@ -1,7 +1,8 @@
 Tile drained crossing testbench and link tests
 ==============================================
 
-A core reset closes both wavelet links on the ``core_reset`` flop of ``wgacc_reset_control``.
+A core reset closes both wavelet links on ``link_open`` of ``wgacc_reset_control``, the AND of
+the release synchronizer's output and ``!core_reset``, both flops.
 The top level gates the ports and the units alike:
 
 .. list-table::
@@ -10,20 +11,21 @@ The top level gates the ports and the units alike:
    * - Signal
      - Gate
    * - ``ingress_ready`` at the port
-     - ``ingress_ready`` of ``u_ingress`` and ``!core_reset``
+     - ``ingress_ready`` of ``u_ingress`` and ``link_open``
    * - ``ingress_valid`` seen by ``u_ingress``
-     - ``ingress_valid`` and ``!core_reset``
+     - ``ingress_valid`` and ``link_open``
    * - ``egress_valid`` at the port
-     - ``egress_valid`` of ``u_egress_register`` and ``!core_reset``
+     - ``egress_valid`` of ``u_egress_register`` and ``link_open``
    * - ``egress_ready`` seen by ``u_egress_register`` and ``u_drain_monitor``
-     - ``egress_ready`` and ``!core_reset``
+     - ``egress_ready`` and ``link_open``
 
 So the ports change only on ``clk`` edges, and the units take and hand over exactly what the
 ports do. ``core_reset`` rises at edge E after ``rst_n`` falls, where E is 3, or 4 when the
 release synchronizer takes the fall a cycle late. We number the ``clk`` edges from the fall, so
-edge 1 is the first rising edge after it. A handshake at edges 1 to E is a real transfer and
-meets units that are not yet in reset. From edge E + 1 until ``core_reset`` falls no handshake
-can happen, and the ingress then stays closed through the bank clear by its own
+edge 1 is the first rising edge after it. The links close at edge E - 1, where the release
+synchronizer's output falls. A handshake at edges 1 to E - 1 is a real transfer and meets units
+that are not yet in reset. From edge E until ``core_reset`` falls no handshake can happen, and
+the tests allow none after edge E, and the ingress then stays closed through the bank clear by its own
 ``ingress_open``.
 
 This folder holds two benches in ``wgacc_crossing_tb.sv``. ``wgacc_crossing_tb`` checks how
@@ -38,7 +40,7 @@ AHB slave and both crossings) from the RTL and drives the monitor's inputs itsel
 takes 16 credits of the 24-word egress buffer, and its words reach the buffer one per cycle from
 the next cycle on. ``drain_done`` follows the last row of a tile while its last four words are
 still on their way to the buffer. Words move into a model of the egress register, whose valid
-and the receiver's ready pass the same ``!core_reset`` gates as in the top level, and a random
+and the receiver's ready pass the same ``link_open`` gates as in the top level, and a random
 receiver drives ``egress_ready``. A tile ends at the ``clk`` edge where the port hands over its
 last word, which is the tile's time 0 in the interface specification (section Tile drained
 flag). A small AHB-Lite master reads and writes ``STATUS`` at 0x018, and the core side takes
@@ -157,7 +159,7 @@ The expected outcome comes from the port and from E alone. Wavelet 7, the one th
 line L, must have been handed over at edge t with t <= E - 2, and a wavelet handed over before
 the fall counts as t = 0. The reason is the pipeline: a wavelet handed over at edge t reaches
 the classify register at t + 1 and the loader at t + 2, and the loader must take it before it
-sees ``core_reset``. A wavelet at E - 1 or E is taken and then emptied with the partial line. A
+sees ``core_reset``. A wavelet at E - 1 is taken and then emptied with the partial line. A
 run makes 300 trials (``LINE_TRIALS``) and prints how many lines were written in each class of
 t against E.
 
