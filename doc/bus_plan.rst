@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run f758f7f with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run 3f88a98+changes with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,50 +39,50 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 235
+     - 196
      - 0
      - 483
-     - 43
+     - 40
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
-     - 19
+     - 8
      - 0
      - 408
-     - 79
+     - 80
    * - Store read bus
      - 256
      - none
      - M2, M3, M4, M5, M6, M7
      - 0
      - 0
-     - 774
-     - 179
+     - 784
+     - 173
    * - Ingress link
      - 38 in, 1 out
      - none
      - M2, M3, M4, M5, M6, M7
-     - 69
-     - 4
-     - 252
-     - 17
+     - 84
+     - 0
+     - 213
+     - 31
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 97
+     - 83
      - 0
-     - 189
-     - 21
+     - 146
+     - 23
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 131
+     - 111
      - 0
-     - 6612
-     - 42
+     - 6590
+     - 67
 
 Stations and latency
 --------------------
@@ -139,10 +139,10 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 235 (3 a bit at most)
+     - 196 (2 a bit at most)
      - none
-     - 650
-     - 43
+     - 646
+     - 40
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6, M7
@@ -217,10 +217,10 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - 33
      - M2, M3, M4, M5, M6, M7
      - top drain register
-     - 19 (1 a bit at most)
+     - 8 (1 a bit at most)
      - none
-     - 676
-     - 79
+     - 665
+     - 80
 
 Store read bus
 --------------
@@ -247,8 +247,8 @@ slack is an estimate.
      - launch register
      - none
      - none
-     - 774
-     - 179
+     - 784
+     - 173
 
 Wavelet ports
 -------------
@@ -274,37 +274,37 @@ includes the port budgets of the constraints.
      - 38
      - M2, M3, M4, M5, M6, M7
      - skid register
-     - 67 (2 a bit at most)
-     - 4
-     - 278
-     - 17
+     - 82 (3 a bit at most)
+     - none
+     - 221
+     - 31
    * - ``ingress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - port
      - 2 (2 a bit at most)
      - none
-     - 252
-     - 91
+     - 213
+     - 83
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 96 (3 a bit at most)
+     - 82 (3 a bit at most)
      - none
-     - 267
-     - 61
+     - 246
+     - 58
    * - ``egress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - egress buffer and register
      - 1 (1 a bit at most)
      - none
-     - 189
-     - 21
+     - 146
+     - 23
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress
-ports``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (1 on ``ingress_ready``,
+38 on ``egress ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -330,10 +330,10 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - chains of ``u_part0``
-     - 23 (5 a bit at most)
+     - 32 (4 a bit at most)
      - none
-     - 6612
-     - 42
+     - 6609
+     - 73
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -362,18 +362,18 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 77 (10 a bit at most)
+     - 53 (7 a bit at most)
      - none
-     - 9129
-     - 286
+     - 9194
+     - 267
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 31 (5 a bit at most)
+     - 26 (4 a bit at most)
      - none
-     - 6618
-     - 73
+     - 6590
+     - 67
 
 Clock trunk
 -----------
@@ -396,35 +396,35 @@ skew that a bus or chain segment between the two must absorb.
      - Step, slow
    * - ``u_part0``
      - 3
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 104
-     - 249
-     - 61
+     - 248
+     - 60
      - 145
      - first
    * - ``u_part1``
      - 4
-     - M2, M3, M4, M5, M6, M7
-     - 141
+     - M2, M3, M4, M5, M6
+     - 140
      - 285
-     - 84
+     - 83
      - 168
      - +36
    * - ``u_part2``
      - 5
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 177
-     - 322
+     - 321
      - 107
-     - 192
-     - +37
+     - 191
+     - +36
    * - ``u_part3``
      - 6
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 205
      - 350
      - 126
      - 211
      - +28
 
-The top's own registers see ``clk`` at 210 ps on average at the slow corner (200 to 220 ps).
+The top's own registers see ``clk`` at 211 ps on average at the slow corner (202 to 217 ps).

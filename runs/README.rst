@@ -353,3 +353,12 @@ compares.
      - 0
      - 0
      - as before
+   * - ``20-reset-mend``
+     - twelve levels
+     - links closed with the core reset, command slot loaded whole; all tops laid out again, sign-off OPEN (locked bench's core reset runs)
+     - +145.9 (wgacc), +22.9 (wgacc_1g) worst top
+     - 0
+     - +1.3 (wgacc_2x2) worst top
+     - 0
+     - 0
+     - as before

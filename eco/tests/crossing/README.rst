@@ -243,6 +243,12 @@ did, and runs ``link_pulse`` and ``link_line`` on each copy with the faults it m
 Results
 -------
 
+The runs and counts below were made with the first form of the gate, ``!core_reset`` alone,
+under which the links closed at edge E rather than E - 1. The own checks of every level ran
+the same tests on the final gate, on RTL and netlists, and each printed ``PASS`` (run record
+Reset mend), and ``old_rtl.sh`` again found every fault of ``022460a``; their per-edge counts
+are in their logs and not repeated here.
+
 The runs below were made on the sources that ``make`` wrote for each level, and for
 ``wgacc_1g_eco2`` on a copy made as ``make eco2-sources`` makes it (``SRC`` below), whose RTL
 equals the grade's. Every call used seeds 1 to 3 and at most four simulations at a time. These commands
