@@ -1692,8 +1692,9 @@ table gives what integration sees of it.
      - Core (``clk``)
      - Fabric (``hclk``)
    * - ``rst_n`` alone
-     - ``ingress_ready`` and ``egress_valid`` fall at the third or fourth
-       ``clk`` edge after ``rst_n`` falls, one edge before the internal reset begins.
+     - ``ingress_ready`` and ``egress_valid`` fall at the second ``clk``
+       edge after ``rst_n`` falls (the third when the release synchronizer
+       takes the fall late), one edge before the internal reset begins.
        Tiles,
        queued deltas and the egress buffer are dropped, and the activations in
        the store are kept. The links open again after the stretch, the bank

@@ -76,7 +76,7 @@ Ports
        ``egress_valid`` is high and ``egress_ready`` low. ``egress_valid``
        changes only on rising edges of ``clk``. Once high, it stays high
        until its word is taken, except that it falls at the second ``clk``
-       edge after ``rst_n`` falls (the third when the reset synchronizer
+       edge after ``rst_n`` falls (the third when the release synchronizer
        takes the fall late).
    * - ``ahb_hsel`` ... ``ahb_hwdata``
      - in
