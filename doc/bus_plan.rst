@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run ed48b91 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================

@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run 7ef6aad with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,8 +39,8 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 368
-     - 87
+     - 364
+     - 91
      - 462
      - 22
    * - Westward drain chain
@@ -50,39 +50,39 @@ slack is the worst of the bus's segments.
      - 0
      - 0
      - 303
-     - 88
+     - 87
    * - Store read bus
      - 256
      - none
      - M2, M3, M4, M5, M6, M7
      - 0
      - 0
-     - 712
-     - 156
+     - 711
+     - 150
    * - Ingress link
      - 38 in, 1 out
      - none
      - M2, M3, M4, M5, M6, M7
-     - 60
-     - 26
-     - 67
-     - 26
+     - 61
+     - 29
+     - 42
+     - 30
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 86
+     - 82
      - 1
-     - 23
-     - 23
+     - 19
+     - 32
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 100
+     - 98
      - 0
-     - 6558
-     - 51
+     - 6648
+     - 53
 
 Stations and latency
 --------------------
@@ -139,9 +139,9 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 368 (3 a bit at most)
-     - 87
-     - 579
+     - 364 (2 a bit at most)
+     - 91
+     - 611
      - 22
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
@@ -149,7 +149,7 @@ in the channel.
      - station of ``u_part1``
      - none
      - none
-     - 470
+     - 469
      - 35
    * - ``u_part1 -> u_part2``
      - 231 (+64 tied)
@@ -219,8 +219,8 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - top drain register
      - none
      - none
-     - 564
-     - 88
+     - 563
+     - 87
 
 Store read bus
 --------------
@@ -247,8 +247,8 @@ slack is an estimate.
      - launch register
      - none
      - none
-     - 712
-     - 156
+     - 711
+     - 150
 
 Wavelet ports
 -------------
@@ -275,36 +275,36 @@ includes the port budgets of the constraints.
      - M2, M3, M4, M5, M6, M7
      - skid register
      - 59 (2 a bit at most)
-     - 26
-     - 67
-     - 26
+     - 29
+     - 42
+     - 30
    * - ``ingress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - port
-     - 1 (1 a bit at most)
+     - 2 (2 a bit at most)
      - none
-     - 119
-     - 83
+     - 64
+     - 84
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 85 (3 a bit at most)
+     - 81 (3 a bit at most)
      - none
-     - 127
-     - 61
+     - 67
+     - 60
    * - ``egress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - egress buffer and register
      - 1 (1 a bit at most)
      - 1
-     - 23
-     - 23
+     - 19
+     - 32
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress ports``,
-1 on ``egress_ready``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress
+ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -333,7 +333,7 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 24 (3 a bit at most)
      - none
      - 6648
-     - 51
+     - 53
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -362,18 +362,18 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 48 (7 a bit at most)
+     - 50 (8 a bit at most)
      - none
-     - 9170
-     - 278
+     - 9111
+     - 266
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 28 (5 a bit at most)
+     - 24 (4 a bit at most)
      - none
-     - 6558
-     - 65
+     - 6653
+     - 59
 
 Clock trunk
 -----------
@@ -396,23 +396,23 @@ skew that a bus or chain segment between the two must absorb.
      - Step, slow
    * - ``u_part0``
      - 3
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 102
-     - 271
+     - 272
      - 60
      - 160
      - first
    * - ``u_part1``
      - 4
-     - M2, M3, M4, M5, M6, M7
-     - 138
+     - M2, M3, M4, M5, M6
+     - 139
      - 308
      - 83
      - 183
      - +36
    * - ``u_part2``
      - 5
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 175
      - 344
      - 106
@@ -420,11 +420,11 @@ skew that a bus or chain segment between the two must absorb.
      - +36
    * - ``u_part3``
      - 6
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 203
      - 372
      - 125
      - 225
      - +28
 
-The top's own registers see ``clk`` at 217 ps on average at the slow corner (207 to 225 ps).
+The top's own registers see ``clk`` at 214 ps on average at the slow corner (202 to 224 ps).

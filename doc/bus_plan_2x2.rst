@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run bc1bffc with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,50 +39,50 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 266
+     - 296
      - 0
-     - 441
-     - 51
+     - 442
+     - 52
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
-     - 57
+     - 48
      - 0
-     - 259
-     - 75
+     - 251
+     - 74
    * - Store read bus
      - 256
      - none
      - M2, M3, M4, M5, M6, M7
-     - 3
+     - 5
      - 0
-     - 764
-     - 154
+     - 768
+     - 157
    * - Ingress link
      - 38 in, 1 out
      - none
-     - M2, M3, M4, M5, M6, M7
-     - 115
+     - M2, M3, M4, M5, M6
+     - 105
      - 0
-     - 255
-     - 41
+     - 206
+     - 31
    * - Egress link
      - 38 out, 1 in
      - none
-     - M2, M3, M4, M5, M6
-     - 55
+     - M2, M3, M4, M5, M6, M7
+     - 50
      - 0
-     - 204
-     - 26
+     - 161
+     - 27
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 76
+     - 73
      - 0
-     - 6610
-     - 56
+     - 6596
+     - 55
 
 Stations and latency
 --------------------
@@ -123,11 +123,11 @@ The partitions stand in two rows, ``u_part0`` and ``u_part1`` in the south row a
 ``u_part2`` in the north row. The north row is mirrored (MY), so its bus inputs and drain outputs
 face east. The bus runs east along the south row, turns north in the east margin (``u_part1 ->
 u_part2``, the U-turn) and runs west along the north row. The launch register is placed in the west
-end (its 295 flops lie between x = 40.7 and 66.6 um and y = 49.4 and 86.9 um) and drives 295 bits
+end (its 295 flops lie between x = 21.3 and 66.6 um and y = 51.6 and 97.2 um) and drives 295 bits
 into ``u_part0``. Each station takes its own 64 activation bits and forwards 231, so
 ``bus_in_act[255:192]`` of the other partitions is tied off in the channel.
 
-The longest bit of the U-turn (``bus_in_act[94]`` of ``u_part2``) has 99.9 um of routed wire in the
+The longest bit of the U-turn (``bus_in_act[191]`` of ``u_part2``) has 93.4 um of routed wire in the
 top, summed over its nets in ``final.def``.
 
 The skew of a segment is the clock arrival at its capturing registers less that at its launching
@@ -154,12 +154,12 @@ hold slack, and the slacks already include it.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 34 (1 a bit at most)
+     - 63 (1 a bit at most)
      - none
-     - 610
-     - 51
-     - +18
-     - +8
+     - 581
+     - 52
+     - +21
+     - +9
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6, M7
@@ -174,10 +174,10 @@ hold slack, and the slacks already include it.
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part2``
-     - 232 (2 a bit at most)
+     - 233 (2 a bit at most)
      - none
-     - 441
-     - 64
+     - 442
+     - 63
      - +99
      - +62
    * - ``u_part2 -> u_part3``
@@ -232,8 +232,8 @@ The skew is taken as for the bus.
      - chain register of ``u_part1``
      - 33 (1 a bit at most)
      - none
-     - 259
-     - 215
+     - 251
+     - 213
      - -99
      - -62
    * - ``u_part1 -> u_part0``
@@ -250,12 +250,12 @@ The skew is taken as for the bus.
      - 33
      - M2, M3, M4, M5, M6, M7
      - top drain register
-     - 24 (1 a bit at most)
+     - 15 (1 a bit at most)
      - none
-     - 665
-     - 75
-     - -18
-     - -8
+     - 677
+     - 74
+     - -21
+     - -9
 
 Store read bus
 --------------
@@ -280,10 +280,10 @@ slack is an estimate.
      - 256
      - M2, M3, M4, M5, M6, M7
      - launch register
-     - 3 (1 a bit at most)
+     - 5 (1 a bit at most)
      - none
-     - 764
-     - 154
+     - 768
+     - 157
 
 Wavelet ports
 -------------
@@ -309,37 +309,37 @@ includes the port budgets of the constraints.
      - 38
      - M2, M3, M4, M5, M6
      - skid register
-     - 113 (3 a bit at most)
+     - 104 (4 a bit at most)
      - none
-     - 268
-     - 41
+     - 217
+     - 31
    * - ``ingress_ready``
      - 1
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5
      - port
-     - 2 (2 a bit at most)
+     - 1 (1 a bit at most)
      - none
-     - 255
-     - 57
+     - 206
+     - 110
    * - ``egress ports``
      - 38
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - port
-     - 53 (2 a bit at most)
+     - 49 (2 a bit at most)
      - none
-     - 250
-     - 43
+     - 230
+     - 50
    * - ``egress_ready``
      - 1
-     - M2, M3, M4, M5
+     - M2, M3, M4, M5, M6
      - egress buffer and register
-     - 2 (2 a bit at most)
+     - 1 (1 a bit at most)
      - none
-     - 204
-     - 26
+     - 161
+     - 27
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress ports``,
-1 on ``egress_ready``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress
+ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -367,8 +367,8 @@ The returns end on a flop of the top, not on a port. The chains are timed in the
      - chains of ``u_part0``
      - 24 (3 a bit at most)
      - none
-     - 6612
-     - 78
+     - 6621
+     - 75
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -383,8 +383,8 @@ The returns end on a flop of the top, not on a port. The chains are timed in the
      - chains of ``u_part2``
      - 8 (1 a bit at most)
      - none
-     - 9515
-     - 81
+     - 9517
+     - 83
    * - ``u_part2 -> u_part3``
      - 8
      - M2, M3, M4, M5, M6
@@ -397,18 +397,18 @@ The returns end on a flop of the top, not on a port. The chains are timed in the
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 17 (5 a bit at most)
+     - 12 (4 a bit at most)
      - none
-     - 9248
-     - 168
+     - 9256
+     - 162
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 27 (4 a bit at most)
+     - 29 (5 a bit at most)
      - none
-     - 6610
-     - 56
+     - 6596
+     - 55
 
 Clock trunk
 -----------
@@ -433,17 +433,17 @@ order, which adds to the skew that a bus or chain segment between the two must a
    * - ``u_part0``
      - 3
      - M2, M3, M4, M5, M6
-     - 102
-     - 247
+     - 101
+     - 246
      - 59
-     - 144
+     - 143
      - first
    * - ``u_part1``
      - 4
      - M2, M3, M4, M5, M6
      - 137
-     - 282
-     - 82
+     - 281
+     - 81
      - 166
      - +35
    * - ``u_part2``
@@ -457,10 +457,10 @@ order, which adds to the skew that a bus or chain segment between the two must a
    * - ``u_part3``
      - 8
      - M2, M3, M4, M5, M6, M7
-     - 266
+     - 265
      - 410
      - 163
      - 248
      - +29
 
-The top's own registers see ``clk`` at 228 ps on average at the slow corner (215 to 243 ps).
+The top's own registers see ``clk`` at 225 ps on average at the slow corner (213 to 237 ps).

@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run 785a3be with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into final.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into eco.spef and wgacc routed layout from final.v with parasitics extracted into eco.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,50 +39,50 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 235
+     - 138
      - 0
      - 483
-     - 43
+     - 42
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
-     - 19
+     - 5
      - 0
      - 408
-     - 79
+     - 82
    * - Store read bus
      - 256
      - none
      - M2, M3, M4, M5, M6, M7
      - 0
      - 0
-     - 774
-     - 177
+     - 782
+     - 170
    * - Ingress link
      - 38 in, 1 out
      - none
      - M2, M3, M4, M5, M6, M7
-     - 69
-     - 4
-     - 245
-     - 17
+     - 72
+     - 3
+     - 226
+     - 14
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 98
+     - 77
      - 0
-     - 85
-     - 9
+     - 159
+     - 18
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 131
+     - 119
      - 0
-     - 6612
-     - 42
+     - 6581
+     - 79
 
 Stations and latency
 --------------------
@@ -139,13 +139,13 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 235 (3 a bit at most)
+     - 138 (2 a bit at most)
      - none
-     - 650
-     - 43
+     - 652
+     - 42
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - station of ``u_part1``
      - none
      - none
@@ -217,10 +217,10 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - 33
      - M2, M3, M4, M5, M6, M7
      - top drain register
-     - 19 (1 a bit at most)
+     - 5 (1 a bit at most)
      - none
-     - 676
-     - 79
+     - 681
+     - 82
 
 Store read bus
 --------------
@@ -247,8 +247,8 @@ slack is an estimate.
      - launch register
      - none
      - none
-     - 774
-     - 177
+     - 782
+     - 170
 
 Wavelet ports
 -------------
@@ -274,34 +274,34 @@ includes the port budgets of the constraints.
      - 38
      - M2, M3, M4, M5, M6, M7
      - skid register
-     - 67 (2 a bit at most)
-     - 4
-     - 280
-     - 17
+     - 70 (2 a bit at most)
+     - 3
+     - 226
+     - 14
    * - ``ingress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - port
      - 2 (2 a bit at most)
      - none
-     - 245
-     - 91
+     - 227
+     - 98
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 96 (3 a bit at most)
+     - 76 (3 a bit at most)
      - none
-     - 253
-     - 61
+     - 208
+     - 53
    * - ``egress_ready``
      - 1
      - M2, M3, M4, M5, M6, M7
      - egress buffer and register
-     - 2 (2 a bit at most)
+     - 1 (1 a bit at most)
      - none
-     - 85
-     - 9
+     - 159
+     - 18
 
 Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress
 ports``). They are logic, not repeaters, and are not counted above.
@@ -330,10 +330,10 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - chains of ``u_part0``
-     - 23 (5 a bit at most)
+     - 40 (5 a bit at most)
      - none
-     - 6612
-     - 42
+     - 6581
+     - 88
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -362,18 +362,18 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 77 (10 a bit at most)
+     - 53 (7 a bit at most)
      - none
-     - 9130
-     - 286
+     - 9180
+     - 255
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 31 (5 a bit at most)
+     - 26 (4 a bit at most)
      - none
-     - 6618
-     - 87
+     - 6638
+     - 82
 
 Clock trunk
 -----------
@@ -398,33 +398,33 @@ skew that a bus or chain segment between the two must absorb.
      - 3
      - M2, M3, M4, M5, M6, M7
      - 104
-     - 249
-     - 61
+     - 248
+     - 60
      - 145
      - first
    * - ``u_part1``
      - 4
      - M2, M3, M4, M5, M6, M7
-     - 141
+     - 140
      - 285
-     - 84
+     - 83
      - 168
      - +36
    * - ``u_part2``
      - 5
      - M2, M3, M4, M5, M6, M7
-     - 177
-     - 322
+     - 176
+     - 321
      - 107
-     - 192
-     - +37
+     - 191
+     - +36
    * - ``u_part3``
      - 6
      - M2, M3, M4, M5, M6, M7
-     - 205
-     - 350
+     - 204
+     - 349
      - 126
      - 211
      - +28
 
-The top's own registers see ``clk`` at 210 ps on average at the slow corner (200 to 220 ps).
+The top's own registers see ``clk`` at 213 ps on average at the slow corner (204 to 221 ps).

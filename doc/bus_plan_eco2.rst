@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run 6e8fcac with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into final.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into final.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,50 +39,50 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 325
-     - 2
+     - 257
+     - 0
      - 511
-     - 22
+     - 26
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
      - 0
      - 0
-     - 321
-     - 56
+     - 322
+     - 53
    * - Store read bus
      - 256
      - none
      - M2, M3, M4, M5, M6, M7
      - 0
      - 0
-     - 706
-     - 150
+     - 724
+     - 148
    * - Ingress link
      - 38 in, 1 out
      - none
-     - M2, M3, M4, M5, M6, M7
-     - 59
-     - 23
-     - 42
-     - 22
+     - M2, M3, M4, M5, M6
+     - 40
+     - 47
+     - 123
+     - 16
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 68
+     - 87
      - 0
-     - 25
-     - 25
+     - 34
+     - 17
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 95
+     - 112
      - 0
-     - 6598
-     - 66
+     - 6595
+     - 69
 
 Stations and latency
 --------------------
@@ -139,10 +139,10 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 325 (2 a bit at most)
-     - 2
-     - 574
-     - 22
+     - 257 (2 a bit at most)
+     - none
+     - 586
+     - 26
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6
@@ -203,7 +203,7 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - chain register of ``u_part1``
      - none
      - none
-     - 321
+     - 322
      - 122
    * - ``u_part1 -> u_part0``
      - 33
@@ -220,7 +220,7 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - none
      - none
      - 620
-     - 56
+     - 53
 
 Store read bus
 --------------
@@ -247,8 +247,8 @@ slack is an estimate.
      - launch register
      - none
      - none
-     - 706
-     - 150
+     - 724
+     - 148
 
 Wavelet ports
 -------------
@@ -272,39 +272,39 @@ includes the port budgets of the constraints.
      - Hold
    * - ``ingress ports``
      - 38
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - skid register
-     - 58 (2 a bit at most)
-     - 23
-     - 81
-     - 22
+     - 38 (1 a bit at most)
+     - 47
+     - 138
+     - 16
    * - ``ingress_ready``
      - 1
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5
      - port
-     - 1 (1 a bit at most)
+     - 2 (2 a bit at most)
      - none
-     - 42
-     - 83
+     - 123
+     - 90
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 67 (2 a bit at most)
+     - 86 (3 a bit at most)
      - none
-     - 42
-     - 55
+     - 126
+     - 62
    * - ``egress_ready``
      - 1
      - M2, M3, M4, M5, M6, M7
      - egress buffer and register
      - 1 (1 a bit at most)
      - none
-     - 25
-     - 25
+     - 34
+     - 17
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress ports``,
-1 on ``egress_ready``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress
+ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -330,10 +330,10 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - chains of ``u_part0``
-     - 24 (3 a bit at most)
+     - 31 (4 a bit at most)
      - none
-     - 6598
-     - 66
+     - 6595
+     - 78
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -362,18 +362,18 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 48 (7 a bit at most)
+     - 55 (8 a bit at most)
      - none
-     - 9187
-     - 259
+     - 9124
+     - 252
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 23 (3 a bit at most)
+     - 26 (4 a bit at most)
      - none
-     - 6632
-     - 72
+     - 6629
+     - 69
 
 Clock trunk
 -----------
@@ -396,35 +396,35 @@ skew that a bus or chain segment between the two must absorb.
      - Step, slow
    * - ``u_part0``
      - 3
-     - M2, M3, M4, M5, M6, M7
-     - 104
-     - 245
+     - M2, M3, M4, M5, M6
+     - 103
+     - 244
      - 60
      - 144
      - first
    * - ``u_part1``
      - 4
-     - M2, M3, M4, M5, M6, M7
-     - 140
-     - 281
+     - M2, M3, M4, M5, M6
+     - 139
+     - 280
      - 83
      - 167
      - +36
    * - ``u_part2``
      - 5
-     - M2, M3, M4, M5, M6, M7
-     - 177
-     - 318
-     - 107
-     - 191
-     - +37
+     - M2, M3, M4, M5, M6
+     - 176
+     - 317
+     - 106
+     - 190
+     - +36
    * - ``u_part3``
      - 6
-     - M2, M3, M4, M5, M6, M7
-     - 205
-     - 346
-     - 126
-     - 210
+     - M2, M3, M4, M5, M6
+     - 204
+     - 345
+     - 125
+     - 209
      - +28
 
-The top's own registers see ``clk`` at 214 ps on average at the slow corner (204 to 224 ps).
+The top's own registers see ``clk`` at 213 ps on average at the slow corner (204 to 222 ps).

@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run 8d455f5 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,18 +39,18 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 141
-     - 2
+     - 155
+     - 3
      - 622
-     - 22
+     - 24
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
-     - 10
+     - 0
      - 0
      - 410
-     - 61
+     - 64
    * - Store read bus
      - 256
      - none
@@ -58,31 +58,31 @@ slack is the worst of the bus's segments.
      - 0
      - 0
      - 818
-     - 142
+     - 141
    * - Ingress link
      - 38 in, 1 out
      - none
      - M2, M3, M4, M5, M6, M7
-     - 59
-     - 18
-     - 166
-     - 16
+     - 77
+     - 0
+     - 190
+     - 21
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 83
+     - 91
      - 1
-     - 62
-     - 21
+     - 71
+     - 24
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 105
+     - 112
      - 0
-     - 6574
-     - 71
+     - 6583
+     - 82
 
 Stations and latency
 --------------------
@@ -139,10 +139,10 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 141 (2 a bit at most)
-     - 2
-     - 681
-     - 22
+     - 155 (2 a bit at most)
+     - 3
+     - 684
+     - 24
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
      - M2, M3, M4, M5, M6, M7
@@ -217,10 +217,10 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - 33
      - M2, M3, M4, M5, M6, M7
      - top drain register
-     - 10 (1 a bit at most)
      - none
-     - 709
-     - 61
+     - none
+     - 704
+     - 64
 
 Store read bus
 --------------
@@ -248,7 +248,7 @@ slack is an estimate.
      - none
      - none
      - 818
-     - 142
+     - 141
 
 Wavelet ports
 -------------
@@ -274,37 +274,37 @@ includes the port budgets of the constraints.
      - 38
      - M2, M3, M4, M5, M6, M7
      - skid register
-     - 57 (2 a bit at most)
-     - 18
-     - 225
-     - 16
+     - 75 (2 a bit at most)
+     - none
+     - 265
+     - 21
    * - ``ingress_ready``
      - 1
      - M2, M3, M4, M5, M6
      - port
      - 2 (2 a bit at most)
      - none
-     - 166
-     - 82
+     - 190
+     - 91
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 82 (3 a bit at most)
+     - 90 (3 a bit at most)
      - none
-     - 169
-     - 64
+     - 225
+     - 58
    * - ``egress_ready``
      - 1
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - egress buffer and register
      - 1 (1 a bit at most)
      - 1
-     - 62
-     - 21
+     - 71
+     - 24
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress ports``,
-1 on ``egress_ready``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (1 on ``ingress_ready``,
+37 on ``egress ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -330,10 +330,10 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - chains of ``u_part0``
-     - 28 (5 a bit at most)
+     - 33 (5 a bit at most)
      - none
-     - 6574
-     - 73
+     - 6583
+     - 87
    * - ``u_part0 -> u_part1``
      - 8
      - M2, M3, M4, M6
@@ -356,7 +356,7 @@ not on a port. The chains are timed in the ``shift`` mode.
      - chains of ``u_part3``
      - none
      - none
-     - 9526
+     - 9525
      - 92
    * - ``u_part3 -> top chains``
      - 8
@@ -364,16 +364,16 @@ not on a port. The chains are timed in the ``shift`` mode.
      - first flop of each top chain
      - 53 (7 a bit at most)
      - none
-     - 9195
-     - 262
+     - 9206
+     - 252
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 24 (4 a bit at most)
+     - 26 (4 a bit at most)
      - none
-     - 6612
-     - 71
+     - 6613
+     - 82
 
 Clock trunk
 -----------
@@ -407,7 +407,7 @@ skew that a bus or chain segment between the two must absorb.
      - M2, M3, M4, M5, M6, M7
      - 140
      - 291
-     - 84
+     - 83
      - 172
      - +36
    * - ``u_part2``
@@ -417,14 +417,14 @@ skew that a bus or chain segment between the two must absorb.
      - 328
      - 107
      - 195
-     - +37
+     - +36
    * - ``u_part3``
      - 6
      - M2, M3, M4, M5, M6, M7
      - 205
-     - 357
+     - 356
      - 126
-     - 215
+     - 214
      - +28
 
-The top's own registers see ``clk`` at 233 ps on average at the slow corner (223 to 242 ps).
+The top's own registers see ``clk`` at 230 ps on average at the slow corner (222 to 237 ps).

@@ -1,4 +1,4 @@
-.. Made by scripts/bus_plan.py (make bus-plan) from run 022460a with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
+.. Made by scripts/bus_plan.py (make bus-plan) from run cb95e53 with the flat timing of wgacc_part routed layout from final.v with parasitics extracted into power.spef and wgacc routed layout from final.v with parasitics extracted into power.spef. Edits are lost on the next run.
 
 Bus plan of the top level
 =========================
@@ -39,49 +39,49 @@ slack is the worst of the bus's segments.
      - 295
      - 4, one per partition
      - M2, M3, M4, M5, M6, M7
-     - 435
-     - 14
+     - 306
+     - 13
      - 622
-     - 23
+     - 24
    * - Westward drain chain
      - 33
      - 4, in 3 partitions and the top
      - M2, M3, M4, M5, M6, M7
-     - 0
+     - 1
      - 0
      - 410
-     - 59
+     - 58
    * - Store read bus
      - 256
      - none
-     - M2, M3, M4, M5
+     - M2, M3, M4
      - 0
      - 0
-     - 843
+     - 842
      - 129
    * - Ingress link
      - 38 in, 1 out
      - none
      - M2, M3, M4, M5, M6, M7
-     - 78
+     - 79
      - 0
-     - 57
-     - 25
+     - 215
+     - 21
    * - Egress link
      - 38 out, 1 in
      - none
      - M2, M3, M4, M5, M6, M7
-     - 104
+     - 77
      - 0
-     - 28
-     - 29
+     - 134
+     - 26
    * - Scan chains
      - 8
      - none
      - M2, M3, M4, M5, M6, M7
-     - 147
+     - 111
      - 0
-     - 6568
+     - 6584
      - 78
 
 Stations and latency
@@ -139,25 +139,25 @@ in the channel.
      - 295
      - M2, M3, M4, M5, M6, M7
      - station of ``u_part0``
-     - 435 (3 a bit at most)
-     - 14
-     - 685
-     - 23
+     - 306 (3 a bit at most)
+     - 13
+     - 696
+     - 24
    * - ``u_part0 -> u_part1``
      - 231 (+64 tied)
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - station of ``u_part1``
      - none
      - none
-     - 629
+     - 630
      - 39
    * - ``u_part1 -> u_part2``
      - 231 (+64 tied)
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - station of ``u_part2``
      - none
      - none
-     - 629
+     - 630
      - 39
    * - ``u_part2 -> u_part3``
      - 231 (+64 tied)
@@ -217,10 +217,10 @@ The drain chain is 33 bits wide and has one register in every partition. The cha
      - 33
      - M2, M3, M4, M5, M6, M7
      - top drain register
+     - 1 (1 a bit at most)
      - none
-     - none
-     - 712
-     - 59
+     - 701
+     - 58
 
 Store read bus
 --------------
@@ -242,11 +242,11 @@ register. The macro has a view for typical conditions only, so this slack is an 
      - Hold
    * - ``store read -> bus launch``
      - 256
-     - M2, M3, M4, M5
+     - M2, M3, M4
      - launch register
      - none
      - none
-     - 843
+     - 842
      - 129
 
 Wavelet ports
@@ -273,37 +273,37 @@ includes the port budgets of the constraints.
      - 38
      - M2, M3, M4, M5, M6, M7
      - skid register
-     - 75 (2 a bit at most)
+     - 77 (3 a bit at most)
      - none
-     - 237
-     - 25
+     - 272
+     - 21
    * - ``ingress_ready``
      - 1
      - M2, M3, M4, M5, M6, M7
      - port
-     - 3 (3 a bit at most)
+     - 2 (2 a bit at most)
      - none
-     - 57
-     - 98
+     - 215
+     - 83
    * - ``egress ports``
      - 38
      - M2, M3, M4, M5, M6, M7
      - port
-     - 102 (3 a bit at most)
+     - 76 (3 a bit at most)
      - none
-     - 68
-     - 68
+     - 242
+     - 58
    * - ``egress_ready``
      - 1
-     - M2, M3, M4, M5, M6
+     - M2, M3, M4, M5, M6, M7
      - egress buffer and register
-     - 2 (2 a bit at most)
+     - 1 (1 a bit at most)
      - none
-     - 28
-     - 29
+     - 134
+     - 26
 
-Synthesis placed inverters behind the ``QN`` outputs of launching registers (37 on ``egress ports``,
-1 on ``egress_ready``). They are logic, not repeaters, and are not counted above.
+Synthesis placed inverters behind the ``QN`` outputs of launching registers (1 on ``ingress_ready``,
+37 on ``egress ports``). They are logic, not repeaters, and are not counted above.
 
 Scan chains
 -----------
@@ -329,9 +329,9 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - chains of ``u_part0``
-     - 32 (4 a bit at most)
+     - 34 (5 a bit at most)
      - none
-     - 6612
+     - 6584
      - 78
    * - ``u_part0 -> u_part1``
      - 8
@@ -361,18 +361,18 @@ not on a port. The chains are timed in the ``shift`` mode.
      - 8
      - M2, M3, M4, M5, M6, M7
      - first flop of each top chain
-     - 79 (11 a bit at most)
+     - 51 (7 a bit at most)
      - none
-     - 9150
-     - 272
+     - 9251
+     - 238
    * - ``top chains -> scan_out``
      - 8
      - M2, M3, M4, M5, M6, M7
      - port
-     - 36 (5 a bit at most)
+     - 26 (4 a bit at most)
      - none
-     - 6568
-     - 95
+     - 6604
+     - 85
 
 Clock trunk
 -----------
@@ -395,35 +395,35 @@ skew that a bus or chain segment between the two must absorb.
      - Step, slow
    * - ``u_part0``
      - 3
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 103
      - 254
      - 60
-     - 149
+     - 148
      - first
    * - ``u_part1``
      - 4
-     - M2, M3, M4, M5, M6, M7
-     - 140
-     - 291
+     - M2, M3, M4, M5, M6
+     - 139
+     - 290
      - 83
-     - 172
+     - 171
      - +36
    * - ``u_part2``
      - 5
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 176
      - 327
      - 106
-     - 195
+     - 194
      - +36
    * - ``u_part3``
      - 6
-     - M2, M3, M4, M5, M6, M7
+     - M2, M3, M4, M5, M6
      - 204
      - 355
-     - 126
+     - 125
      - 214
      - +28
 
-The top's own registers see ``clk`` at 218 ps on average at the slow corner (212 to 226 ps).
+The top's own registers see ``clk`` at 218 ps on average at the slow corner (209 to 225 ps).
