@@ -159,7 +159,7 @@ must not be mixed in one analysis, because both name their cells
 
 The raised minimum delays move hold margin from inside each partition to the
 top. The partition's timing model asks 30 ps more hold at ``bus_in_*`` than
-in 1.0, so the top's hold repair put 87 buffers before ``u_part0``'s bus
+in 1.0, so the top's hold repair put 91 buffers before ``u_part0``'s bus
 inputs, behind the launch register, and none between the partitions. Flat
 hold at FF keeps +22 ps behind the launch register and +35 to +39 ps between
 the partitions (Bus plan of the top level in the 1 GHz grade,

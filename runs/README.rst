@@ -355,10 +355,19 @@ compares.
      - as before
    * - ``20-reset-mend``
      - twelve levels
-     - links closed with the core reset, command slot loaded whole; all tops laid out again, sign-off OPEN (locked bench's core reset runs)
+     - links closed with the core reset, command slot loaded whole; all tops laid out again, sign-off OPEN with the bench that judged a reset from the fall of rst_n
      - +145.9 (wgacc), +22.9 (wgacc_1g) worst top
      - 0
      - +1.3 (wgacc_2x2) worst top
+     - 0
+     - 0
+     - as before
+   * - ``21-release-1.7``
+     - twelve levels
+     - release 1.7, rebuilt, sign-off PASS with the corrected block testbench; every level bit for bit as in ``20-reset-mend``
+     - as in ``20-reset-mend``
+     - 0
+     - as in ``20-reset-mend``
      - 0
      - 0
      - as before
