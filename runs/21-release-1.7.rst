@@ -128,7 +128,12 @@ would be needed before the links close, and the acknowledge of such a take
 never reaches ``STATUS``, because ``done`` needs the cancelled request. The
 sign-off's proof, which cuts the synchronizer instances out and so lets the
 core side see a request at any time, did not show the mutant equivalent.
-The design was not changed for it.
+With the mutant applied to a copy of the RTL, the block testbench's
+``core_reset``, ``crossing``, ``reset_drain`` and ``random`` runs (seeds 1
+and 2) passed in Verilator at ``clk`` periods of 1.111 and 4.0 ns; at 4.0 ns
+the changed operands can reach the core before its reset begins. At 10 ns
+``random`` hits the bench's watchdog with the RTL as it is, too, so that
+period shows nothing. The design was not changed for the survivor.
 
 In this run the probe bench and the gate test, which count outside a
 release, caught the survivors that the block testbench leaves alone (below),
@@ -205,6 +210,14 @@ stuck at 1 at every top and the store's clock gate held open at
 
 (``wgacc_lp``). The design was not changed for any of them.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``0a30265`` (this record's first commit)
+with an empty ``HOME`` ran 42 steps in 19 minutes and ended with ``42
+passed, 0 failed``. Its sign-off steps of the function now pass outright,
+where the reset mend's ended in SIGNOFF OPEN on the pending rows.
+
 Not checked
 -----------
 
@@ -213,3 +226,6 @@ Not checked
 - The survivor above rests on reading the RTL, not on a proof.
 - ``wgacc_2x2`` keeps +1.3 ps of hold at its worst endpoint, which was not
   traced.
+- ``make pictures`` needs ``build/wgacc_2x2/placed.def``, which ``make
+  signoff`` does not write, so on a fresh build it stops at the derivative's
+  first placement until that file is made.
