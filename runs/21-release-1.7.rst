@@ -151,7 +151,9 @@ low-power levels (``PROBE PASS``, ``GATES PASS``), the port comparison of
 ``wgacc_lp_ram256`` with ``wgacc_lp`` (``PORTS PASS``), the spare report
 (``spares: PASS``), the analysis with the model check (52 groups, +0.8 ps at
 most), hold buffers by class and the IR sums (``IR SUMS PASS`` at every
-top). ``make reset-structure`` passed at all eight tops, and ``make
+top but ``wgacc_eco1``, whose own checks have none; run by hand on this
+build's reports, ``scripts/ir_sums.py`` gave 2.24% ``VDD`` and 2.12% ``VSS``
+summed there, as at ``wgacc``). ``make reset-structure`` passed at all eight tops, and ``make
 crossing-before`` ended with ``PASS: every level of 022460a showed its
 faults``. The 32 flat timing reports of the analyses are byte for byte those
 of the reset mend's working build, so flat timing keeps +40.2 ps of setup at
@@ -209,6 +211,17 @@ stuck at 1 at every top and the store's clock gate held open at
   survivor 97 (control): .../wgacc_bus_launch.sv:39: u_bus_launch.bus_drain_valid stuck at 1
 
 (``wgacc_lp``). The design was not changed for any of them.
+
+Second run
+----------
+
+After the records above had landed, ``make signoff`` ran again as one
+command, with the same settings, from a clean clone of ``ae87a0c`` with an
+empty ``build/`` and an empty ``HOME``, from 01:49 to 03:05 (76 minutes).
+That commit differs from ``cb95e53`` only in documents, bus plans and
+pictures. It exited 0, all twelve levels ended in SIGNOFF PASS with the
+same lines as above, and the own checks printed the same verdicts. The 84
+files compared above are byte for byte those of the first run.
 
 CI
 --
